@@ -7,6 +7,9 @@
 if {![info exists constraint_mode]} {
   set constraint_mode flow
 }
+if {![info exists axi_clock_generated]} {
+  set axi_clock_generated 1
+}
 
 # Core clock
 set clock_period [expr {$constraint_mode eq "shift" ? 10000 : 1000}]
@@ -18,7 +21,13 @@ set axi_gate [get_pins -of_objects [get_cells -hierarchical *u_axi_gate* -filter
 if {[llength $axi_gate] != 1} {
   error "expected one clock gate output for clk_axi in u_axi_gate, found [llength $axi_gate]"
 }
-if {$constraint_mode eq "shift"} {
+if {!$axi_clock_generated} {
+  # The back-end stages time the AXI registers on clk itself, through their
+  # gate. With two corners in one session, OpenSTA gives a generated clock the
+  # slow corner's latency at the fast one too, and hold repair then chased
+  # 400 ps of misses that no single-corner analysis shows. Every check of the
+  # sign-off modes is kept, or made stricter at twice the AXI rate.
+} elseif {$constraint_mode eq "shift"} {
   # In shift test_mode opens the divider's gate, so clk_axi follows clk and
   # every chain shifts at the same 10 ns.
   create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 3} $axi_gate
@@ -56,7 +65,8 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set axi_outside [at_mean_arrival clk_axi]
+set axi_outside [at_mean_arrival [expr {$axi_clock_generated ? "clk_axi" : "clk"}]]
+set axi_budget [expr {$axi_clock_generated ? 900 : 450}]
 
 # Fabric feed
 set feed_inputs [get_ports {feed_valid* feed_data* feed_sof* feed_eol*}]
@@ -82,9 +92,9 @@ set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb*
   s_axi_araddr* s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata*
   s_axi_rresp* s_axi_rvalid}]
-set_input_delay {*}$axi_outside -max 900 $axi_inputs
+set_input_delay {*}$axi_outside -max $axi_budget $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
-set_output_delay {*}$axi_outside -max 900 $axi_outputs
+set_output_delay {*}$axi_outside -max $axi_budget $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # Asynchronous inputs

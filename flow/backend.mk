@@ -20,7 +20,10 @@ CHANNEL_BUILD    ?= build/$(CHANNEL)
 CHANNEL_SDC      ?= constraints/$(CHANNEL).func.sdc
 TOP              ?= bcc_top
 TOP_BUILD        ?= build/$(TOP)
-TOP_SDC          ?= constraints/$(TOP).func.sdc
+# The top's stages read its layout SDC, which times the AXI side on clk
+TOP_SDC          ?= constraints/$(TOP).layout.sdc
+TOP_SHIFT_SDC    ?= constraints/$(TOP).layout_shift.sdc
+TOP_SDC_FILES    := $(TOP_SDC) $(TOP_SHIFT_SDC) $(foreach name,$(TOP) $(TOP).func $(TOP).shift,constraints/$(name).sdc)
 
 CHANNEL_VIEW_DIR := $(CHANNEL_BUILD)/views
 CHANNEL_VIEW_LEF := $(CHANNEL_VIEW_DIR)/$(CHANNEL).lef
@@ -35,8 +38,8 @@ CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 RAM_LEFS  := $(foreach macro,fakeram7_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
 LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-.PHONY: FORCE channel-cts channel-route channel-final channel-views channel-picture \
-        top-cts top-route top-final top-picture flat-gds
+.PHONY: FORCE channel-cts channel-route channel-eco channel-final channel-views channel-picture \
+        top-cts top-route top-eco top-final top-picture flat-gds
 
 # Stamp of a stage: hashes of its input files, then its settings
 ifndef stamp
@@ -71,7 +74,7 @@ CHANNEL_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(CHANNEL) LEVEL_MACROS="fakera
 
 TOP_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(TOP) LEVEL_MACROS= \
   FLOW_THREADS=$(BACKEND_THREADS) BUILD_DIR=$(TOP_BUILD) ROUTE_TOP=M7 \
-  MODE_SDC=$(TOP_SDC) SHIFT_SDC=constraints/$(TOP).shift.sdc \
+  MODE_SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
   EXTRA_LIBS_SLOW=$(CHANNEL_VIEW_DIR)/$(CHANNEL)_slow.lib \
   EXTRA_LIBS_TYPICAL=$(CHANNEL_VIEW_DIR)/$(CHANNEL)_typical.lib \
   EXTRA_LIBS_FAST=$(CHANNEL_VIEW_DIR)/$(CHANNEL)_fast.lib TMPDIR=/tmp $(ROUTE_LIMIT_ENV)
@@ -106,11 +109,20 @@ $(CHANNEL_BUILD)/stamps/route: $(CHANNEL_BUILD)/5_1_global.odb FORCE
 $(CHANNEL_BUILD)/5_2_route.odb: $(CHANNEL_BUILD)/stamps/route
 	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),5_2_route,$(BACKEND_DIR)/route_detail.tcl,$(CHANNEL_BACKEND_ENV))
 
+# Partition: post-route ECO on extracted parasitics
+CHANNEL_ECO_IN := $(CHANNEL_BUILD)/5_2_route.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco.tcl $(CHANNEL_SDC)
+
+$(CHANNEL_BUILD)/stamps/eco: $(CHANNEL_BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(CHANNEL_ECO_IN),eco)
+
+$(CHANNEL_BUILD)/5_3_eco.odb: $(CHANNEL_BUILD)/stamps/eco
+	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),5_3_eco,$(BACKEND_DIR)/eco.tcl,$(CHANNEL_BACKEND_ENV))
+
 # Partition: fill, netlist, DEF, parasitics and GDS
-CHANNEL_FINAL_IN := $(CHANNEL_BUILD)/5_2_route.odb $(BACKEND_COMMON) $(BACKEND_DIR)/final.tcl \
+CHANNEL_FINAL_IN := $(CHANNEL_BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(BACKEND_DIR)/final.tcl \
   $(BACKEND_DIR)/gds.py $(CHANNEL_SDC)
 
-$(CHANNEL_BUILD)/stamps/final: $(CHANNEL_BUILD)/5_2_route.odb FORCE
+$(CHANNEL_BUILD)/stamps/final: $(CHANNEL_BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$(CHANNEL_FINAL_IN),final)
 
 $(CHANNEL_BUILD)/final.gds: $(CHANNEL_BUILD)/stamps/final
@@ -122,7 +134,8 @@ $(CHANNEL_BUILD)/final.gds: $(CHANNEL_BUILD)/stamps/final
 	  || { tail -n 20 $(CHANNEL_BUILD)/logs/6_gds.log; rm -f $@; exit 1; }
 
 # Partition: abstract and timing views for the top, one corner a session
-CHANNEL_VIEWS_IN := $(CHANNEL_BUILD)/final.gds $(BACKEND_COMMON) $(BACKEND_DIR)/views.tcl $(CHANNEL_SDC)
+CHANNEL_VIEWS_IN := $(CHANNEL_BUILD)/final.gds $(BACKEND_COMMON) $(BACKEND_DIR)/views.tcl $(CHANNEL_SDC) \
+  scripts/flow/abstract_pins.py
 
 $(CHANNEL_BUILD)/stamps/views: $(CHANNEL_BUILD)/final.gds FORCE
 	$(call stamp,$(CHANNEL_VIEWS_IN),views)
@@ -131,23 +144,23 @@ $(CHANNEL_VIEW_LEF): $(CHANNEL_BUILD)/stamps/views
 	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),views_slow,$(BACKEND_DIR)/views.tcl,$(CHANNEL_BACKEND_ENV) VIEW_CORNER=slow)
 	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),views_typical,$(BACKEND_DIR)/views.tcl,$(CHANNEL_BACKEND_ENV) VIEW_CORNER=typical)
 	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),views_fast,$(BACKEND_DIR)/views.tcl,$(CHANNEL_BACKEND_ENV) VIEW_CORNER=fast)
+	@$(PYTHON) scripts/flow/abstract_pins.py $(CHANNEL_VIEW_DIR)/$(CHANNEL)_bloated.lef $@
 
 $(CHANNEL_VIEW_LIBS): $(CHANNEL_VIEW_LEF)
 
-# Top: clock tree with the partitions balanced by their views
-TOP_CTS_IN := $(TOP_BUILD)/3_place.odb $(BACKEND_COMMON) $(BACKEND_DIR)/cts.tcl \
-  $(BACKEND_DIR)/partition_clock.tcl $(BACKEND_DIR)/hold_shift.tcl $(TOP_SDC) \
-  constraints/$(TOP).shift.sdc $(CHANNEL_VIEW_LIBS)
+# Top: own trunk and local trees, the partitions balanced by their views
+TOP_CTS_IN := $(TOP_BUILD)/3_place.odb $(BACKEND_COMMON) $(FLOW_DIR)/top/cts.tcl \
+  $(BACKEND_DIR)/partition_clock.tcl $(BACKEND_DIR)/hold_shift.tcl $(TOP_SDC_FILES) $(CHANNEL_VIEW_LIBS)
 
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/3_place.odb $(CHANNEL_VIEW_LEF) FORCE
 	$(call stamp,$(TOP_CTS_IN),cts)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
-	$(call backend_session,$(TOP),$(TOP_BUILD),4_1_cts,$(BACKEND_DIR)/cts.tcl,$(TOP_BACKEND_ENV))
+	$(call backend_session,$(TOP),$(TOP_BUILD),4_1_cts,$(FLOW_DIR)/top/cts.tcl,$(TOP_BACKEND_ENV))
 	$(call backend_session,$(TOP),$(TOP_BUILD),4_2_shift,$(BACKEND_DIR)/hold_shift.tcl,$(TOP_BACKEND_ENV))
 
 # Top: global route and repair, then detailed route if the gate passes
-TOP_GLOBAL_ROUTE_IN := $(TOP_BUILD)/4_cts.odb $(BACKEND_COMMON) $(BACKEND_DIR)/route_global.tcl $(TOP_SDC) \
+TOP_GLOBAL_ROUTE_IN := $(TOP_BUILD)/4_cts.odb $(BACKEND_COMMON) $(BACKEND_DIR)/route_global.tcl $(TOP_SDC_FILES) \
   $(CHANNEL_VIEW_LIBS)
 
 $(TOP_BUILD)/stamps/global_route: $(TOP_BUILD)/4_cts.odb FORCE
@@ -164,11 +177,21 @@ $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/5_1_global.odb FORCE
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/route
 	$(call backend_session,$(TOP),$(TOP_BUILD),5_2_route,$(BACKEND_DIR)/route_detail.tcl,$(TOP_BACKEND_ENV))
 
-# Top: fill, netlist, DEF, parasitics, and the GDS with the partition merged
-TOP_FINAL_IN := $(TOP_BUILD)/5_2_route.odb $(BACKEND_COMMON) $(BACKEND_DIR)/final.tcl \
-  $(BACKEND_DIR)/gds.py $(TOP_SDC) $(CHANNEL_BUILD)/final.gds $(CHANNEL_VIEW_LIBS)
+# Top: post-route ECO on extracted parasitics
+TOP_ECO_IN := $(TOP_BUILD)/5_2_route.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco.tcl $(TOP_SDC_FILES) \
+  $(CHANNEL_VIEW_LIBS)
 
-$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/5_2_route.odb FORCE
+$(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(TOP_ECO_IN),eco)
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco
+	$(call backend_session,$(TOP),$(TOP_BUILD),5_3_eco,$(BACKEND_DIR)/eco.tcl,$(TOP_BACKEND_ENV))
+
+# Top: fill, netlist, DEF, parasitics, and the GDS with the partition merged
+TOP_FINAL_IN := $(TOP_BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(BACKEND_DIR)/final.tcl \
+  $(BACKEND_DIR)/gds.py $(TOP_SDC_FILES) $(CHANNEL_BUILD)/final.gds $(CHANNEL_VIEW_LIBS)
+
+$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$(TOP_FINAL_IN),final)
 
 TOP_GDS_ARGS = --def $(TOP_BUILD)/final.def --top $(TOP) --tech $(LAYOUT_TECH) \
@@ -201,11 +224,13 @@ runs/$(TOP)_layout.png: $(TOP_BUILD)/final.gds $(BACKEND_DIR)/picture.py
 
 channel-cts: $(CHANNEL_BUILD)/4_cts.odb
 channel-route: $(CHANNEL_BUILD)/5_2_route.odb
+channel-eco: $(CHANNEL_BUILD)/5_3_eco.odb
 channel-final: $(CHANNEL_BUILD)/final.gds
 channel-views: $(CHANNEL_VIEW_LEF)
 channel-picture: runs/$(CHANNEL)_layout.png
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/final.gds
 top-picture: runs/$(TOP)_layout.png
 flat-gds: $(TOP_BUILD)/$(TOP)_flat.gds

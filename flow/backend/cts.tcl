@@ -30,16 +30,6 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_gates] SRAM gates held off the tree"
 
-# Partition clock pins off the tree, top only
-set partition_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "bcc_channel"} {
-    set iterm [$inst findITerm clk]
-    lappend partition_clocks $iterm [$iterm getNet]
-    $iterm disconnect
-  }
-}
-
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers \
@@ -103,17 +93,13 @@ for {set pass 0} {$pass < [llength $gate_sizes]} {incr pass} {
   estimate_parasitics -placement
 }
 
-# Partitions balanced against their own insertion delay
-if {[llength $partition_clocks] > 0} {
-  source $::env(FLOW_DIR)/backend/partition_clock.tcl
-  attach_partition_clocks $partition_clocks
-  estimate_parasitics -placement
-}
-
 report_clock_latency -clocks [all_clocks] > $report_dir/4_1_tree.latency.rpt
 timing_summary 4_1_tree $corners
 
 # Timing repair at both corners
+# Case analysis doesn't reach through the buffers and gates edited above
+# until the constraints are read again, which left scan_en timed.
+reread_constraints $sdc
 # The setup repair is capped, since the misses that remain after the cap
 # sit in the filter's multiply stages and take a change of the RTL.
 set setup_iterations [expr {[info exists ::env(SETUP_REPAIR_ITERATIONS)] ? $::env(SETUP_REPAIR_ITERATIONS) : 600}]

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/backend/load.tcl
 set corners {slow fast}
 set sdc $::env(MODE_SDC)
 set ::clock_tree_built 1
-load_design 5_2_route.odb $sdc $corners
+load_design 5_3_eco.odb $sdc $corners
 set_propagated_clock [all_clocks]
 
 # Fill
@@ -16,15 +16,6 @@ foreach flavour {R L SL} {
 }
 filler_placement $fillers
 check_placement -verbose
-
-# Clock buffers added by name from escaped instance names carry backslashes,
-# which the SPEF reader rejects, so those names are made plain.
-foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getInsts]] {
-  set name [$object getName]
-  if {[string first "\\" $name] >= 0 && [string match clkbuf_* $name]} {
-    $object rename [regsub -all {[^A-Za-z0-9_]+} $name _]
-  }
-}
 
 # Supplies of every cell added since the grid
 global_connect

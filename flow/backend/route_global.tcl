@@ -39,7 +39,8 @@ estimate_parasitics -global_routing
 timing_summary 5_1_global $corners
 
 # Repair on global-route parasitics
-repair_design
+# Extracted wires come out slower than these estimates, hence the slew margin.
+repair_design -slew_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
@@ -58,6 +59,15 @@ global_route -end_incremental
 tee -variable route_log -quiet {global_route -congestion_report_file $report_dir/5_1_congestion_final.rpt -allow_congestion -verbose}
 puts $route_log
 set overflow_repaired [route_overflow $route_log]
+estimate_parasitics -global_routing
+
+# The full route gives clock nets new paths, which moved fast-corner hold by
+# up to 25 ps and setup by 50, so both are repaired once more on its wires.
+repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations -verbose
+repair_timing -hold -hold_margin $hold_margin -max_iterations $repair_iterations -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 set lines [timing_summary 5_1_repaired $corners]
 

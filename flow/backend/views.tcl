@@ -25,5 +25,5 @@ write_timing_model -scene $corner -library_name $::env(LEVEL)_$corner -cell_name
   $view_dir/$::env(LEVEL)_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$::env(LEVEL).lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$::env(LEVEL)_bloated.lef
 }

@@ -13,6 +13,9 @@ check_constrained $reports/check_setup.txt
 check_macros
 check_supply_pins
 
+# Input buffers, so that each port meets one buffer and no logic
+buffer_ports -inputs
+
 # Electrical repair, then setup repair at the slow corner
 estimate_parasitics -placement
 repair_design

@@ -41,6 +41,9 @@ PIN_TABLE = [
     ("output",        r"out_(valid|sol|sof|sample\[\d+\])",              0.600, 0.700),
 ]
 PIN_LAYERS = ("M4", "M6")
+# Pin shapes, length by width in um. M6 shapes keep the wire's own width,
+# since the deck bars an even multiple of its minimum (M6.W.3).
+PIN_SIZES = {"M4": (0.192, 0.064), "M6": (0.192, 0.032)}
 
 
 def snap_up(value, grid):
@@ -214,7 +217,7 @@ for group, pattern, start, end in PIN_TABLE:
         layer = PIN_LAYERS[index % 2]
         y = y0 + index * step
         session.tcl(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{pin_x:.3f} {y:.3f}}} "
-                    f"-pin_size {{0.192 0.064}} -force_to_die_boundary")
+                    f"-pin_size {{{PIN_SIZES[layer][0]} {PIN_SIZES[layer][1]}}} -force_to_die_boundary")
         placed.add(name)
 missing = sorted(set(ports) - placed)
 if missing:

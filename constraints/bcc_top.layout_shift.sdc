@@ -1,0 +1,3 @@
+# bcc_top, shift mode for the back-end stages, AXI registers on clk
+set axi_clock_generated 0
+source [file join [file dirname [info script]] bcc_top.shift.sdc]

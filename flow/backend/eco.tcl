@@ -1,0 +1,157 @@
+source $::env(FLOW_DIR)/backend/load.tcl
+
+# Post-route ECO
+# Hold and slew misses that show only with extracted wires, and input ports
+# that still meet logic directly, are mended on the routed database. Cells
+# already placed stay where they are, and only the nets whose pins changed or
+# moved are routed again.
+
+set corners {slow fast}
+set ::clock_tree_built 1
+load_design 5_2_route.odb $::env(MODE_SDC) $corners
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set eco_dir $build_dir/eco
+file mkdir $eco_dir
+
+# Clock buffers added by name from escaped instance names carry backslashes,
+# which the SPEF reader rejects, so those names are made plain.
+foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getInsts]] {
+  set name [$object getName]
+  if {[string first "\\" $name] >= 0 && [string match clkbuf_* $name]} {
+    $object rename [regsub -all {[^A-Za-z0-9_]+} $name _]
+  }
+}
+
+# Extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $eco_dir/routed.spef
+}
+timing_summary 5_3_before $corners
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_3_before.electrical.rpt
+
+# What is left to mend
+set hold_misses 0
+foreach corner $corners {
+  if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} {
+    incr hold_misses
+  }
+}
+set electrical_misses [regexp -all {VIOLATED} [read_file $report_dir/5_3_before.electrical.rpt]]
+set bare_inputs {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare_inputs [$bterm getName]
+      break
+    }
+  }
+}
+puts "eco: hold misses at $hold_misses corners, $electrical_misses electrical misses,\
+  [llength $bare_inputs] inputs without a buffer"
+if {$hold_misses == 0 && $electrical_misses == 0 && [llength $bare_inputs] == 0} {
+  puts "eco: nothing to mend"
+  write_stage 5_3_eco.odb
+  exit 0
+}
+
+# Pins of every net, with the place of each cell
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+      [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list port [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set before [$net getName] [net_signature $net]
+}
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# Repairs
+global_route -start_incremental
+set inputs_before [llength [$block getInsts]]
+buffer_ports -inputs
+puts "eco: [expr {[llength [$block getInsts]] - $inputs_before}] input buffers"
+repair_design -slew_margin 10
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 5}]
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# New and resized cells legalised around the others
+set locked {}
+dict for {name master} $placed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of the touched nets
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
+
+# Detailed route of the touched nets
+detailed_route -output_drc $report_dir/5_3_route_drc.rpt -verbose 1
+set antenna_nets [check_antennas -report_file $report_dir/5_3_antennas.rpt]
+if {$antenna_nets > 0} {
+  repair_antennas -iterations 3
+  detailed_route -output_drc $report_dir/5_3_route_drc.rpt -verbose 1
+}
+set drc_count [llength [regexp -all -inline -line {^violation type} [read_file $report_dir/5_3_route_drc.rpt]]]
+puts "route: $drc_count router violations after the ECO"
+if {$drc_count > 0} {
+  fail "the ECO leaves $drc_count router violations (see 5_3_route_drc.rpt)"
+}
+
+# Timing after the ECO, extracted again
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $eco_dir/eco.spef
+}
+timing_summary 5_3_eco $corners
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_3_eco.electrical.rpt
+write_stage 5_3_eco.odb

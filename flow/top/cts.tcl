@@ -1,0 +1,299 @@
+source $::env(FLOW_DIR)/backend/load.tcl
+
+# Top clock tree
+# The top's registers sit in a spine 40 um wide and the die's height tall,
+# between the partitions. The stock tree builder spread them over 350 ps
+# there, so the spine gets a trunk of its own: a buffer at the port, a chain
+# to the die's middle and a binary tree along the spine to eight taps, every
+# tap the same length of wire and the same buffers from the port. The tree
+# builder then makes the local trees below the taps and behind the clock
+# gates. Each partition pair has its own chain from the port, and the chains
+# are padded so that the partitions' registers meet the top's.
+
+set corners {slow fast}
+set sdc $::env(MODE_SDC)
+load_design 3_place.odb $sdc $corners
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_master BUFx12f_ASAP7_75t_$primary_vt
+set delay_master BUFx12_ASAP7_75t_$primary_vt
+
+proc to_dbu {microns} {
+  return [expr {round($microns * $::dbu)}]
+}
+
+# A buffer at (x, y) um, fed from a net, driving a new net
+proc trunk_buffer {name input_net x y {master ""}} {
+  if {$master eq ""} {
+    set master $::trunk_master
+  }
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [to_dbu $x] [to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# A chain of buffers from a net to (x, y), one every step um along y
+proc trunk_chain {name input_net x y_from y_to step} {
+  set count [expr {max(1, int(ceil(abs($y_to - $y_from) / $step)))}]
+  set net $input_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set y [expr {$y_from + ($y_to - $y_from) * $index / double($count)}]
+    set net [trunk_buffer ${name}_$index $net $x $y]
+  }
+  return $net
+}
+
+# Delay buffers put in series between a net and all its loads
+set pad_count 0
+proc pad_net {net count} {
+  global pad_count
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  foreach load $loads {
+    $load disconnect
+  }
+  set end $net
+  for {set index 0} {$index < $count} {incr index} {
+    set end [trunk_buffer clkpad_[incr pad_count] $end [expr {$x / double($::dbu)}] \
+      [expr {$y / double($::dbu)}] $::delay_master]
+  }
+  foreach load $loads {
+    $load connect $end
+  }
+}
+
+# Partition clock pins and the top's sinks off the port's net
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bcc_channel"} {
+    set iterm [$inst findITerm clk]
+    lappend partition_pins $iterm
+    $iterm disconnect
+  }
+}
+set sinks {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "CLK"} {
+    fail "clk drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName], which is no clock pin"
+  }
+  lappend sinks $iterm
+  $iterm disconnect
+}
+puts "cts: [llength $sinks] sinks and [llength $partition_pins] partitions on the port's net"
+
+# Spine
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_height [expr {[$die dy] / double($dbu)}]
+set west_edge 0
+set east_edge 1e9
+foreach iterm $partition_pins {
+  set box [[$iterm getInst] getBBox]
+  if {[[$iterm getInst] getOrient] eq "R0"} {
+    set west_edge [expr {max($west_edge, [$box xMax] / double($dbu))}]
+  } else {
+    set east_edge [expr {min($east_edge, [$box xMin] / double($dbu))}]
+  }
+}
+set spine_x [expr {($west_edge + $east_edge) / 2.0}]
+set port_y [expr {[$core yMin] / double($dbu) + 1.0}]
+set port_x [expr {[[$port getBBox] xMin] / double($dbu)}]
+
+# Port buffer and chain to the die's middle
+set source_net [trunk_buffer clkbuf_port $port_net $port_x $port_y BUFx16f_ASAP7_75t_$primary_vt]
+set middle_y [expr {$die_height / 2.0}]
+set chain_step 60.0
+set middle_net [trunk_chain clkbuf_spine $source_net $spine_x $port_y [expr {$middle_y - $chain_step}] $chain_step]
+set root_net [trunk_buffer clkbuf_root $middle_net $spine_x $middle_y]
+
+# Binary tree to the taps
+set levels 3
+set nodes [list [list $root_net $middle_y]]
+for {set level 1} {$level <= $levels} {incr level} {
+  set offset [expr {$die_height / pow(2, $level + 1)}]
+  set next {}
+  foreach node $nodes {
+    lassign $node net y
+    foreach side {-1 1} {
+      set child_y [expr {$y + $side * $offset}]
+      set child [trunk_buffer clkbuf_tree_${level}_[llength $next] $net $spine_x $child_y]
+      lappend next [list $child $child_y]
+    }
+  }
+  set nodes $next
+}
+set tap_pitch [expr {$die_height / [llength $nodes]}]
+set tap_nets {}
+foreach node [lsort -real -index 1 $nodes] {
+  lappend tap_nets [lindex $node 0]
+}
+
+# Sinks to the tap of their band
+set tap_loads [dict create]
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] found x y
+  set tap [expr {min([llength $tap_nets] - 1, max(0, int($y / double($dbu) / $tap_pitch)))}]
+  $iterm connect [lindex $tap_nets $tap]
+  dict incr tap_loads $tap
+}
+puts "cts: sinks a tap, south to north: [lmap tap [lsort -integer [dict keys $tap_loads]] {dict get $tap_loads $tap}]"
+
+# Partition chains, one a pair, each pin with a buffer beside it
+set pairs [dict create]
+foreach iterm $partition_pins {
+  lassign [$iterm getAvgXY] found x y
+  dict lappend pairs [expr {round($y / double($dbu))}] $iterm
+}
+set pair_nets [dict create]
+set pair_index 0
+foreach pair_y [lsort -integer [dict keys $pairs]] {
+  set pair_net [trunk_chain clkbuf_pair${pair_index} $source_net $spine_x $port_y $pair_y $chain_step]
+  foreach iterm [dict get $pairs $pair_y] {
+    lassign [$iterm getAvgXY] found x y
+    set pin_x [expr {$x / double($dbu)}]
+    set buffer_x [expr {$pin_x < $spine_x ? $pin_x + 2.0 : $pin_x - 4.0}]
+    set name clkbuf_[[$iterm getInst] getName]
+    set net [trunk_buffer $name $pair_net $buffer_x [expr {$y / double($dbu)}]]
+    $iterm connect $net
+  }
+  dict set pair_nets $pair_index [list $pair_net [dict get $pairs $pair_y]]
+  incr pair_index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Local trees below the taps and behind the gates
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend gated_nets [$net getName]
+    }
+  }
+}
+set tree_nets [concat [lmap net $tap_nets {$net getName}] $gated_nets]
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+estimate_parasitics -placement
+reread_constraints $sdc
+
+# Clock gate drive
+# As in the partition, a gate with too soft an edge is sized up.
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+for {set pass 0} {$pass < [llength $gate_sizes]} {incr pass} {
+  set resized 0
+  foreach pin [get_pins -hierarchical */GCLK] {
+    if {[get_property $pin slew_max] <= 80} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set size [lindex [split [[$inst getMaster] getName] _] 0]
+    set next [lindex $gate_sizes [expr {[lsearch $gate_sizes $size] + 1}]]
+    if {$next eq "" || [lsearch $gate_sizes $size] < 0} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster ${next}_ASAP7_75t_$primary_vt]
+    incr resized
+  }
+  puts "cts: pass $pass sized up $resized clock gates"
+  if {$resized == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Alignment of the partitions with the top
+# Pads go ahead of the earlier side: the south pair's chain against the north
+# pair's, then the top's root against the partitions' registers. Each round
+# takes the delay of one pad from what the last one gave.
+source $::env(FLOW_DIR)/backend/partition_clock.tcl
+set insertion [liberty_insertion $::env(EXTRA_LIBS_SLOW)]
+proc pin_mean {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [pin_arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+set pad_delay 30.0
+set report [open $report_dir/4_1_partition_clock.txt w]
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals {}
+  dict for {index entry} $pair_nets {
+    lappend arrivals [pin_mean [lindex $entry 1]]
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set partition_registers [expr {$latest + $insertion}]
+  set top_mean [mean_clock_arrival clk slow]
+  set line [format "round %d: top mean %.1f ps, partition pins %s ps, partition registers %.1f ps" $round \
+    $top_mean [join [lmap arrival $arrivals {format %.1f $arrival}] " / "] $partition_registers]
+  puts "cts: $line"
+  puts $report $line
+  set padded 0
+  dict for {index entry} $pair_nets {
+    set count [expr {int(floor(($latest - [lindex $arrivals $index]) / $pad_delay))}]
+    if {$count > 0} {
+      pad_net [lindex $entry 0] $count
+      incr padded $count
+    }
+  }
+  set count [expr {int(floor(($partition_registers - $top_mean) / $pad_delay))}]
+  if {$count > 0} {
+    pad_net $middle_net $count
+    incr padded $count
+  } elseif {$count < 0} {
+    dict for {index entry} $pair_nets {
+      pad_net [lindex $entry 0] [expr {-$count}]
+    }
+    incr padded [expr {-$count}]
+  }
+  if {$padded == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set line [format "final: top mean %.1f ps, partition registers %.1f ps (view insertion %.1f ps)" \
+  [mean_clock_arrival clk slow] [expr {[pin_mean $partition_pins] + $insertion}] $insertion]
+puts "cts: $line"
+puts $report $line
+foreach iterm $partition_pins {
+  puts $report [format "%s clock pin %.1f ps" [[$iterm getInst] getName] [pin_arrival $iterm]]
+}
+close $report
+
+report_clock_latency -clocks [all_clocks] > $report_dir/4_1_tree.latency.rpt
+timing_summary 4_1_tree $corners
+
+# Timing repair at both corners
+# Case analysis doesn't reach through the buffers and gates edited above
+# until the constraints are read again.
+reread_constraints $sdc
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN_PS)] ? $::env(HOLD_MARGIN_PS) : 10}]
+repair_design
+repair_timing -setup -repair_tns 100 -max_iterations 600 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+timing_summary 4_1_cts $corners
+write_timing_reports 4_1_cts $corners
+write_stage 4_1_cts.odb
