@@ -52,9 +52,9 @@ define expect_failure
 endef
 
 .PHONY: ci test sim signoff signoff-function signoff-early signoff-bcc_channel signoff-bcc_top \
-        check-floorplan check-slvt check-channels check-idle-power check-flat-timing \
+        check-floorplan check-slvt check-channels check-idle-power check-clock-tree check-flat-timing \
         faults faults-ci fault-floorplan fault-slvt fault-channels fault-idle-power \
-        fault-flat-timing
+        fault-clock-tree fault-flat-timing
 
 ci: test xstate-sim fault-xstate-sim signoff-function channel-flow signoff-early check-floorplan check-slvt faults-ci
 
@@ -93,7 +93,7 @@ signoff-bcc_top: signoff-bcc_channel
 	$(SIGNOFF) run signoff/bcc_top.toml -j $(SIGNOFF_JOBS)
 
 signoff: signoff-bcc_top check-floorplan check-slvt check-channels check-idle-power \
-         check-flat-timing faults
+         check-clock-tree check-flat-timing faults
 
 # Own checks of the targets that signoff doesn't measure
 check-floorplan:
@@ -109,14 +109,20 @@ check-channels:
 	  2>&1 | grep -v ORD-0039)
 
 check-idle-power:
-	$(call own_check,idle_power,$(PYTHON) scripts/checks/check_idle_power.py)
+	$(call own_check,idle_power,$(PYTHON) scripts/checks/check_idle_power.py $(CHANNEL_FINAL_DIR))
+
+check-clock-tree:
+	$(call own_check,clock_tree_channel,$(PYTHON) scripts/checks/check_clock_tree.py --level bcc_channel \
+	  --build $(CHANNEL_BUILD) --out build/checks/clock_tree/bcc_channel)
+	$(call own_check,clock_tree_top,$(PYTHON) scripts/checks/check_clock_tree.py --level bcc_top \
+	  --build $(TOP_BUILD) --views $(CHANNEL_VIEW_DIR) --out build/checks/clock_tree/bcc_top)
 
 check-flat-timing:
-	$(call own_check,flat_timing,$(PYTHON) scripts/checks/check_flat_timing.py)
+	$(call own_check,flat_timing,$(PYTHON) scripts/checks/check_flat_timing.py $(TOP_BUILD) $(CHANNEL_BUILD))
 
 # Each own check seen to fail on a bad input
-faults-ci: fault-floorplan fault-slvt fault-idle-power fault-flat-timing
-faults: faults-ci fault-channels
+faults-ci: fault-floorplan fault-slvt
+faults: faults-ci fault-channels fault-idle-power fault-clock-tree fault-flat-timing
 
 fault-floorplan:
 	@mkdir -p $(FAULTS_OUT)
@@ -135,8 +141,16 @@ fault-channels:
 	$(call expect_failure,channel_widths,$(OPENROAD_PY) scripts/checks/check_channels.py \
 	  $(FAULTS_OUT)/top_wide_channel.odb,FAIL channel)
 
-fault-idle-power:
-	$(call expect_failure,idle_power,$(PYTHON) scripts/checks/check_idle_power.py,FAIL idle_power)
+fault-idle-power: fault-idle-power-bad
+
+fault-clock-tree:
+	$(call expect_failure,clock_tree,$(PYTHON) scripts/checks/check_clock_tree.py --level bcc_channel \
+	  --build $(CHANNEL_BUILD) --corners slow --modes func --sdc func=tests/faults/clock_slew_tight.sdc \
+	  --out $(FAULTS_OUT)/clock_tree,FAIL clock_tree slew)
 
 fault-flat-timing:
-	$(call expect_failure,flat_timing,$(PYTHON) scripts/checks/check_flat_timing.py,FAIL flat_timing)
+	@mkdir -p $(FAULTS_OUT)
+	$(PYTHON) tests/faults/strip_spef.py $(CHANNEL_BUILD)/parasitics/slow.spef $(FAULTS_OUT)/channel_one_net.spef
+	$(call expect_failure,flat_timing,$(PYTHON) scripts/checks/check_flat_timing.py $(TOP_BUILD) $(CHANNEL_BUILD) \
+	  --corners slow --modes func --instance-spef u_ch2=$(FAULTS_OUT)/channel_one_net.spef \
+	  --out $(FAULTS_OUT)/flat_timing,drivers without parasitics)

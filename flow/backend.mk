@@ -39,7 +39,7 @@ RAM_LEFS  := $(foreach macro,fakeram7_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef
 LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 .PHONY: FORCE channel-cts channel-route channel-eco channel-final channel-views channel-picture \
-        top-cts top-route top-eco top-final top-picture flat-gds
+        top-cts top-route top-eco top-final top-picture flat-gds power-sources
 
 # Stamp of a stage: hashes of its input files, then its settings
 ifndef stamp
@@ -72,7 +72,11 @@ CHANNEL_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(CHANNEL) LEVEL_MACROS="fakera
   FLOW_THREADS=$(BACKEND_THREADS) BUILD_DIR=$(CHANNEL_BUILD) ROUTE_TOP=M6 \
   MODE_SDC=$(CHANNEL_SDC) SHIFT_SDC=constraints/$(CHANNEL).shift.sdc TMPDIR=/tmp $(ROUTE_LIMIT_ENV)
 
-TOP_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(TOP) LEVEL_MACROS= \
+# The top's clock nets take new paths in detailed routing, which moved its
+# fast-corner hold by 23 ps in a trial, so its repairs keep a wider margin.
+TOP_HOLD_MARGIN_PS := 25
+
+TOP_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(TOP) LEVEL_MACROS= HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
   FLOW_THREADS=$(BACKEND_THREADS) BUILD_DIR=$(TOP_BUILD) ROUTE_TOP=M7 \
   MODE_SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
   EXTRA_LIBS_SLOW=$(CHANNEL_VIEW_DIR)/$(CHANNEL)_slow.lib \
@@ -153,7 +157,7 @@ TOP_CTS_IN := $(TOP_BUILD)/3_place.odb $(BACKEND_COMMON) $(FLOW_DIR)/top/cts.tcl
   $(BACKEND_DIR)/partition_clock.tcl $(BACKEND_DIR)/hold_shift.tcl $(TOP_SDC_FILES) $(CHANNEL_VIEW_LIBS)
 
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/3_place.odb $(CHANNEL_VIEW_LEF) FORCE
-	$(call stamp,$(TOP_CTS_IN),cts)
+	$(call stamp,$(TOP_CTS_IN),cts hold $(TOP_HOLD_MARGIN_PS))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
 	$(call backend_session,$(TOP),$(TOP_BUILD),4_1_cts,$(FLOW_DIR)/top/cts.tcl,$(TOP_BACKEND_ENV))
@@ -164,7 +168,7 @@ TOP_GLOBAL_ROUTE_IN := $(TOP_BUILD)/4_cts.odb $(BACKEND_COMMON) $(BACKEND_DIR)/r
   $(CHANNEL_VIEW_LIBS)
 
 $(TOP_BUILD)/stamps/global_route: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(TOP_GLOBAL_ROUTE_IN),global_route)
+	$(call stamp,$(TOP_GLOBAL_ROUTE_IN),global_route hold $(TOP_HOLD_MARGIN_PS))
 
 $(TOP_BUILD)/5_1_global.odb: $(TOP_BUILD)/stamps/global_route
 	$(call backend_session,$(TOP),$(TOP_BUILD),5_1_global,$(BACKEND_DIR)/route_global.tcl,$(TOP_BACKEND_ENV))
@@ -210,6 +214,14 @@ $(TOP_BUILD)/$(TOP)_flat.gds: $(TOP_BUILD)/final.gds $(BACKEND_DIR)/gds.py
 	@$(KLAYOUT_PYTHON) $(BACKEND_DIR)/gds.py $(TOP_GDS_ARGS) --flatten --out $@ \
 	  > $(TOP_BUILD)/logs/6_flat_gds.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/6_flat_gds.log; rm -f $@; exit 1; }
+
+# Feed points of the static drop runs, for the sign-off settings: the top's
+# bumps, and the M7 crossings over a partition from the top's grid
+power-sources: $(TOP_BUILD)/2_2_pdn.odb scripts/flow/power_sources.py
+	$(PYTHON) scripts/flow/power_sources.py top --bumps $(TOP_BUILD)/reports/bumps.csv \
+	  --out signoff/$(TOP).power.toml
+	$(OPENROAD) -python -no_splash -exit scripts/flow/power_sources.py partition \
+	  --odb $(TOP_BUILD)/2_2_pdn.odb --out signoff/$(CHANNEL).power.toml
 
 # Layout pictures
 runs/$(CHANNEL)_layout.png: $(CHANNEL_BUILD)/final.gds $(BACKEND_DIR)/picture.py

@@ -1,4 +1,4 @@
-include = "signoff/bcc_channel.limits.toml"
+include = ["signoff/bcc_channel.limits.toml", "signoff/bcc_channel.power.toml"]
 design = "designs/bcc_channel.json"
 
 [files]

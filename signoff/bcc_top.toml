@@ -1,4 +1,4 @@
-include = "signoff/bcc_top.limits.toml"
+include = ["signoff/bcc_top.limits.toml", "signoff/bcc_top.power.toml"]
 design = "design.json"
 related_clocks = [["clk", "clk_axi"]]
 

@@ -62,27 +62,6 @@ if {$hold_misses == 0 && $electrical_misses == 0 && [llength $bare_inputs] == 0}
   exit 0
 }
 
-# Pins of every net, with the place of each cell
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
-      [$inst getOrient] [[$inst getMaster] getName]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [list port [$bterm getName]]
-  }
-  return [lsort $pins]
-}
-
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  dict set before [$net getName] [net_signature $net]
-}
 set placed [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -91,12 +70,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repairs
-global_route -start_incremental
 set inputs_before [llength [$block getInsts]]
 buffer_ports -inputs
 puts "eco: [expr {[llength [$block getInsts]] - $inputs_before}] input buffers"
-repair_design -slew_margin 10
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 5}]
+repair_design -slew_margin 20
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 10}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # New and resized cells legalised around the others
@@ -114,26 +92,25 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of the touched nets
-set touched 0
+# Route again, whole
+# An incremental global route in a fresh session lost the connectivity of
+# repaired nets (GRT checkConnectivity), and the detailed router rips up every
+# net in its first pass anyway, so the ECO routes the whole level again from
+# new guides. Layer adjustments as in the global-route stage.
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
 }
-puts "eco: $touched nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
-
-# Detailed route of the touched nets
+set route_top [lindex $route_layers 1]
+foreach {layer adjustment} {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20} {
+  if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] <= \
+      [[[ord::get_db_tech] findLayer $route_top] getRoutingLevel]} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+pin_access
+global_route -congestion_report_file $report_dir/5_3_congestion.rpt -allow_congestion
 detailed_route -output_drc $report_dir/5_3_route_drc.rpt -verbose 1
 set antenna_nets [check_antennas -report_file $report_dir/5_3_antennas.rpt]
 if {$antenna_nets > 0} {

@@ -1,11 +1,386 @@
 """Idle standard-cell power against full load, in the blanked frame and in line flybacks."""
 
+import argparse
+import glob
+import hashlib
+import json
+import os
+import re
+import subprocess
 import sys
 
-# The specification allows at most 15% of full load in each idle window. The
-# windows come from the workload run's FIGURE marks, and their power from the
-# final netlist with extracted parasitics, which no run has produced yet.
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "power"))
+sys.path.insert(0, os.path.join(HERE, "..", "sim"))
+import cell_models  # noqa: E402
+import netlist  # noqa: E402
+
+# The specification allows at most 15% of full load in each idle window
 IDLE_LIMIT = 0.15
 
-print(f"FAIL idle_power: not run yet (each idle window must stay within {100 * IDLE_LIMIT:.0f}% of full load)")
-sys.exit(1)
+PARTITION = "bcc_channel"
+TOP_FINAL_DIR = "build/bcc_top"
+INSTANCE = "u_ch0"
+GATE_MODULE = "bcc_channel_final"
+MACROS = ("fakeram7_128x64", "fakeram7_256x32")
+MACRO_MODELS = ("tb/models/fakeram7_128x64.sv", "tb/models/fakeram7_256x32.sv")
+FLAVOURS = ("RVT", "LVT", "SLVT")
+WORKLOAD = ("+test=workload", "+period_ns=1.0")
+SEED = 1
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+
+# Pins left without VCD activity get a guessed default from OpenSTA, so almost
+# every pin must be found in the dump
+MIN_ANNOTATED = 0.99
+
+# Window name, and the FIGURE lines that give its start and end
+WINDOWS = (("full", "full_start_ns", "full_end_ns"),
+           ("blank", "blank_start_ns", "blank_end_ns"),
+           ("flyback", "flyback_start_ns", "flyback_end_ns"))
+
+
+class PowerError(Exception):
+    pass
+
+
+def run(command, log, timeout, environment=None):
+    with open(log, "w") as handle:
+        handle.write(" ".join(command) + "\n")
+        handle.flush()
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout,
+                                    env=dict(os.environ, TMPDIR="/tmp", **(environment or {})))
+        except subprocess.TimeoutExpired:
+            handle.write(f"timed out after {timeout} s\n")
+            raise PowerError(f"{command[0]} ran past {timeout} s, see {log}")
+    if result.returncode != 0:
+        raise PowerError(f"{os.path.basename(command[0])} failed, see {log}")
+    with open(log) as handle:
+        return handle.read()
+
+
+def liberty_files(corner_tag):
+    folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
+    files = []
+    for flavour in FLAVOURS:
+        files += [f"{folder}/asap7sc7p5t_AO_{flavour}_{corner_tag}_nldm_211120.lib.gz",
+                  f"{folder}/asap7sc7p5t_INVBUF_{flavour}_{corner_tag}_nldm_220122.lib.gz",
+                  f"{folder}/asap7sc7p5t_OA_{flavour}_{corner_tag}_nldm_211120.lib.gz",
+                  f"{folder}/asap7sc7p5t_SIMPLE_{flavour}_{corner_tag}_nldm_211120.lib.gz",
+                  f"{folder}/asap7sc7p5t_SEQ_{flavour}_{corner_tag}_nldm_220123.lib"]
+    for path in files:
+        if not os.path.exists(path):
+            raise PowerError(f"no Liberty file {path}")
+    return files
+
+
+def design_files():
+    """RTL of the top without its own file, and the bench, as design.json lists them."""
+    with open("design.json") as handle:
+        design = json.load(handle)
+    sources = []
+    for pattern in design["files"] + design["bench"]["files"]:
+        matches = sorted(glob.glob(pattern))
+        if not matches:
+            raise PowerError(f"design.json names {pattern}, which matches nothing")
+        sources += [match for match in matches if match not in sources]
+    if "rtl/bcc_top.sv" not in sources:
+        raise PowerError("design.json does not list rtl/bcc_top.sv")
+    bench = [path for path in sources if path in design["bench"]["files"]]
+    rtl = [path for path in sources if path not in bench and path != "rtl/bcc_top.sv"]
+    return rtl, bench
+
+
+def prepare_sources(final_netlist, folder):
+    """Gate-level partition under its own module name, and a top that puts it at u_ch0 alone."""
+    with open(final_netlist) as handle:
+        text = handle.read()
+    renamed, count = re.subn(rf"^module\s+{PARTITION}\s*\(", f"module {GATE_MODULE} (", text, flags=re.M)
+    if count != 1:
+        raise PowerError(f"{final_netlist} does not hold module {PARTITION} once")
+    gate_netlist = os.path.join(folder, f"{GATE_MODULE}.v")
+    with open(gate_netlist, "w") as handle:
+        handle.write(renamed)
+
+    with open("rtl/bcc_top.sv") as handle:
+        top = handle.read()
+    top, count = re.subn(rf"^(\s*){PARTITION}(\s+{INSTANCE}\s*\()", rf"\1{GATE_MODULE}\2", top, flags=re.M)
+    if count != 1:
+        raise PowerError(f"rtl/bcc_top.sv has no instance {INSTANCE} of {PARTITION}")
+    top_copy = os.path.join(folder, "bcc_top.sv")
+    with open(top_copy, "w") as handle:
+        handle.write(f"// Generated by scripts/checks/check_idle_power.py: {INSTANCE} is the final netlist\n" + top)
+
+    try:
+        modules = netlist.read(gate_netlist)
+    except (OSError, netlist.NetlistError) as error:
+        raise PowerError(f"unreadable netlist: {error}") from error
+    masters = {instance.master for instance in modules[GATE_MODULE].instances.values()}
+    missing_macros = set(MACROS) - masters
+    if missing_macros:
+        raise PowerError(f"{final_netlist} has no {', '.join(sorted(missing_macros))}")
+    masters -= set(MACROS)
+    masters.add("ICGx1_ASAP7_75t_R")
+    models = os.path.join(folder, "cells.sv")
+    try:
+        cell_models.write_models(liberty_files("TT"), masters, models)
+    except (OSError, cell_models.LibertyError) as error:
+        raise PowerError(f"cell models: {error}") from error
+    return gate_netlist, top_copy, models
+
+
+def build(folder, sources, timeout):
+    """Verilator build of the bench, done again only when a source changes."""
+    objects = os.path.join(folder, "obj")
+    binary = os.path.join(objects, "power_bench")
+    command = ["verilator", "--cc", "--exe", "--timing", "--trace", "--trace-underscore", "--timescale", "1ns/1ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN",
+               "--x-initial", "unique", "--x-assign", "unique", "--verilate-jobs", "2",
+               "--output-groups", "2", "--output-split-cfuncs", "1000",
+               "--top-module", "bcc_tb", "--Mdir", objects, "-o", "power_bench", *sources,
+               "tb/power/trace.vlt", "tb/power/power_main.cpp"]
+    digest = hashlib.sha256(" ".join(command).encode())
+    for path in sources + ["tb/power/trace.vlt", "tb/power/power_main.cpp"]:
+        with open(path, "rb") as handle:
+            digest.update(handle.read())
+    stamp = os.path.join(folder, "build.stamp")
+    if os.path.exists(binary) and os.path.exists(stamp):
+        with open(stamp) as handle:
+            if handle.read().strip() == digest.hexdigest():
+                return binary, "reused"
+    if os.path.exists(stamp):
+        os.remove(stamp)
+    run(command, os.path.join(folder, "verilate.log"), timeout)
+    run(["make", "-s", "-C", objects, "-f", "Vbcc_tb.mk", "-j", "2", "OPT_FAST=-O1", "OPT_GLOBAL=-O1",
+         "OPT_SLOW=-O0"], os.path.join(folder, "compile.log"), timeout)
+    with open(stamp, "w") as handle:
+        handle.write(digest.hexdigest() + "\n")
+    return binary, "built"
+
+
+def simulate(binary, log, timeout, windows=(), vcd_folder=None):
+    command = [binary, *WORKLOAD, "+verilator+rand+reset+2", f"+verilator+seed+{SEED}"]
+    if windows:
+        command.append(f"+vcd_dir={vcd_folder}")
+        command += [f"+window={name}:{start}:{end}" for name, start, end in windows]
+    output = run(command, log, timeout)
+    lines = [line.strip() for line in output.splitlines()]
+    if "BENCH PASS" not in lines or "BENCH FAIL" in lines:
+        raise PowerError(f"the workload run on the final netlist did not pass, see {log}")
+    figures = {}
+    for line in lines:
+        match = re.match(r"FIGURE (\w+) (-?\d+)$", line)
+        if match:
+            figures[match.group(1)] = int(match.group(2))
+    return figures, lines
+
+
+def window_times(figures, choice):
+    windows = []
+    for name, start_figure, end_figure in choice:
+        for figure in (start_figure, end_figure):
+            if figure not in figures:
+                raise PowerError(f"the workload run printed no FIGURE {figure}")
+        start, end = figures[start_figure], figures[end_figure]
+        if end <= start:
+            raise PowerError(f"window {name} is empty ({start} to {end} ns)")
+        windows.append((name, start, end))
+    ordered = sorted(windows, key=lambda window: window[1])
+    for before, after in zip(ordered, ordered[1:]):
+        if after[1] < before[2]:
+            raise PowerError(f"windows {before[0]} and {after[0]} overlap")
+    return windows
+
+
+def parse_power(text, window):
+    """Group rows of report_power in watts, and the count of pins annotated from the VCD."""
+    match = re.search(rf"POWER window {window}\n(.*?)POWER end {window}", text, re.S)
+    if match is None:
+        raise PowerError(f"no power report for window {window}")
+    block = match.group(1)
+    groups = {}
+    for group in GROUPS:
+        row = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", block, re.M)
+        if row is None:
+            raise PowerError(f"power report of {window} has no {group} row")
+        try:
+            groups[group] = [float(value) for value in row.groups()]
+        except ValueError as error:
+            raise PowerError(f"power report of {window}: unparsed {group} row") from error
+    annotated = re.search(r"^vcd\s+(\d+)", block, re.M)
+    unannotated = re.search(r"^unannotated\s+(\d+)", block, re.M)
+    if annotated is None or unannotated is None:
+        raise PowerError(f"no activity annotation summary for window {window}")
+    return groups, int(annotated.group(1)), int(unannotated.group(1))
+
+
+def vcd_changes(path):
+    """Value changes after the initial dump, to catch a window with no activity at all."""
+    stamps = 0
+    changes = 0
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#"):
+                stamps += 1
+            elif stamps > 1 and line[:1] in "01bB":
+                changes += 1
+    return changes
+
+
+def measure_level(final_dir, out, model_folder, windows_choice, timeout):
+    """Simulate the workload with the final netlist at u_ch0 and report power in each window."""
+    files = {"netlist": os.path.join(final_dir, "final.v"), "database": os.path.join(final_dir, "final.odb"),
+             "constraints": os.path.join(final_dir, "final.sdc"),
+             "parasitics": os.path.join(final_dir, "parasitics", "typical.spef")}
+    for kind, path in files.items():
+        if not os.path.exists(path):
+            raise PowerError(f"no {kind} {path}")
+
+    # Bench with the gate-level partition, its model shared by runs on the same netlist
+    os.makedirs(model_folder, exist_ok=True)
+    gate_netlist, top_copy, models = prepare_sources(files["netlist"], model_folder)
+    rtl, bench = design_files()
+    sources = [models, *MACRO_MODELS, *rtl, top_copy, gate_netlist, *bench]
+    binary, how = build(model_folder, sources, timeout)
+    simulation = os.path.join(out, "sim")
+    os.makedirs(simulation, exist_ok=True)
+
+    # The first run finds the windows, the second dumps them
+    figures, _ = simulate(binary, os.path.join(simulation, "workload.log"), timeout)
+    windows = window_times(figures, windows_choice)
+    vcd_folder = os.path.join(out, "vcd")
+    os.makedirs(vcd_folder, exist_ok=True)
+    for name, _, _ in windows:
+        if os.path.exists(os.path.join(vcd_folder, f"{name}.vcd")):
+            os.remove(os.path.join(vcd_folder, f"{name}.vcd"))
+    traced, lines = simulate(binary, os.path.join(simulation, "workload_traced.log"), timeout, windows, vcd_folder)
+    if traced != figures:
+        raise PowerError("the traced run printed other figures than the first run")
+    for name, _, _ in windows:
+        if f"POWER window {name} cut short by the end of the run" in lines:
+            raise PowerError(f"window {name} was cut short by the end of the run")
+        path = os.path.join(vcd_folder, f"{name}.vcd")
+        if not os.path.exists(path):
+            raise PowerError(f"no VCD of window {name}")
+        if vcd_changes(path) == 0:
+            raise PowerError(f"no activity in the VCD of window {name}")
+
+    # Power in OpenROAD
+    reports = os.path.join(out, "reports")
+    os.makedirs(reports, exist_ok=True)
+    environment = {"POWER_ODB": files["database"], "POWER_SDC": files["constraints"],
+                   "POWER_SPEF": files["parasitics"], "POWER_MACROS": " ".join(MACROS),
+                   "POWER_SCOPE": f"TOP/bcc_tb/dut/{INSTANCE}", "POWER_REPORT_DIR": reports,
+                   "POWER_WINDOWS": " ".join(f"{name} {os.path.join(vcd_folder, name + '.vcd')}"
+                                             for name, _, _ in windows)}
+    text = run(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit",
+                os.path.join(HERE, "..", "power", "window_power.tcl")],
+               os.path.join(out, "power.log"), timeout, environment)
+    results = {}
+    for name, start, end in windows:
+        groups, annotated, unannotated = parse_power(text, name)
+        if annotated < MIN_ANNOTATED * (annotated + unannotated):
+            raise PowerError(f"window {name}: only {annotated} of {annotated + unannotated} pins have VCD activity")
+        results[name] = {"start": start, "end": end, "groups": groups, "annotated": annotated,
+                         "unannotated": unannotated}
+    return results, how, files, figures
+
+
+def cell_power(groups):
+    return groups["Total"][3] - groups["Macro"][3] - groups["Pad"][3]
+
+
+def write_report(path, level, files, results, ratios, how, figures, verdict):
+    rows = [("window", "from ns", "to ns", "sequential mW", "combinational mW", "clock mW", "cells mW",
+             "of full load", "VCD pins")]
+    for name, result in results.items():
+        groups = result["groups"]
+        rows.append((name, str(result["start"]), str(result["end"]), f"{1e3 * groups['Sequential'][3]:.3f}",
+                     f"{1e3 * groups['Combinational'][3]:.3f}", f"{1e3 * groups['Clock'][3]:.3f}",
+                     f"{1e3 * cell_power(groups):.3f}", f"{100 * ratios[name]:.1f}%", str(result["annotated"])))
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    border = "  ".join("=" * width for width in widths)
+    table = [border, "  ".join(cell.ljust(width) for cell, width in zip(rows[0], widths)).rstrip(), border]
+    table += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows[1:]]
+    table.append(border)
+    text = [f"Idle power of {level}", "=" * (14 + len(level)), "",
+            f"Standard-cell power of {INSTANCE} in the sustained workload run, with macros left out and leakage "
+            f"counted, at the typical corner (TT Liberty, {os.path.basename(files['parasitics'])}). The netlist "
+            f"is {files['netlist']} and the database {files['database']}. Activity comes from a zero-delay "
+            f"Verilator run of the testbench with {INSTANCE} replaced by that netlist (model {how}), dumped "
+            f"per window. Each idle window must stay within {100 * IDLE_LIMIT:.0f}% of full load.", "",
+            f"The run is {' '.join(WORKLOAD)} with seed {SEED}, and it passed the bench's own checks in "
+            f"{figures.get('cycles', 0)} cycles. A zero-delay run has no glitches, so the logic's share at full "
+            f"load is low and the idle ratios err high.", "",
+            *table, "", f"Result: {verdict}", "", top_note(), ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(text))
+
+
+def top_note():
+    needed = [os.path.join(TOP_FINAL_DIR, "final.v"), os.path.join(TOP_FINAL_DIR, "parasitics", "typical.spef")]
+    absent = [path for path in needed if not os.path.exists(path)]
+    if absent:
+        return f"The top's own cells are not measured, because the top has no {' and no '.join(absent)} yet."
+    return "The top's own cells are not measured by this check yet, although the top has a final netlist."
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("final_dir", nargs="?", default=f"build/{PARTITION}",
+                        help="folder with final.v, final.odb, final.sdc and parasitics/typical.spef")
+    parser.add_argument("--out", help="scratch and report folder; default build/idle_power/NAME")
+    parser.add_argument("--window", action="append", default=[], metavar="NAME=START:END",
+                        help="take a window from other FIGURE lines of the workload run")
+    parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+
+    choice = {name: (name, start, end) for name, start, end in WINDOWS}
+    for item in args.window:
+        match = re.match(r"(\w+)=(\w+):(\w+)$", item)
+        if match is None or match.group(1) not in choice:
+            raise PowerError(f"bad window {item}")
+        choice[match.group(1)] = match.groups()
+    name = os.path.basename(os.path.normpath(args.final_dir))
+    out = args.out or os.path.join("build/idle_power", name)
+    os.makedirs(out, exist_ok=True)
+
+    model_folder = os.path.join("build/idle_power/model", name)
+    results, how, files, figures = measure_level(args.final_dir, out, model_folder, list(choice.values()),
+                                                 args.timeout)
+    full = cell_power(results["full"]["groups"])
+    logic = results["full"]["groups"]["Combinational"]
+    if full <= 0 or logic[0] + logic[1] <= 0:
+        raise PowerError("no switching in the logic at full load")
+    ratios = {name: cell_power(result["groups"]) / full for name, result in results.items()}
+    print(f"{'window':<8} {'from ns':>8} {'to ns':>8} {'seq mW':>8} {'comb mW':>8} {'clock mW':>8} "
+          f"{'cells mW':>8} {'ratio':>6}")
+    for name, result in results.items():
+        groups = result["groups"]
+        print(f"{name:<8} {result['start']:>8} {result['end']:>8} {1e3 * groups['Sequential'][3]:>8.3f} "
+              f"{1e3 * groups['Combinational'][3]:>8.3f} {1e3 * groups['Clock'][3]:>8.3f} "
+              f"{1e3 * cell_power(result['groups']):>8.3f} {100 * ratios[name]:>5.1f}%")
+
+    over = [name for name in ("blank", "flyback") if ratios[name] > IDLE_LIMIT]
+    summary = (f"full {1e3 * full:.3f} mW, blank {100 * ratios['blank']:.1f}%, "
+               f"flyback {100 * ratios['flyback']:.1f}% (limit {100 * IDLE_LIMIT:.0f}%)")
+    verdict = f"{'FAIL' if over else 'PASS'} idle_power {PARTITION}: {summary}"
+    if over:
+        verdict += f", over in {', '.join(over)}"
+    report = os.path.join(out, "idle_power.rst")
+    write_report(report, PARTITION, files, results, ratios, how, figures, verdict)
+    print(f"report: {report}")
+    print(f"note: {top_note()}")
+    print(verdict)
+    return 1 if over else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (PowerError, OSError, subprocess.SubprocessError) as error:
+        print(f"FAIL idle_power: {error}")
+        sys.exit(1)
+    except Exception as error:
+        print(f"FAIL idle_power: the check crashed ({type(error).__name__}: {error})")
+        raise
