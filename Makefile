@@ -52,9 +52,9 @@ define expect_failure
 endef
 
 .PHONY: ci test sim signoff signoff-function signoff-early signoff-bcc_channel signoff-bcc_top \
-        check-floorplan check-slvt check-channels check-idle-power check-clock-tree check-flat-timing \
+        check-floorplan check-slvt check-channels check-idle-power check-clock-tree check-bus-plan check-flat-timing \
         faults faults-ci fault-floorplan fault-slvt fault-channels fault-idle-power \
-        fault-clock-tree fault-flat-timing
+        fault-clock-tree fault-bus-plan fault-flat-timing
 
 ci: test xstate-sim fault-xstate-sim signoff-function channel-flow signoff-early check-floorplan check-slvt faults-ci
 
@@ -93,7 +93,7 @@ signoff-bcc_top: signoff-bcc_channel
 	$(SIGNOFF) run signoff/bcc_top.toml -j $(SIGNOFF_JOBS)
 
 signoff: signoff-bcc_top check-floorplan check-slvt check-channels check-idle-power \
-         check-clock-tree check-flat-timing faults
+         check-clock-tree check-bus-plan check-flat-timing faults
 
 # Own checks of the targets that signoff doesn't measure
 check-floorplan:
@@ -117,12 +117,15 @@ check-clock-tree:
 	$(call own_check,clock_tree_top,$(PYTHON) scripts/checks/check_clock_tree.py --level bcc_top \
 	  --build $(TOP_BUILD) --views $(CHANNEL_VIEW_DIR) --out build/checks/clock_tree/bcc_top)
 
+check-bus-plan:
+	$(call own_check,bus_plan,$(PYTHON) scripts/checks/check_bus_plan.py $(TOP_BUILD) $(CHANNEL_VIEW_DIR))
+
 check-flat-timing:
 	$(call own_check,flat_timing,$(PYTHON) scripts/checks/check_flat_timing.py $(TOP_BUILD) $(CHANNEL_BUILD))
 
 # Each own check seen to fail on a bad input
 faults-ci: fault-floorplan fault-slvt
-faults: faults-ci fault-channels fault-idle-power fault-clock-tree fault-flat-timing
+faults: faults-ci fault-channels fault-idle-power fault-clock-tree fault-bus-plan fault-flat-timing
 
 fault-floorplan:
 	@mkdir -p $(FAULTS_OUT)
@@ -147,6 +150,13 @@ fault-clock-tree:
 	$(call expect_failure,clock_tree,$(PYTHON) scripts/checks/check_clock_tree.py --level bcc_channel \
 	  --build $(CHANNEL_BUILD) --corners slow --modes func --sdc func=tests/faults/clock_slew_tight.sdc \
 	  --out $(FAULTS_OUT)/clock_tree,FAIL clock_tree slew)
+
+fault-bus-plan:
+	@mkdir -p $(FAULTS_OUT)
+	$(OPENROAD_PY) tests/faults/cut_bus_wire.py $(TOP_BUILD)/final.odb $(FAULTS_OUT)/top_bus_cut.odb \
+	  2>&1 | grep -v ORD-0039
+	$(call expect_failure,bus_plan,$(PYTHON) scripts/checks/check_bus_plan.py $(TOP_BUILD) $(CHANNEL_VIEW_DIR) \
+	  --database $(FAULTS_OUT)/top_bus_cut.odb --out $(FAULTS_OUT)/bus_plan --table $(FAULTS_OUT)/bus_plan.rst,without a routed wire)
 
 fault-flat-timing:
 	@mkdir -p $(FAULTS_OUT)

@@ -505,31 +505,55 @@ under a 16 um pad. The top's own run decides whether the 2.0% holds.
 Clock tree
 ----------
 
-``clk`` enters at the middle of the south edge. The top builds a balanced
-trunk up the spine to the four partition clock pins, which sit at the middle
-of each partition's spine edge, and to the top's own registers in the south
-strip, along the spine and at the north edge. Each partition builds its own
-tree from its clock pin. The macro clock pins hang on the register tree
-behind their gates, not on a separate macro tree, so that macro and flop
-arrivals stay together.
+``clk`` enters at the middle of the south edge. The stock tree builder spread
+the top's registers over 455 ps in the tall, narrow spine (trial runs e1 to
+e7), so the top builds its trunk itself. A BUFx16f sits at the port, a chain
+of BUFx12f every 60 um runs up the spine to the die's middle, and from there a
+binary tree of BUFx12f along the spine reaches eight taps, each an eighth of
+the die's height apart, every tap behind the same wire length and buffers. The
+tree builder then makes only the local trees below the taps and behind the
+clock gates. Each partition pair has its own chain from the port buffer to a
+BUFx12f beside each clock pin.
+
+A partition's registers sit its own insertion delay behind its clock pin,
+read from its slow timing view (377 ps). The top measures its registers' mean
+arrival and the partition registers' arrival, and pads the earlier side with
+BUFx12 delay cells in rounds: first the south pair's chain up to the north
+pair's, then the top's trunk ahead of the middle up to the partitions. Port
+budgets count from the mean clock arrival at the registers, so both sides of
+every boundary port then see the same clock.
+
+Inside a partition the tree builder builds the tree from the clock pin. The
+SRAM clock gates are taken off the tree before it is built and hung on it
+afterwards at the registers' mean arrival, each with a BUFx12f in front of
+its SRAM's clock pin, because the builder put clock gates on a separate tree
+behind strings of delay buffers.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - value
-   * - clock slew at every clock pin, typical corner
+     - set by
+   * - clock transition at every pin of the tree, each corner
+     - 100 ps
+     - the mode SDCs (``set_max_transition -clock_path``), checked by
+       ``scripts/checks/check_clock_tree.py``
+   * - clock slew at every register clock pin, typical corner
      - 60 ps
+     - sign-off
    * - skew of registers on port paths
      - within 30 ps of the mean arrival
-   * - insertion delay, partition (est.)
-     - 250 ps
-   * - insertion delay, top to a partition's registers (est.)
-     - 350 ps
+     - sign-off
+   * - skew over all registers, partition / top
+     - 60 ps / 100 ps
+     - ``check_clock_tree.py``
+   * - insertion delay, partition / top
+     - 450 ps / 700 ps
+     - ``check_clock_tree.py``
 
-Port budgets count from the mean clock arrival at the registers. Each
-pipeline stage group and each macro is behind an ICG on its valid or access
-bit, and the ICGs take ``scan_en`` on their test enable.
+Each pipeline stage group and each macro is behind an ICG on its valid or
+access bit, and the ICGs take ``scan_en`` on their test enable.
 
 Idle power
 ~~~~~~~~~~

@@ -59,7 +59,7 @@ define backend_session
 	  > $(2)/logs/$(3).log 2>&1 \
 	  || { tail -n 30 $(2)/logs/$(3).log; echo "[$(1)] $(3) failed"; exit 1; }
 	@! grep -m 10 -E '^\[ERROR|\[FLOW ERROR\]|^Error:' $(2)/logs/$(3).log || { echo "[$(1)] $(3) failed"; exit 1; }
-	@grep -h -E '_(worst|tns)_ps|^route:|^cts:' $(2)/logs/$(3).log | sed 's/^/[$(1)]   /' || true
+	@grep -h -E '_(worst|tns)_ps|^route:|^cts:|^eco:' $(2)/logs/$(3).log | sed 's/^/[$(1)]   /' || true
 endef
 
 # Limits of the detailed-route gate, in ps; empty keeps the scripts' own
@@ -73,7 +73,8 @@ CHANNEL_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(CHANNEL) LEVEL_MACROS="fakera
   MODE_SDC=$(CHANNEL_SDC) SHIFT_SDC=constraints/$(CHANNEL).shift.sdc TMPDIR=/tmp $(ROUTE_LIMIT_ENV)
 
 # The top's clock nets take new paths in detailed routing, which moved its
-# fast-corner hold by 23 ps in a trial, so its repairs keep a wider margin.
+# fast-corner hold by 23 ps in a trial, so its repairs after the tree keep a
+# wider margin.
 TOP_HOLD_MARGIN_PS := 25
 
 TOP_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(TOP) LEVEL_MACROS= HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
@@ -114,12 +115,13 @@ $(CHANNEL_BUILD)/5_2_route.odb: $(CHANNEL_BUILD)/stamps/route
 	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),5_2_route,$(BACKEND_DIR)/route_detail.tcl,$(CHANNEL_BACKEND_ENV))
 
 # Partition: post-route ECO on extracted parasitics
-CHANNEL_ECO_IN := $(CHANNEL_BUILD)/5_2_route.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco.tcl $(CHANNEL_SDC)
+CHANNEL_ECO_IN := $(CHANNEL_BUILD)/5_2_route.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco_extract.tcl $(BACKEND_DIR)/eco.tcl $(CHANNEL_SDC)
 
 $(CHANNEL_BUILD)/stamps/eco: $(CHANNEL_BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(CHANNEL_ECO_IN),eco)
 
 $(CHANNEL_BUILD)/5_3_eco.odb: $(CHANNEL_BUILD)/stamps/eco
+	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),5_3_extract,$(BACKEND_DIR)/eco_extract.tcl,$(CHANNEL_BACKEND_ENV))
 	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),5_3_eco,$(BACKEND_DIR)/eco.tcl,$(CHANNEL_BACKEND_ENV))
 
 # Partition: fill, netlist, DEF, parasitics and GDS
@@ -157,7 +159,7 @@ TOP_CTS_IN := $(TOP_BUILD)/3_place.odb $(BACKEND_COMMON) $(FLOW_DIR)/top/cts.tcl
   $(BACKEND_DIR)/partition_clock.tcl $(BACKEND_DIR)/hold_shift.tcl $(TOP_SDC_FILES) $(CHANNEL_VIEW_LIBS)
 
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/3_place.odb $(CHANNEL_VIEW_LEF) FORCE
-	$(call stamp,$(TOP_CTS_IN),cts hold $(TOP_HOLD_MARGIN_PS))
+	$(call stamp,$(TOP_CTS_IN),cts)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
 	$(call backend_session,$(TOP),$(TOP_BUILD),4_1_cts,$(FLOW_DIR)/top/cts.tcl,$(TOP_BACKEND_ENV))
@@ -182,13 +184,14 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/route
 	$(call backend_session,$(TOP),$(TOP_BUILD),5_2_route,$(BACKEND_DIR)/route_detail.tcl,$(TOP_BACKEND_ENV))
 
 # Top: post-route ECO on extracted parasitics
-TOP_ECO_IN := $(TOP_BUILD)/5_2_route.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco.tcl $(TOP_SDC_FILES) \
+TOP_ECO_IN := $(TOP_BUILD)/5_2_route.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco_extract.tcl $(BACKEND_DIR)/eco.tcl $(TOP_SDC_FILES) \
   $(CHANNEL_VIEW_LIBS)
 
 $(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(TOP_ECO_IN),eco)
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco
+	$(call backend_session,$(TOP),$(TOP_BUILD),5_3_extract,$(BACKEND_DIR)/eco_extract.tcl,$(TOP_BACKEND_ENV))
 	$(call backend_session,$(TOP),$(TOP_BUILD),5_3_eco,$(BACKEND_DIR)/eco.tcl,$(TOP_BACKEND_ENV))
 
 # Top: fill, netlist, DEF, parasitics, and the GDS with the partition merged

@@ -74,3 +74,85 @@ that OpenROAD does not accept.
 Timing here is the flow's own, with two corners loaded in one session. It is
 not sign-off timing. Not run yet on r1: the sign-off command, DRC and LVS,
 IR drop, and the post-route ECO.
+
+Run r2: the partition again, with its pin, port and repair fixes
+-----------------------------------------------------------------
+
+Run r2 starts from the same RTL and netlist as r1 (43,768 cells) with four
+changes in the flow. The M6 pin shapes are 0.032 um tall, the wire's own
+width, since 0.064 um broke M6.W.3. Every input port gets a buffer at
+placement (``buffer_ports -inputs``). Repair at global route keeps a 15% slew
+margin, and after the last full global route, which gave the clock nets new
+paths, setup and hold are repaired once more on those wires. Placement came
+out as in p6 (-50.5 ps, 3.8% SLVT).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (r2)
+     - slow setup WNS ps
+     - slow setup TNS ps
+     - slow hold ps
+     - fast hold ps
+     - note
+   * - tree built, before repair
+     - -173.0
+     - -68,657
+     - -89.3
+     - -49.1
+     -
+   * - after setup and hold repair
+     - -15.6
+     - -269.9
+     - -75.7
+     - -40.1
+     - hold repair stopped on false ``scan_en`` paths, see below
+   * - global route
+     - -96.2
+     - -32,309
+     - -54.8
+     - -26.7
+     - overflow 0
+   * - after repair at global route
+     - -39.2
+     - -77.5
+     - +19.8
+     - +10.0
+     - 97 buffers, 187 hold buffers, overflow 0
+   * - detailed route, extracted
+     - -19.1
+     - -37.8
+     - +19.9
+     - +2.3
+     - 0 router violations, 331,030 um of wire, 55 min at 8 threads
+   * - post-route ECO
+     - -19.1
+     - -37.8
+     - +19.9
+     - +2.3
+     - one data cell one Vt slower, no new cell, no new route
+
+Timing here is the flow's, with the slow and fast corners in one session and
+the mode-free SDC. Sign-off's own figures are in channel_signoff.rst (run s2).
+
+In the tree stage, constants from ``scan_en`` stopped reaching the scan
+enables once the setup repair had edited the input buffer's net, so the hold
+repair saw 2,076 false misses from ``scan_en`` and inserted almost nothing. A
+fresh session on the same database shows no such path. Reading the
+constraints again ahead of the repair did not mend it, although the comment
+above that line in ``flow/backend/cts.tcl`` says it does. The global-route
+stage repaired the hold that this left, in a session of its own.
+
+The post-route ECO stage (``flow/backend/eco.tcl``) first reads the level's
+parasitics from a session of its own (``eco_extract.tcl``), since
+``extract_parasitics`` drops the router's patches from the block it runs on.
+A first version extracted in the ECO session itself and wrote that block,
+which gave sign-off 12,706 Min_Area markers on M2 and 13,621 V1 enclosure
+markers (run s2 before the fix). The stage swaps the Vt of cells whose
+footprint and wires stay as they are: data cells on hold paths within 5 ps
+go one flavour slower. Only what that leaves (hold or slew misses, inputs
+without a buffer) is repaired with new cells, after which the level is
+routed again whole, since an incremental global route in a fresh session lost
+the connectivity of repaired nets. On r2 one cell was swapped and nothing was
+left for new cells. Swapping the drivers of the clock nets with slow edges to
+SLVT was tried and dropped, since it brought fast-corner hold to -0.3 ps.

@@ -2,36 +2,68 @@ source $::env(FLOW_DIR)/backend/load.tcl
 
 # Post-route ECO
 # Hold and slew misses that show only with extracted wires, and input ports
-# that still meet logic directly, are mended on the routed database. Cells
-# already placed stay where they are, and only the nets whose pins changed or
-# moved are routed again.
+# that still meet logic directly, are mended on the routed database. Vt swaps
+# come first, since they keep every footprint and wire. What they leave is
+# repaired with new cells, and the level is then routed again.
 
-set corners {slow fast}
+set corners {slow typical fast}
 set ::clock_tree_built 1
-load_design 5_2_route.odb $::env(MODE_SDC) $corners
+load_design 5_3_named.odb $::env(MODE_SDC) $corners
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set eco_dir $build_dir/eco
-file mkdir $eco_dir
-
-# Clock buffers added by name from escaped instance names carry backslashes,
-# which the SPEF reader rejects, so those names are made plain.
-foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getInsts]] {
-  set name [$object getName]
-  if {[string first "\\" $name] >= 0 && [string match clkbuf_* $name]} {
-    $object rename [regsub -all {[^A-Za-z0-9_]+} $name _]
-  }
-}
-
-# Extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_dir/routed.spef
 foreach corner $corners {
   read_spef -corner $corner $eco_dir/routed.spef
 }
 timing_summary 5_3_before $corners
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_3_before.electrical.rpt
+
+# Vt swaps
+proc swap_flavour {inst flavour} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem current]} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $stem$flavour]
+  if {$current eq $flavour || $master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+# Data cells on paths within the hold margin go one flavour slower, one cell a
+# path and round, nearest the endpoint first.
+set swap_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 5}]
+set slower {SL L L R}
+set hold_swaps 0
+for {set round 0} {$round < 4} {incr round} {
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $swap_margin -sort_by_slack] {
+    foreach point [lreverse [get_property $path_end points]] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [regexp {^(SDF|DFF|ICG|fakeram)} [get_property $cell ref_name]]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour
+      if {[info exists flavour] && $flavour ne "R" && [swap_flavour $inst [dict get $slower $flavour]]} {
+        incr swapped
+        unset flavour
+        break
+      }
+      unset -nocomplain flavour
+    }
+  }
+  incr hold_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+puts "eco: $hold_swaps data cells swapped slower for hold"
+timing_summary 5_3_swapped $corners
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_3_before.electrical.rpt
 
 # What is left to mend
@@ -57,7 +89,7 @@ foreach bterm [$block getBTerms] {
 puts "eco: hold misses at $hold_misses corners, $electrical_misses electrical misses,\
   [llength $bare_inputs] inputs without a buffer"
 if {$hold_misses == 0 && $electrical_misses == 0 && [llength $bare_inputs] == 0} {
-  puts "eco: nothing to mend"
+  puts "eco: nothing left to mend by new cells"
   write_stage 5_3_eco.odb
   exit 0
 }
@@ -124,6 +156,7 @@ if {$drc_count > 0} {
 }
 
 # Timing after the ECO, extracted again
+write_stage 5_3_eco.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $eco_dir/eco.spef
 foreach corner $corners {
@@ -131,4 +164,3 @@ foreach corner $corners {
 }
 timing_summary 5_3_eco $corners
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_3_eco.electrical.rpt
-write_stage 5_3_eco.odb

@@ -286,7 +286,9 @@ timing_summary 4_1_tree $corners
 # Case analysis doesn't reach through the buffers and gates edited above
 # until the constraints are read again.
 reread_constraints $sdc
-set hold_margin [expr {[info exists ::env(HOLD_MARGIN_PS)] ? $::env(HOLD_MARGIN_PS) : 10}]
+# The wider margin of the later stages ran the hold repair here out of
+# buffers (RSZ-0060), so the tree keeps 10 ps.
+set hold_margin 10
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 600 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose

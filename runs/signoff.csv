@@ -1,0 +1,23 @@
+name,figure,value
+bcc_channel,bench_blank_end_ns,23591
+bcc_channel,bench_blank_start_ns,19057
+bcc_channel,bench_channel_skew_cycles,0
+bcc_channel,bench_cycles,36549
+bcc_channel,bench_flyback_end_ns,25945
+bcc_channel,bench_flyback_start_ns,25856
+bcc_channel,bench_full_end_ns,25855
+bcc_channel,bench_full_start_ns,24813
+bcc_channel,bench_latency_cycles,18
+bcc_channel,bench_samples_per_kcycle,4000
+bcc_channel,cell_area_um2,7138.18
+bcc_channel,core_area_um2,23464.2
+bcc_channel,die_area_um2,24074.5
+bcc_channel,excepted_endpoints,0
+bcc_channel,exceptions,2
+bcc_channel,hold_slack_ns,-0.000369
+bcc_channel,period_ns,1
+bcc_channel,power_mw,58.3746
+bcc_channel,setup_slack_ns,0.007121
+bcc_channel,synth_cells,43768
+bcc_channel,timed_endpoints,25846
+bcc_channel,wire_length_um,331030
