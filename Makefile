@@ -89,8 +89,10 @@ signoff-early: channel-flow top-netlist
 signoff-bcc_channel:
 	$(SIGNOFF) run signoff/bcc_channel.toml -j $(SIGNOFF_JOBS)
 
+# The top's whole run reads the routed partition's views; CI's runs keep the
+# placed partition's abstract, the configuration's default
 signoff-bcc_top: signoff-bcc_channel
-	$(SIGNOFF) run signoff/bcc_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/bcc_top.toml -D channel_views=build/bcc_channel/views -j $(SIGNOFF_JOBS)
 
 signoff: signoff-bcc_top check-floorplan check-slvt check-channels check-idle-power \
          check-clock-tree check-bus-plan check-flat-timing faults

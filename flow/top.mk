@@ -1,7 +1,8 @@
 # Physical flow of bcc_top, synthesis to placement
 #
 # The partitions enter as the abstract and Liberty views that the partition's
-# own flow writes. TOP_VIEWS points elsewhere to try the top on other views.
+# own flow writes, by default those of the routed partition. CI points
+# TOP_VIEWS at the placed partition's abstract, to stop short of routing.
 
 ifndef TOP_FLOW_MK
 TOP_FLOW_MK := 1
@@ -21,7 +22,7 @@ TOP_PERIOD_PS   := 1000
 TOP_FLOW_SDC    ?= constraints/$(TOP).sdc
 TOP_FILES       ?= rtl/bcc_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/bcc_top.sv
 
-TOP_VIEWS       ?= build/bcc_channel/abstract
+TOP_VIEWS       ?= build/bcc_channel/views
 TOP_CHANNEL_LEF := $(TOP_VIEWS)/bcc_channel.lef
 TOP_CHANNEL_LIB_SLOW := $(TOP_VIEWS)/bcc_channel_slow.lib
 TOP_CHANNEL_LIB_FAST := $(TOP_VIEWS)/bcc_channel_fast.lib

@@ -76,6 +76,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains 8 and 9 are stitched after global placement, and test_mode only bypasses the AXI clock divider"
 
+# AXI4-Lite ports that the specification fixes
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the responses are OKAY (0) or SLVERR (2), so bit 0 of each is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is 32 bits wide and byte addresses are taken word-aligned, so address bits 1..0 are ignored"
+
 # Asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
@@ -87,12 +98,6 @@ scheme = "reset"
 from = ["rst_n", "axi_aresetn"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously at the pins and released through two-flop synchronisers, on clk and on clk_axi"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axi_aresetn"]
-modes = ["shift"]
-reason = "in shift the reset synchronisers are links of the top's chains and still take the raw resets only at their first stage"
 
 # Power of the sustained workload, over its window of active lines
 [power]
