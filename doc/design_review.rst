@@ -89,7 +89,9 @@ and the test or run that covers it.
      - Every macro clock is gated by its access enable, both grids are sized
        at Liberty power plus the assumed figures, and the partition's drop is
        computed from sources at the planned M7 crossings.
-     - sign-off IR at both levels, strap sizing in the design plan
+     - sign-off IR at both levels (partition s2: 0.716% fed at the 840
+       M7 crossings; top s3: VDD 1.86%, VSS 2.91% against 2.0%, open),
+       strap sizing in the design plan
    * - R10
      - serious
      - A flyback refill drives the 64-bit write bus into all sixteen macros,
@@ -98,7 +100,9 @@ and the test or run that covers it.
      - Write data and address reach only the pair being written. Idle is
        measured in a blanked frame and in the workload's flybacks with the
        feed running.
-     - idle power script, both windows
+     - idle power script, both windows, on the routed partition (r2):
+       blanked frame 15.5% and flyback 26.0% of full load against 15%,
+       open; the trunk to the clock gates alone is about 9%
    * - S1
      - serious
      - The first line of a frame was warped with the y of the line before it.

@@ -89,11 +89,13 @@ north edge should register ``drv_*`` close to the edge.
 Power
 -----
 
-The block draws about 255 mW at full load (est.), most of it in the 64 line
-macros. Its static drop was planned with 2.0% at the top level on top of
-1.0% in each partition, from a bump pattern with each rail's bumps on a 40 um
-square pattern. A denser bump pattern only helps. In flyback and blanked frames
-the standard-cell power falls to within 15% of full load.
+The block draws 236 mW at full load at the typical corner (run s3), most of
+it in the 64 line macros. Its static drop was planned with 2.0% at the top
+level on top of 1.0% in each partition, from a bump pattern with each rail's
+bumps on a 40 um square pattern; the routed top reaches 2.91% on VSS, so a
+denser VSS pattern is needed until the grid is reinforced. In flyback and
+blanked frames the standard-cell power is specified at 15% of full load; the
+routed partition reaches 15.5% and 26.0% (run r2).
 
 Scan
 ----
@@ -103,3 +105,33 @@ Scan shift runs with ``test_mode`` and ``scan_en`` at 1, every scan flop on
 flops, so the tester must expect the inverted pattern on ``scan_out``
 wherever a chain has an odd number of flops. In functional mode
 ``test_mode`` and ``scan_en`` must be tied to 0.
+
+Deliverables
+------------
+
+``make top-final flat-gds`` writes them under ``build/`` from the
+repository alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - file
+   * - partition abstract and timing views, one corner each
+     - ``build/bcc_channel/views/bcc_channel.lef`` and
+       ``bcc_channel_{slow,typical,fast}.lib``
+   * - partition GDS
+     - ``build/bcc_channel/final.gds``
+   * - top GDS, partitions as cells
+     - ``build/bcc_top/final.gds``
+   * - flat GDS
+     - ``build/bcc_top/bcc_top_flat.gds``
+   * - bus plan with routed slack
+     - ``runs/bus_plan.rst`` (``make check-bus-plan``)
+   * - flat timing reports
+     - ``build/checks/flat_timing/`` (``make check-flat-timing``)
+
+The abstract's signal pins are strips of the wire's width along the middle of
+each drawn pin, cut out of the whole-layer obstructions, so that a router can
+reach them. A wire that lands on a strip joins the drawn pin, which is
+0.064 um tall on M4 and 0.032 um on M6.

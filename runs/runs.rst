@@ -10,8 +10,8 @@ partition.
 
 The pictures here are generated: ``bcc_channel_place.png`` by
 ``scripts/flow/layout_image.py`` (run p0), ``bcc_top_place.png`` by
-``flow/top/detail_place.tcl`` (run t2) and ``bcc_channel_layout.png`` by
-``flow/backend/picture.py`` (run r1).
+``flow/top/detail_place.tcl`` (run t2), and ``bcc_channel_layout.png`` (run
+r2) and ``bcc_top_layout.png`` (run t4) by ``flow/backend/picture.py``.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +106,63 @@ The pictures here are generated: ``bcc_channel_place.png`` by
      - 100 markers of M6.W.3 at the pins
      - cell area 7,128.8 after routing
      - channel_signoff.rst
+   * - r2
+     - bcc_channel (RTL of p6)
+     - routed, ECO, GDS and views
+     - -19.1
+     - -0.038
+     - +19.9 slow, +2.3 fast
+     - 0
+     - 0 router violations
+     - cell area 7,138 after routing
+     - channel_route.rst
+   * - s2
+     - bcc_channel (layout of r2)
+     - whole sign-off run, ``--record``
+     - +7.1 (all modes and corners)
+     - 0
+     - -0.4 at FF, 1 endpoint
+     - 0
+     - 0 markers in judged rules
+     - die 24,074 um2
+     - channel_signoff.rst
+   * - e1 to e9
+     - bcc_top (placement of t3)
+     - clock tree trials, no repair
+     - -868 to -241 before repair
+     - not read
+     - skew 358 to 455 ps (stock builder)
+     - not routed
+     - not routed
+     - die 271.6 x 468.7 um
+     - top_route.rst
+   * - t3, t3a, t3b
+     - bcc_top (views of r1)
+     - pin access trials; t3a routed
+     - +1.0 at global route (t3a)
+     - 0
+     - +18.0 slow, +10.1 fast (t3a, global route)
+     - 0
+     - t3a 0 router violations; DRT-0073 in the others
+     - die 271.6 x 468.7 um
+     - top_route.rst
+   * - t4
+     - bcc_top (views of r2)
+     - routed, ECO, GDS, flat GDS
+     - +13.9
+     - 0
+     - +6.2 slow, -8.9 fast
+     - 0
+     - 0 router violations
+     - die 127,288 um2
+     - top_route.rst
+   * - s3
+     - bcc_top (layout of t4)
+     - whole sign-off run, ``--record``, and the own checks
+     - +30.5 (all modes and corners)
+     - 0
+     - -7.7 at SS, -8.9 at FF
+     - 0
+     - 145 markers of M4.AUX.3
+     - cell area 1,324 (top's own cells)
+     - top_signoff.rst
