@@ -85,6 +85,14 @@ Its fast-corner hold is 26 ps worse than the top's own run on the partition's
 views, since inside the partition the output registers sit at the early end
 of its tree, which the view's single clock-to-output arc averages away.
 
-What was not run: the own scan shift simulation on the final netlists of
-this session's runs (it last passed on r1 and the placed top, run t2), and
-the sign-off deck on the die's remaining windows.
+The own scan shift simulation passes on the final netlists of both levels:
+two chains and 5,641 flops in the partition (r2), ten chains and 24,267 flops
+through the top with the partition's final netlist in all four copies (t4).
+Each chain's length and inversion match the stitch, and the bits checked at
+its output after a full shift (64 or 65 on the partition chains, about 2,030
+on the top's own) have none wrong or unknown. Commands::
+
+    make scan-sim LEVEL=bcc_channel SCAN_ODB=build/bcc_channel/final.odb
+    make scan-sim LEVEL=bcc_top SCAN_ODB=build/bcc_top/final.odb SCAN_CHANNEL_ODB=build/bcc_channel/final.odb
+
+What was not run: the sign-off deck on the die's remaining windows.
