@@ -498,7 +498,7 @@ feeds its grid from source points at the planned M7 crossings, not from every
 M6 pin, so that the drop along M6 between the top's straps is counted.
 
 The top's power density is about 2.3 W/mm2 (est.). Its drop is computed from
-a stated bump pattern: each rail's bumps on a 40 um square pattern, staggered
+a stated bump pattern: each rail's bumps on a 38 um square pattern, staggered
 between VDD and VSS, each bump entered as source points on the M9 straps
 under a 16 um pad. The top's own run decides whether the 2.0% holds.
 
@@ -553,7 +553,13 @@ behind strings of delay buffers.
      - ``check_clock_tree.py``
 
 Each pipeline stage group and each macro is behind an ICG on its valid or
-access bit, and the ICGs take ``scan_en`` on their test enable.
+access bit, and the ICGs take ``scan_en`` on their test enable. Two groups
+of gates sit behind one more gate each, because they are idle almost all the
+time and are many. The coefficient bank's 190-odd word gates are behind a
+gate that opens only for a coefficient write, and the warp row's 64 entry
+gates behind one on ``node_valid``, which opens only while a row is built in
+the flyback. Without these, the tree to those gates alone drew about a tenth
+of full load in both idle windows (run r2).
 
 Idle power
 ~~~~~~~~~~

@@ -356,6 +356,7 @@ module bcc_channel
 
   bcc_coef_bank u_coef (
     .clk              (clk),
+    .scan_en          (scan_en),
     .write            (coef_write),
     .write_phase      (coef_phase),
     .write_tap        (coef_tap),
@@ -417,8 +418,18 @@ module bcc_channel
   assign unused_scan = ^scan_in;
 
   // One token or position a cycle
+  // The check waits for a first reset, because rst_n comes from the top's
+  // synchroniser and can read high before it has passed a reset on.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(pos_valid && pos_line) && !(pos_valid && pos_end) && !(pos_line && pos_end));
     end
   end

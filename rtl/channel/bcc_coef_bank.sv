@@ -3,6 +3,7 @@ module bcc_coef_bank
   import bcc_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  write,
   input  logic [5:0]            write_phase,
   input  logic [2:0]            write_tap,
@@ -21,6 +22,18 @@ module bcc_coef_bank
 
   logic [PHASES-1:0][5:0][11:0] coef;
 
+  // Bank clock
+  // The word gates below sit behind one gate that opens only for a write, so
+  // that the tree to the bank's 190-odd gates stops between writes.
+  logic write_clk;
+
+  bcc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   // Write through enables
   for (genvar phase = 0; phase < PHASES; phase++) begin : g_phase
     for (genvar tap = 0; tap < 6; tap++) begin : g_tap
@@ -28,7 +41,7 @@ module bcc_coef_bank
 
       assign selected = write && write_phase == 6'(phase) && write_tap == 3'(tap);
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge write_clk) begin
         if (selected && write_strobe[0]) begin
           coef[phase][tap][7:0] <= write_data[7:0];
         end

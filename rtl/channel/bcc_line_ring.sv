@@ -29,6 +29,15 @@ module bcc_line_ring
   logic [RING_LINES-1:0][63:0] even_read;
   logic [RING_LINES-1:0][63:0] odd_read;
 
+  // Checks start after a first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Macro pairs
   // A read is given up when the line is not complete, which also keeps it off a slot under write.
   for (genvar slot = 0; slot < RING_LINES; slot++) begin : u_line
@@ -108,7 +117,7 @@ module bcc_line_ring
 
     // Slot under write never read
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!((write_even_q || write_odd_q) && (read_even_q || read_odd_q) && line_valid[slot]));
       end
     end

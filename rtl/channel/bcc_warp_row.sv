@@ -449,7 +449,19 @@ module bcc_warp_row
     .sum      (node_slope)
   );
 
-  always_ff @(posedge clk) begin
+  // Row clock
+  // The row and slope registers change only on a node write, so their word
+  // gates hang behind one gate on node_valid.
+  logic row_clk;
+
+  bcc_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (node_valid),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (node_valid) begin
       if (node_comp) begin
         row_dy[node_index] <= node_value;
@@ -468,8 +480,16 @@ module bcc_warp_row
   end
 
   // Row complete and held while a position reads it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(node_valid && position_s1));
       assert (!(position_s1 && (load_state != LOAD_IDLE || read_pending || read_arrived || pair_step != 2'd0
                                 || mul_valid || product_valid || sum_valid || scaled_valid)));
