@@ -32,8 +32,10 @@ puts "cts: [llength $sram_gates] SRAM gates held off the tree"
 
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# Leaf clusters span at most 35 um, since two leaves of the stock 50 um
+# drove their flops with 64 ps edges at the typical corner.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 35 -repair_clock_nets
 
 estimate_parasitics -placement
 reread_constraints $sdc
@@ -97,8 +99,10 @@ report_clock_latency -clocks [all_clocks] > $report_dir/4_1_tree.latency.rpt
 timing_summary 4_1_tree $corners
 
 # Timing repair at both corners
-# Case analysis doesn't reach through the buffers and gates edited above
-# until the constraints are read again, which left scan_en timed.
+# Case analysis doesn't reach through the buffers and gates edited above, nor
+# through the scan_en input buffer once the setup repair has edited its net,
+# until the constraints are read again. Unread, it left scan_en timed and the
+# hold repair chased its false misses, so they are read before each repair.
 reread_constraints $sdc
 # The setup repair is capped, since the misses that remain after the cap
 # sit in the filter's multiply stages and take a change of the RTL.
@@ -106,6 +110,7 @@ set setup_iterations [expr {[info exists ::env(SETUP_REPAIR_ITERATIONS)] ? $::en
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN_PS)] ? $::env(HOLD_MARGIN_PS) : 10}]
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations $setup_iterations -verbose
+reread_constraints $sdc
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose

@@ -14,7 +14,9 @@ check_macros
 check_supply_pins
 
 # Input buffers, so that each port meets one buffer and no logic
-buffer_ports -inputs
+# They are RVT, since an input's hold at the fast corner has only the pin's
+# wire and this buffer ahead of its register.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # Electrical repair, then setup repair at the slow corner
 estimate_parasitics -placement

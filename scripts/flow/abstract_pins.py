@@ -6,11 +6,10 @@
 # still left the router without an access point here, since the layer's
 # end-of-line keep-out reaches further.
 #
-# The drawn pins are 0.064 um tall on M4, which is no width of the layer's
-# width table, so the router could not join a wire to them without a
-# non-rectangular shape and found no access point (DRT-0073). The abstract
-# offers a strip of the layer's wire width along each pin's centre instead,
-# which lies inside the drawn pin.
+# The abstract offers each pin as a strip of its layer's wire width along the
+# pin's centre. The floorplan draws the pins at that width already, so this
+# only guards against a wider drawn pin, which the router can't join without
+# a non-rectangular shape (DRT-0073).
 
 import argparse
 import re

@@ -41,9 +41,10 @@ PIN_TABLE = [
     ("output",        r"out_(valid|sol|sof|sample\[\d+\])",              0.600, 0.700),
 ]
 PIN_LAYERS = ("M4", "M6")
-# Pin shapes, length by width in um. M6 shapes keep the wire's own width,
-# since the deck bars an even multiple of its minimum (M6.W.3).
-PIN_SIZES = {"M4": (0.192, 0.064), "M6": (0.192, 0.032)}
+# Pin shapes, length by width in um, each at its wire's own width. The deck
+# bars an even multiple of M6's minimum (M6.W.3), and a top wire that meets a
+# wider M4 pin bends the layer (M4.AUX.3).
+PIN_SIZES = {"M4": (0.192, 0.024), "M6": (0.192, 0.032)}
 
 
 def snap_up(value, grid):
