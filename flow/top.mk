@@ -54,7 +54,7 @@ define top_stage
 	@$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_THREADS) \
 	  $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/logs/$(1).log; echo "[$(TOP)] $(1) failed"; exit 1; }
-	@! grep -m 5 '^\[ERROR' $(TOP_BUILD)/logs/$(1).log || { echo "[$(TOP)] $(1) failed"; exit 1; }
+	@! grep -m 5 -E '^\[ERROR|^Error:' $(TOP_BUILD)/logs/$(1).log || { echo "[$(TOP)] $(1) failed"; exit 1; }
 endef
 
 # Partition views from the partition's own flow, brought up to date first:

@@ -121,16 +121,24 @@ set middle_net [trunk_chain clkbuf_spine $source_net $spine_x $port_y [expr {$mi
 set root_net [trunk_buffer clkbuf_root $middle_net $spine_x $middle_y]
 
 # Binary tree to the taps
+# A branch longer than the chain's step gets repeaters on the way, since the
+# root drove its two 117 um branches with 132 ps edges at the slow corner.
 set levels 3
 set nodes [list [list $root_net $middle_y]]
 for {set level 1} {$level <= $levels} {incr level} {
   set offset [expr {$die_height / pow(2, $level + 1)}]
+  set hops [expr {max(1, int(ceil($offset / $chain_step)))}]
   set next {}
   foreach node $nodes {
     lassign $node net y
     foreach side {-1 1} {
       set child_y [expr {$y + $side * $offset}]
-      set child [trunk_buffer clkbuf_tree_${level}_[llength $next] $net $spine_x $child_y]
+      set branch $net
+      for {set hop 1} {$hop < $hops} {incr hop} {
+        set branch [trunk_buffer clkbuf_tree_${level}_[llength $next]_hop$hop $branch $spine_x \
+          [expr {$y + $side * $offset * $hop / $hops}]]
+      }
+      set child [trunk_buffer clkbuf_tree_${level}_[llength $next] $branch $spine_x $child_y]
       lappend next [list $child $child_y]
     }
   }
@@ -217,6 +225,67 @@ for {set pass 0} {$pass < [llength $gate_sizes]} {incr pass} {
   }
   estimate_parasitics -placement
 }
+
+# Tap balance
+# Each tap's local tree is only as deep as its band's sinks need, so the
+# bands arrived apart, the north band's port registers up to 86 ps before the
+# mean (run t4). A band whose registers arrive early by more than half a pad
+# gets pads ahead of its local tree, up to the mean of all registers. Both
+# means are of the late arrival at the slow corner.
+proc band_arrivals {tap_pitch tap_count} {
+  set sums [dict create]
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$clock_pin getAvgXY] found x y
+    set band [expr {min($tap_count - 1, max(0, int($y / double($::dbu) / $tap_pitch)))}]
+    dict incr counts $band
+    if {![dict exists $sums $band]} {
+      dict set sums $band 0.0
+    }
+    dict set sums $band [expr {[dict get $sums $band] + [pin_arrival $clock_pin]}]
+  }
+  set means [dict create]
+  set total 0.0
+  set registers 0
+  dict for {band count} $counts {
+    dict set means $band [expr {[dict get $sums $band] / $count}]
+    set total [expr {$total + [dict get $sums $band]}]
+    incr registers $count
+  }
+  return [list [expr {$total / $registers}] $means]
+}
+
+set tap_pad_delay 30.0
+set tap_report [open $report_dir/4_1_tap_balance.txt w]
+for {set round 0} {$round < 3} {incr round} {
+  lassign [band_arrivals $tap_pitch [llength $tap_nets]] overall means
+  set line [format "round %d: mean %.1f ps, bands south to north %s ps" $round $overall \
+    [join [lmap band [lsort -integer [dict keys $means]] {format %.1f [dict get $means $band]}] " / "]]
+  puts "cts: $line"
+  puts $tap_report $line
+  set padded 0
+  dict for {band mean} $means {
+    set count [expr {int(round(($overall - $mean) / $tap_pad_delay))}]
+    if {$count > 0 && $round < 2} {
+      pad_net [lindex $tap_nets $band] $count
+      incr padded $count
+    }
+  }
+  if {$padded == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+close $tap_report
 
 # Alignment of the partitions with the top
 # Pads go ahead of the earlier side: the south pair's chain against the north

@@ -10,18 +10,27 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps
-# VDD bumps sit on a 40 um square pattern and VSS bumps on the same pattern
-# moved 20 um east and 20 um north, 16 um pads on M9. Each rail's M9 straps
-# run under its bump columns, so the bump pitch sets the M9 pitch.
+# VDD bumps sit on a 38 um square pattern and VSS bumps on the same pattern
+# moved half a pitch east and north, 16 um pads on M9. Each rail's M9 straps
+# run under its bump columns, so the bump pitch sets the M9 pitch. The pattern
+# is centred on the die, where 38 um gives each rail seven columns and twelve
+# rows. At 40 um only six VSS columns fitted beside seven of VDD, and VSS
+# dropped 2.91% against VDD's 1.86% (run s3).
 # Sizing for the top's 2.0% share of the static drop (14 mV at 0.7 V): four
 # partitions of about 70 mW and the top's own cells draw about 0.41 A over
 # 0.125 mm2, so each bump feeds about 5 mA. The M8 and M9 mesh spreads that
 # to the M7 straps, which cross every partition M6 pin pair each 10.8 um, the
 # pitch that the partition's own grid assumes.
-set bump_pitch 40.0
-set bump_x0 [expr {[ord::dbu_to_microns [[ord::get_db_core] xMin]] + 10.0}]
-set bump_y0 20.0
+set bump_pitch 38.0
 set bump_pad 16.0
+set die [[ord::get_db_block] getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set bump_columns [expr {int(($die_width - $bump_pad) / ($bump_pitch / 2)) + 1}]
+set bump_rows [expr {int(($die_height - $bump_pad) / ($bump_pitch / 2)) + 1}]
+set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch / 2) / 2}]
+set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch / 2) / 2}]
+puts "pdn: $bump_columns bump columns and $bump_rows rows over both rails"
 
 # Standard-cell grid in the spine, channels and strips
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
@@ -72,8 +81,8 @@ set core_top [ord::dbu_to_microns [[ord::get_db_core] yMax]]
 set sources [open $::env(BUILD_DIR)/reports/bumps.csv w]
 puts $sources "net,layer,x_um,y_um"
 foreach {net dx dy} [list VDD 0.0 0.0 VSS [expr {$bump_pitch / 2}] [expr {$bump_pitch / 2}]] {
-  for {set x [expr {$bump_x0 + $dx}]} {$x < $core_right} {set x [expr {$x + $bump_pitch}]} {
-    for {set y [expr {$bump_y0 + $dy}]} {$y + $bump_pad / 2 <= $core_top} {set y [expr {$y + $bump_pitch}]} {
+  for {set x [expr {$bump_x0 + $dx}]} {$x <= $core_right} {set x [expr {$x + $bump_pitch}]} {
+    for {set y [expr {$bump_y0 + $dy}]} {$y + $bump_pad / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
       for {set offset [expr {2.0 - $bump_pad / 2}]} {$offset < $bump_pad / 2} {set offset [expr {$offset + 4.0}]} {
         puts $sources [format "%s,M9,%.3f,%.3f" $net $x [expr {$y + $offset}]]
       }
