@@ -53,11 +53,26 @@ foreach line [split [read_file $report_dir/5_3_before.electrical.rpt] \n] {
 puts "eco: $slew_swaps drivers swapped to SLVT for slew"
 
 # Data cells on paths within the hold margin go one flavour slower, one cell a
-# path and round, nearest the endpoint first.
-set swap_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 5}]
+# path and round, nearest the endpoint first. A swap that leaves a path
+# through the cell within the setup guard is taken back. The margin is 8 ps,
+# since this session's extraction read the partition's worst hold 2.7 ps
+# better than sign-off's (runs r2 and s2).
+set swap_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 8}]
+set setup_guard 10.0
 set slower {SL L L R}
 set hold_swaps 0
-for {set round 0} {$round < 4} {incr round} {
+set setup_refusals 0
+proc setup_slack_through {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+for {set round 0} {$round < 6} {incr round} {
   set swapped 0
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                       -slack_max $swap_margin -sort_by_slack] {
@@ -68,10 +83,16 @@ for {set round 0} {$round < 4} {incr round} {
         continue
       }
       set inst [sta::sta_to_db_inst $cell]
-      regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour
+      set before [[$inst getMaster] getName]
+      regexp {_ASAP7_75t_(R|L|SL)$} $before -> flavour
       if {[info exists flavour] && $flavour ne "R" && [swap_flavour $inst [dict get $slower $flavour]]} {
-        incr swapped
         unset flavour
+        if {[setup_slack_through $cell] < $setup_guard} {
+          $inst swapMaster [[ord::get_db] findMaster $before]
+          incr setup_refusals
+          continue
+        }
+        incr swapped
         break
       }
       unset -nocomplain flavour
@@ -82,6 +103,7 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
+puts "eco: $setup_refusals swaps taken back for setup"
 puts "eco: $hold_swaps data cells swapped slower for hold"
 
 # What is left

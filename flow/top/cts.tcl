@@ -287,6 +287,66 @@ for {set round 0} {$round < 3} {incr round} {
 }
 close $tap_report
 
+# Early registers
+# Below the taps, a register on a short or ungated branch came up to 103 ps
+# before the mean at the slow corner (run x1), against 50 ps allowed at a port
+# register. Each register more than 30 ps early gets a chain of buffers ahead
+# of its clock pin, about 30 ps each, up to 15 ps before the mean.
+proc register_arrivals {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    lappend found [list $clock_pin [pin_arrival $clock_pin]]
+  }
+  return $found
+}
+
+set early_limit 30.0
+set early_target 15.0
+set early_step 30.0
+set early_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals [register_arrivals]
+  set times [lmap entry $arrivals {lindex $entry 1}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+  # A chain of buffers ahead of each early pin
+  # One pin at a time, since the timer kept the old net of pins that one
+  # insert_buffer had moved together.
+  set early 0
+  foreach entry $arrivals {
+    lassign $entry clock_pin arrival
+    if {$arrival >= $mean - $early_limit} {
+      continue
+    }
+    incr early
+    set count [expr {max(1, int(round(($mean - $early_target - $arrival) / $early_step)))}]
+    set pin_name "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"
+    for {set index 0} {$index < $count} {incr index} {
+      incr early_buffers
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin_name] \
+        -buffer_name clkdelay_$early_buffers -net_name clkdelay_net_$early_buffers
+    }
+  }
+  set earliest [lindex [lsort -real -index 1 $arrivals] 0]
+  set line [format "round %d: register mean %.1f ps, earliest %.1f ps (%s), %d registers early" \
+    $round $mean [lindex $earliest 1] [[[lindex $earliest 0] getInst] getName] $early]
+  puts "cts: $line"
+  if {$early == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $early_buffers delay buffers ahead of early registers"
+
 # Alignment of the partitions with the top
 # Pads go ahead of the earlier side: the south pair's chain against the north
 # pair's, then the top's root against the partitions' registers. Each round
@@ -361,6 +421,41 @@ set hold_margin 10
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 600 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Crossing hold
+# A path from an input port or a partition's output pin straight into a top
+# register lost 34 ps of fast-corner hold between global and detailed
+# routing (run t4), more than the later stages' 25 ps margin, because the
+# partition chains, the taps and the port budgets move apart once routed.
+# Each such register gets RVT buffers ahead of its D pin, about 10 ps each at
+# the fast corner, until it has 45 ps.
+set crossing_margin 45.0
+set crossing_buffers 0
+set crossing_registers 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                    -slack_max $crossing_margin -sort_by_slack] {
+  set start [get_property [get_property $path_end startpoint] full_name]
+  set start_cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+  if {$start_cell ne "" && ![string match u_ch* [get_full_name $start_cell]]} {
+    continue
+  }
+  set end_pin [get_property $path_end endpoint]
+  if {[get_property $end_pin direction] ne "input" || [get_cells -quiet -of_objects $end_pin] eq ""} {
+    continue
+  }
+  set count [expr {min(4, int(ceil(($crossing_margin - [get_property $path_end slack]) / 10.0)))}]
+  set end_name [get_full_name $end_pin]
+  set end_inst [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
+  lassign [$end_inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    incr crossing_buffers
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $end_name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name crossing_hold_$crossing_buffers -net_name crossing_hold_net_$crossing_buffers
+  }
+  incr crossing_registers
+}
+puts "cts: $crossing_buffers crossing buffers ahead of $crossing_registers registers"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
