@@ -513,7 +513,23 @@ binary tree of BUFx12f along the spine reaches eight taps, each an eighth of
 the die's height apart, every tap behind the same wire length and buffers. The
 tree builder then makes only the local trees below the taps and behind the
 clock gates. Each partition pair has its own chain from the port buffer to a
-BUFx12f beside each clock pin.
+BUFx12f beside each clock pin. A branch of the binary tree longer than the
+chain's 60 um step gets repeaters on the way, since the root drove its two
+117 um branches with 132 ps edges (run t4).
+
+The local trees below the taps are only as deep as their sinks need, and a
+register on a short or ungated branch came up to 160 ps before the mean (run
+x1), against 50 ps allowed at a port register. So the tree stage pads a tap
+whose band arrives early, and then puts a chain of BUFx4 (about 30 ps each at
+the slow corner) ahead of the clock pin of every register that is still more
+than 30 ps early, up to 15 ps before the mean. Registers that arrive late,
+mostly behind clock gates, are left as they are.
+
+A register that an input port or a partition's output pin feeds directly lost
+up to 34 ps of fast-corner hold between global and detailed routing (run t4),
+more than the later stages' 25 ps margin. The tree stage puts RVT buffers
+ahead of each such register's D pin until it has 45 ps of hold at the fast
+corner.
 
 A partition's registers sit its own insertion delay behind its clock pin,
 read from its slow timing view (377 ps). The top measures its registers' mean

@@ -62,9 +62,16 @@ set setup_guard 10.0
 set slower {SL L L R}
 set hold_swaps 0
 set setup_refusals 0
-proc setup_slack_through {cell} {
+proc setup_slack_through {inst} {
   set worst 1e9
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
     set slack [get_property $pin slack_max]
     if {$slack ne "" && $slack < $worst} {
       set worst $slack
@@ -73,29 +80,42 @@ proc setup_slack_through {cell} {
   return $worst
 }
 for {set round 0} {$round < 6} {incr round} {
-  set swapped 0
+  # Candidates of every path first, since a timing update frees the paths
+  set candidates {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                       -slack_max $swap_margin -sort_by_slack] {
+    set cells {}
     foreach point [lreverse [get_property $path_end points]] {
       set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
       set cell [get_cells -quiet -of_objects $pin]
       if {$cell eq "" || [regexp {^(SDF|DFF|ICG|fakeram)} [get_property $cell ref_name]]} {
         continue
       }
       set inst [sta::sta_to_db_inst $cell]
-      set before [[$inst getMaster] getName]
-      regexp {_ASAP7_75t_(R|L|SL)$} $before -> flavour
-      if {[info exists flavour] && $flavour ne "R" && [swap_flavour $inst [dict get $slower $flavour]]} {
-        unset flavour
-        if {[setup_slack_through $cell] < $setup_guard} {
-          $inst swapMaster [[ord::get_db] findMaster $before]
-          incr setup_refusals
-          continue
-        }
-        incr swapped
-        break
+      if {[lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
       }
-      unset -nocomplain flavour
+    }
+    lappend candidates $cells
+  }
+
+  set swapped 0
+  foreach cells $candidates {
+    foreach inst $cells {
+      set before [[$inst getMaster] getName]
+      if {![regexp {_ASAP7_75t_(L|SL)$} $before -> flavour] || ![swap_flavour $inst [dict get $slower $flavour]]} {
+        continue
+      }
+      if {[setup_slack_through $inst] < $setup_guard} {
+        $inst swapMaster [[ord::get_db] findMaster $before]
+        incr setup_refusals
+        continue
+      }
+      incr swapped
+      break
     }
   }
   incr hold_swaps $swapped
