@@ -52,17 +52,12 @@ foreach line [split [read_file $report_dir/5_3_before.electrical.rpt] \n] {
 }
 puts "eco: $slew_swaps drivers swapped to SLVT for slew"
 
-# Data cells on paths within the hold margin go one flavour slower, one cell a
-# path and round, nearest the endpoint first. A swap that leaves a path
-# through the cell within the setup guard is taken back. The margin is 8 ps,
-# since this session's extraction read the partition's worst hold 2.7 ps
-# better than sign-off's (runs r2 and s2).
-set swap_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 8}]
-set setup_guard 10.0
-set slower {SL L L R}
-set hold_swaps 0
-set setup_refusals 0
-proc setup_slack_through {inst} {
+# Setup swaps
+# Cells on paths within the setup margin go one flavour faster, one cell a
+# path and round, where the hold slack through the cell stays above the hold
+# guard. Run r3's position inputs missed setup by 15 ps at sign-off behind
+# strings of RVT hold buffers that the flow's own extraction read within 1 ps.
+proc slack_through {inst side} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -72,34 +67,84 @@ proc setup_slack_through {inst} {
     if {$pin eq ""} {
       continue
     }
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin slack_$side]
     if {$slack ne "" && $slack < $worst} {
       set worst $slack
     }
   }
   return $worst
 }
+
+proc path_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || [regexp {^(SDF|DFF|ICG|fakeram)} [get_property $cell ref_name]]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {[lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 25}]
+set hold_guard 10.0
+set faster {R L L SL}
+set setup_swaps 0
+set hold_refusals 0
+for {set round 0} {$round < 6} {incr round} {
+  # Candidates of every path first, since a timing update frees the paths
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $setup_margin -sort_by_slack] {
+    lappend candidates [path_cells $path_end]
+  }
+  set swapped 0
+  foreach cells $candidates {
+    foreach inst $cells {
+      set before [[$inst getMaster] getName]
+      if {![regexp {_ASAP7_75t_(R|L)$} $before -> flavour] || ![swap_flavour $inst [dict get $faster $flavour]]} {
+        continue
+      }
+      if {[slack_through $inst min] < $hold_guard} {
+        $inst swapMaster [[ord::get_db] findMaster $before]
+        incr hold_refusals
+        continue
+      }
+      incr swapped
+      break
+    }
+  }
+  incr setup_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+puts "eco: $setup_swaps cells swapped faster for setup, $hold_refusals taken back for hold"
+
+# Data cells on paths within the hold margin go one flavour slower, one cell a
+# path and round, nearest the endpoint first. A swap that leaves a path
+# through the cell within the setup guard is taken back. The margin is 12 ps,
+# since this session's extraction read hold up to 9 ps better than sign-off's
+# (runs r3 and s4).
+set swap_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 12}]
+set setup_guard 10.0
+set slower {SL L L R}
+set hold_swaps 0
+set setup_refusals 0
 for {set round 0} {$round < 6} {incr round} {
   # Candidates of every path first, since a timing update frees the paths
   set candidates {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                       -slack_max $swap_margin -sort_by_slack] {
-    set cells {}
-    foreach point [lreverse [get_property $path_end points]] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq "" || [regexp {^(SDF|DFF|ICG|fakeram)} [get_property $cell ref_name]]} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst $cell]
-      if {[lsearch -exact $cells $inst] < 0} {
-        lappend cells $inst
-      }
-    }
-    lappend candidates $cells
+    lappend candidates [lreverse [path_cells $path_end]]
   }
 
   set swapped 0
@@ -109,7 +154,7 @@ for {set round 0} {$round < 6} {incr round} {
       if {![regexp {_ASAP7_75t_(L|SL)$} $before -> flavour] || ![swap_flavour $inst [dict get $slower $flavour]]} {
         continue
       }
-      if {[setup_slack_through $inst] < $setup_guard} {
+      if {[slack_through $inst max] < $setup_guard} {
         $inst swapMaster [[ord::get_db] findMaster $before]
         incr setup_refusals
         continue
