@@ -19,8 +19,8 @@ endif
 
 OPENROAD_PY := $(OPENROAD) -python -no_splash -exit
 
-# Function checks in CI
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Function checks in CI, coverage from the RTL freeze on
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Databases and netlists that the own checks read
 CHANNEL_SYNTH ?= build/bcc_channel/synth.v
