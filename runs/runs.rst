@@ -11,7 +11,8 @@ partition.
 The pictures here are generated: ``bcc_channel_place.png`` by
 ``scripts/flow/layout_image.py`` (run p0), ``bcc_top_place.png`` by
 ``flow/top/detail_place.tcl`` (run t2), and ``bcc_channel_layout.png`` (run
-r2) and ``bcc_top_layout.png`` (run t4) by ``flow/backend/picture.py``.
+r3) and ``bcc_top_layout.png`` (run t6) by ``flow/backend/picture.py``. The
+placement pictures are rewritten by each placement run, last by r3 and t6.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +167,63 @@ r2) and ``bcc_top_layout.png`` (run t4) by ``flow/backend/picture.py``.
      - 145 markers of M4.AUX.3
      - cell area 1,324 (top's own cells)
      - top_signoff.rst
+   * - x1
+     - bcc_top (views of r2)
+     - routed, ECO, extracted; tree trial
+     - +23.9
+     - 0
+     - +18.2 slow, +6.7 fast; sign-off met
+     - 0
+     - 0 router violations
+     - die 127,288 um2
+     - top_t6.rst
+   * - r3
+     - bcc_channel (RTL of the freeze)
+     - routed, ECO, GDS and views
+     - +10.8
+     - 0
+     - +13.0 slow, -2.6 fast
+     - 0
+     - 0 router violations
+     - cell area 7,152 after routing
+     - channel_r3.rst
+   * - s4
+     - bcc_channel (layout of r3)
+     - whole sign-off run, ``--record``
+     - -3.3 at SS, 10 endpoints
+     - -0.013
+     - -0.5 at FF, 1 endpoint
+     - 0
+     - 0 markers in judged rules
+     - die 24,074 um2
+     - channel_r3.rst
+   * - t5
+     - bcc_top (views of r3 before its ECO)
+     - stopped in detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - die 127,288 um2
+     - top_t6.rst
+   * - t6
+     - bcc_top (views of r3)
+     - routed, ECO, GDS, flat GDS
+     - +26.5
+     - 0
+     - -2.6 slow, -17.2 fast
+     - 0
+     - 0 router violations
+     - die 127,288 um2
+     - top_t6.rst
+   * - s5
+     - bcc_top (layout of t6)
+     - whole sign-off run, ``--record``, and the own checks
+     - met (all modes and corners)
+     - 0
+     - -2.6 at SS, -17.2 at FF, 1 endpoint
+     - 0
+     - 0 markers in judged rules (264 of 1,316 windows)
+     - cell area 1,475 (top's own cells)
+     - top_t6.rst

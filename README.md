@@ -26,7 +26,7 @@ signoff/pending with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty | partition -3.3 ps on 10 endpoints from `rst_n`; top met at every mode and corner; flat +20.2 ps | s4, s5, t6 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty | partition -3.3 ps on 10 endpoints from `rst_n`; top +38.6 ps at every mode and corner; flat +20.2 ps | s4, s5, t6 |
 | hold at every corner | 8 ps uncertainty | partition -0.5 ps on 1 endpoint at FF; top -17.2 ps at FF on 1 scan input; flat -17.2 ps at FF on the same endpoint | s4, s5, t6 |
 | AXI4-Lite clock, divided from the core clock | 500 MHz | met at sign-off in func mode | s5 |
 | position-to-pin latency | at most 21 cycles | 18 cycles | s4, s5 (bench) |
@@ -50,7 +50,8 @@ the top's one scan-input hold miss, its slew misses on one `scan_en` branch
 and its VSS drop; flat hold on the same scan input; the own clock-tree
 limits (skew and insertion at both levels, the SRAM gates' edges in the
 partition); idle power in the flyback; and the top's level check, which
-waits for the partition. DRC at the top is in runs/top_t6.rst.
+waits for the partition. DRC passes at both levels, the top's on the 264 of
+1,316 windows that sign-off drew (run s5).
 
 RTL freeze is declared at commit 4356c02 (RTL and testbench as of that
 commit). The outlines are fixed from then on:
