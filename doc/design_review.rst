@@ -89,8 +89,8 @@ and the test or run that covers it.
      - Every macro clock is gated by its access enable, both grids are sized
        at Liberty power plus the assumed figures, and the partition's drop is
        computed from sources at the planned M7 crossings.
-     - sign-off IR at both levels (partition s2: 0.716% fed at the 840
-       M7 crossings; top s3: VDD 1.86%, VSS 2.91% against 2.0%, open),
+     - sign-off IR at both levels (partition s4: 0.63% fed at the 840
+       M7 crossings; top s5: VDD met, VSS 2.62% against 2.0%, open),
        strap sizing in the design plan
    * - R10
      - serious
@@ -100,9 +100,10 @@ and the test or run that covers it.
      - Write data and address reach only the pair being written. Idle is
        measured in a blanked frame and in the workload's flybacks with the
        feed running.
-     - idle power script, both windows, on the routed partition (r2):
-       blanked frame 15.5% and flyback 26.0% of full load against 15%,
-       open; the trunk to the clock gates alone is about 9%
+     - idle power script, both windows, on the routed partition (r3):
+       blanked frame 10.8% of full load (met) and flyback 23.6% against
+       15%, open; the flyback holds the warp row's build and the ring's
+       refill
    * - S1
      - serious
      - The first line of a frame was warped with the y of the line before it.

@@ -89,13 +89,14 @@ north edge should register ``drv_*`` close to the edge.
 Power
 -----
 
-The block draws 236 mW at full load at the typical corner (run s3), most of
+The block draws 233 mW at full load at the typical corner (run s5), most of
 it in the 64 line macros. Its static drop was planned with 2.0% at the top
 level on top of 1.0% in each partition, from a bump pattern with each rail's
-bumps on a 40 um square pattern; the routed top reaches 2.91% on VSS, so a
-denser VSS pattern is needed until the grid is reinforced. In flyback and
-blanked frames the standard-cell power is specified at 15% of full load; the
-routed partition reaches 15.5% and 26.0% (run r2).
+bumps on a 38 um square pattern, staggered by half a pitch between VDD and
+VSS and centred on the die; the routed top reaches 2.62% on VSS, so the VSS
+side still needs more metal or bumps. In flyback and blanked frames the
+standard-cell power is specified at 15% of full load; the routed partition
+reaches 10.8% in the blanked frame and 23.6% in the flyback (run r3).
 
 Scan
 ----

@@ -327,7 +327,8 @@ needs 20,440 um2, which at an aspect ratio of 1:2 is about 101 x 202 um. The
 outline is set from the synthesis. With the measured 6,033 um2 of cells
 (scan flops at their scan size, run p6) the floorplan script chose a core of
 109.728 x 213.840 um (aspect 1.95, 51.8% starting utilization) inside a die of
-111.456 x 216.000 um. It becomes fixed at RTL freeze.
+111.456 x 216.000 um. It is fixed from the RTL freeze on, as is the top's die
+of 271.566 x 468.720 um.
 
 Floorplan
 ---------
@@ -532,7 +533,7 @@ ahead of each such register's D pin until it has 45 ps of hold at the fast
 corner.
 
 A partition's registers sit its own insertion delay behind its clock pin,
-read from its slow timing view (377 ps). The top measures its registers' mean
+read from its slow timing view (431 ps for run r3). The top measures its registers' mean
 arrival and the partition registers' arrival, and pads the earlier side with
 BUFx12 delay cells in rounds: first the south pair's chain up to the north
 pair's, then the top's trunk ahead of the middle up to the partitions. Port
