@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 111.456 x 216.000 um die from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 24070
+max = 24080

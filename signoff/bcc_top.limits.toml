@@ -64,3 +64,9 @@ max = 21
 [[goal]]
 figure = "bench_channel_skew_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 271.566 x 468.720 um die
+[[goal]]
+figure = "die_area_um2"
+min = 127280
+max = 127300
