@@ -124,11 +124,20 @@ $(CHANNEL_BUILD)/5_3_eco.odb: $(CHANNEL_BUILD)/stamps/eco
 	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),5_3_extract,$(BACKEND_DIR)/eco_extract.tcl,$(CHANNEL_BACKEND_ENV))
 	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),5_3_eco,$(BACKEND_DIR)/eco.tcl,$(CHANNEL_BACKEND_ENV))
 
+# Partition: hold buffers after the ECO, with the touched nets routed again
+CHANNEL_HOLD_IN := $(CHANNEL_BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco_hold.tcl $(CHANNEL_SDC)
+
+$(CHANNEL_BUILD)/stamps/eco_hold: $(CHANNEL_BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$(CHANNEL_HOLD_IN),eco_hold)
+
+$(CHANNEL_BUILD)/5_4_hold.odb: $(CHANNEL_BUILD)/stamps/eco_hold
+	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),5_4_hold,$(BACKEND_DIR)/eco_hold.tcl,$(CHANNEL_BACKEND_ENV))
+
 # Partition: fill, netlist, DEF, parasitics and GDS
-CHANNEL_FINAL_IN := $(CHANNEL_BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(BACKEND_DIR)/final.tcl \
+CHANNEL_FINAL_IN := $(CHANNEL_BUILD)/5_4_hold.odb $(BACKEND_COMMON) $(BACKEND_DIR)/final.tcl \
   $(BACKEND_DIR)/gds.py $(CHANNEL_SDC)
 
-$(CHANNEL_BUILD)/stamps/final: $(CHANNEL_BUILD)/5_3_eco.odb FORCE
+$(CHANNEL_BUILD)/stamps/final: $(CHANNEL_BUILD)/5_4_hold.odb FORCE
 	$(call stamp,$(CHANNEL_FINAL_IN),final)
 
 $(CHANNEL_BUILD)/final.gds: $(CHANNEL_BUILD)/stamps/final
@@ -194,11 +203,20 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco
 	$(call backend_session,$(TOP),$(TOP_BUILD),5_3_extract,$(BACKEND_DIR)/eco_extract.tcl,$(TOP_BACKEND_ENV))
 	$(call backend_session,$(TOP),$(TOP_BUILD),5_3_eco,$(BACKEND_DIR)/eco.tcl,$(TOP_BACKEND_ENV))
 
+# Top: hold buffers after the ECO, with the touched nets routed again
+TOP_HOLD_IN := $(TOP_BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco_hold.tcl $(TOP_SDC_FILES)
+
+$(TOP_BUILD)/stamps/eco_hold: $(TOP_BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$(TOP_HOLD_IN),eco_hold)
+
+$(TOP_BUILD)/5_4_hold.odb: $(TOP_BUILD)/stamps/eco_hold
+	$(call backend_session,$(TOP),$(TOP_BUILD),5_4_hold,$(BACKEND_DIR)/eco_hold.tcl,$(TOP_BACKEND_ENV))
+
 # Top: fill, netlist, DEF, parasitics, and the GDS with the partition merged
-TOP_FINAL_IN := $(TOP_BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(BACKEND_DIR)/final.tcl \
+TOP_FINAL_IN := $(TOP_BUILD)/5_4_hold.odb $(BACKEND_COMMON) $(BACKEND_DIR)/final.tcl \
   $(BACKEND_DIR)/gds.py $(TOP_SDC_FILES) $(CHANNEL_BUILD)/final.gds $(CHANNEL_VIEW_LIBS)
 
-$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/5_3_eco.odb FORCE
+$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/5_4_hold.odb FORCE
 	$(call stamp,$(TOP_FINAL_IN),final)
 
 TOP_GDS_ARGS = --def $(TOP_BUILD)/final.def --top $(TOP) --tech $(LAYOUT_TECH) \
@@ -226,16 +244,54 @@ power-sources: $(TOP_BUILD)/2_2_pdn.odb scripts/flow/power_sources.py
 	$(OPENROAD) -python -no_splash -exit scripts/flow/power_sources.py partition \
 	  --odb $(TOP_BUILD)/2_2_pdn.odb --out signoff/$(CHANNEL).power.toml
 
-# Layout pictures
-runs/$(CHANNEL)_layout.png: $(CHANNEL_BUILD)/final.gds $(BACKEND_DIR)/picture.py
-	@echo "[$(CHANNEL)] picture"
-	@$(KLAYOUT_PYTHON) $(BACKEND_DIR)/picture.py --gds $< --top $(CHANNEL) \
-	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --outline $(RAM_LEFS) --out $@
+# Layout pictures, cells coloured by RTL unit from a finished level's
+# database. They redraw on every call, so that a different source folder
+# (CHANNEL_PICTURE_FROM=/path/to/a/kept/run) is never mistaken for up to date.
+CHANNEL_PICTURE_FROM ?= $(CHANNEL_BUILD)
+TOP_PICTURE_FROM     ?= $(TOP_BUILD)
+CHANNEL_PICTURE_TITLE ?= $(CHANNEL)
+TOP_PICTURE_TITLE    ?= $(TOP)
+PICTURE_DIR          ?= build/pictures
 
-runs/$(TOP)_layout.png: $(TOP_BUILD)/final.gds $(BACKEND_DIR)/picture.py
-	@echo "[$(TOP)] picture"
-	@$(KLAYOUT_PYTHON) $(BACKEND_DIR)/picture.py --gds $< --top $(TOP) \
-	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --outline $(RAM_LEFS) --out $@
+# Unit map of a level: $(1) level, $(2) source folder
+define unit_map
+	@mkdir -p $(PICTURE_DIR)
+	@$(OPENROAD) -python -no_splash -exit scripts/flow/unit_map.py --odb $(2)/final.odb \
+	  --out $(PICTURE_DIR)/$(1)_units.json > $(PICTURE_DIR)/$(1)_units.log 2>&1 \
+	  || { tail -n 20 $(PICTURE_DIR)/$(1)_units.log; exit 1; }
+endef
+
+# The partition is twice as tall as wide, so its picture is narrower
+runs/$(CHANNEL)_layout.png: $(CHANNEL_PICTURE_FROM)/final.gds FORCE
+	@echo "[$(CHANNEL)] picture from $(CHANNEL_PICTURE_FROM)"
+	$(call unit_map,$(CHANNEL),$(CHANNEL_PICTURE_FROM))
+	@$(KLAYOUT_PYTHON) $(BACKEND_DIR)/picture.py --units $(PICTURE_DIR)/$(CHANNEL)_units.json \
+	  --width 1000 --title '$(CHANNEL_PICTURE_TITLE)' --out $@
+
+# The top's own cells are sparse, so each is drawn a pixel larger
+runs/$(TOP)_layout.png: $(TOP_PICTURE_FROM)/final.gds $(CHANNEL_PICTURE_FROM)/final.gds FORCE
+	@echo "[$(TOP)] picture from $(TOP_PICTURE_FROM) and $(CHANNEL_PICTURE_FROM)"
+	$(call unit_map,$(CHANNEL),$(CHANNEL_PICTURE_FROM))
+	$(call unit_map,$(TOP),$(TOP_PICTURE_FROM))
+	@$(KLAYOUT_PYTHON) $(BACKEND_DIR)/picture.py --units $(PICTURE_DIR)/$(TOP)_units.json \
+	  --partition $(PICTURE_DIR)/$(CHANNEL)_units.json --grow 1 --title '$(TOP_PICTURE_TITLE)' --out $@
+
+# Partition clock arrival by branch kind, for the run record
+BREAKDOWN_FROM ?= $(CHANNEL_BUILD)
+BREAKDOWN_RUN ?= latest
+BREAKDOWN_DIR := build/clock_breakdown/$(BREAKDOWN_RUN)
+.PHONY: clock-breakdown
+clock-breakdown:
+	@mkdir -p $(BREAKDOWN_DIR)
+	@for corner in slow fast; do \
+	  $(CHANNEL_BACKEND_ENV) BUILD_DIR=$(BREAKDOWN_DIR) CLOCK_CORNER=$$corner CLOCK_DATABASE=$(BREAKDOWN_FROM)/final.odb \
+	    CLOCK_SPEF=$(BREAKDOWN_FROM)/parasitics/$$corner.spef CLOCK_TABLE=$(BREAKDOWN_DIR)/$$corner.tsv \
+	    $(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/flow/clock_breakdown.tcl > $(BREAKDOWN_DIR)/$$corner.log 2>&1 \
+	    || { tail -n 20 $(BREAKDOWN_DIR)/$$corner.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/flow/clock_breakdown_table.py --run $(BREAKDOWN_RUN) \
+	  slow=$(BREAKDOWN_DIR)/slow.tsv fast=$(BREAKDOWN_DIR)/fast.tsv > $(BREAKDOWN_DIR)/table.rst
+	@cat $(BREAKDOWN_DIR)/table.rst
 
 channel-cts: $(CHANNEL_BUILD)/4_cts.odb
 channel-route: $(CHANNEL_BUILD)/5_2_route.odb

@@ -34,11 +34,213 @@ puts "cts: [llength $sram_gates] SRAM gates held off the tree"
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 # Leaf clusters span at most 35 um, since two leaves of the stock 50 um
 # drove their flops with 64 ps edges at the typical corner.
+set cts_extra [expr {[info exists ::env(CTS_EXTRA)] ? $::env(CTS_EXTRA) : {}}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 35 -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 35 -repair_clock_nets {*}$cts_extra
 
 estimate_parasitics -placement
 reread_constraints $sdc
+
+# Branch balance
+# The builder balances each clock gate's branch by its own delay model. In
+# run r3 it put 61 delay buffers on branches that came out late, and none on
+# the two-level gated branches, which came out early, so that the branch
+# means spread from 456 to 581 ps at the slow corner. Each branch is moved to
+# the registers' mean here, by what its registers' arrival shows: a late
+# branch loses delay buffers from the end of its chain, and an early one gets
+# buffers behind its gate (or ahead of its leaf buffer without a gate), where
+# they stop with the gate. A branch starts at a first-level clock gate, or
+# at a leaf buffer of registers without a gate. The builder's chains stay
+# at least one buffer long, since their first buffer keeps the branch's load
+# off the trunk.
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# Topmost gate of a sink, else its leaf buffer, and the delay buffers above it
+proc branch_of {sink} {
+  set gate ""
+  set leaf ""
+  set delays {}
+  set pin $sink
+  while {1} {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gate $inst
+      set delays {}
+    } elseif {$leaf eq ""} {
+      set leaf $inst
+    }
+    if {[string match delaybuf_* [$inst getName]]} {
+      lappend delays $inst
+    }
+    set pin [clock_input $inst]
+  }
+  if {$gate ne ""} {
+    return [list $gate $delays]
+  }
+  return [list $leaf $delays]
+}
+
+proc branches {} {
+  set arrivals [dict create]
+  set chains [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set sink [$inst findITerm CLK]
+    if {$sink eq "NULL" || [$sink getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [branch_of $sink] root delays
+    dict lappend arrivals $root [pin_arrival $sink]
+    dict set chains $root $delays
+  }
+  set result {}
+  dict for {root values} $arrivals {
+    set mean [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
+    lappend result [list $root $mean [llength $values] [dict get $chains $root]]
+  }
+  return $result
+}
+
+proc register_mean {branches} {
+  set sum 0.0
+  set count 0
+  foreach entry $branches {
+    lassign $entry root mean registers
+    set sum [expr {$sum + $mean * $registers}]
+    incr count $registers
+  }
+  return [expr {$sum / $count}]
+}
+
+# A buffer out of a chain, its loads onto its input
+proc remove_chain_buffer {inst} {
+  set source [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $source
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Buffers behind a gate, between its output and all of its loads
+proc delay_behind_gate {gate master name} {
+  set output [$gate findITerm GCLK]
+  set net [$output getNet]
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  $inner setSigType CLOCK
+  $output disconnect
+  $output connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set chain_step 28.0
+set pad_step 30.0
+set pad_cell BUFx4_ASAP7_75t_R
+set branch_list [branches]
+set target [register_mean $branch_list]
+set spread [lmap entry $branch_list {lindex $entry 1}]
+puts [format "cts: %d branches, means %.1f to %.1f ps, registers' mean %.1f ps" [llength $branch_list] \
+  [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target]
+
+# Late branches, fewer delay buffers
+# The builder's delay buffers form a tree of their own. A buffer comes out
+# while every branch below it is late by more than most of its delay, and
+# only where a delay buffer drives it, so that a branch's load stays off the
+# trunk.
+set shifts [dict create]
+set removed 0
+while {1} {
+  set best ""
+  set best_allowance [expr {0.7 * $chain_step}]
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set allowance 1e9
+    foreach entry $branch_list {
+      lassign $entry root mean registers delays
+      if {[lsearch -exact $delays $inst] < 0} {
+        continue
+      }
+      set shift [expr {[dict exists $shifts $root] ? [dict get $shifts $root] : 0.0}]
+      set allowance [expr {min($allowance, $mean - $target - $shift)}]
+    }
+    if {$allowance < 1e9 && $allowance > $best_allowance} {
+      set best $inst
+      set best_allowance $allowance
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  set updated {}
+  foreach entry $branch_list {
+    lassign $entry root mean registers delays
+    set index [lsearch -exact $delays $best]
+    if {$index >= 0} {
+      set shift [expr {[dict exists $shifts $root] ? [dict get $shifts $root] : 0.0}]
+      dict set shifts $root [expr {$shift + $chain_step}]
+      set delays [lreplace $delays $index $index]
+    }
+    lappend updated [list $root $mean $registers $delays]
+  }
+  set branch_list $updated
+  remove_chain_buffer $best
+  incr removed
+}
+estimate_parasitics -placement
+puts "cts: $removed delay buffers taken out of late branches"
+
+# Early branches, buffers behind the gate
+set padded 0
+for {set round 0} {$round < 3} {incr round} {
+  set inserted 0
+  foreach entry [branches] {
+    lassign $entry root mean
+    set count [expr {int(($target - $mean) / $pad_step + 0.5)}]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      if {[string match ICG* [[$root getMaster] getName]]} {
+        delay_behind_gate $root $pad_cell balance_$padded
+      } else {
+        lassign [$root getLocation] x y
+        add_clock_buffer [[$root findITerm A] getNet] [$root findITerm A] $pad_cell balance_$padded $x $y
+      }
+      incr padded
+      incr inserted
+    }
+  }
+  if {$inserted == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set branch_list [branches]
+set spread [lmap entry $branch_list {lindex $entry 1}]
+puts [format "cts: %d buffers behind early branches, means now %.1f to %.1f ps, registers' mean %.1f ps" $padded \
+  [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] [register_mean $branch_list]]
 
 # SRAM gates on the tree
 # Each gate is fed from the point of the ungated tree that brings its SRAM's

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/backend/load.tcl
 set corners {slow fast}
 set sdc $::env(MODE_SDC)
 set ::clock_tree_built 1
-load_design 5_3_eco.odb $sdc $corners
+load_design 5_4_hold.odb $sdc $corners
 set_propagated_clock [all_clocks]
 
 # Fill

@@ -64,17 +64,16 @@ for chain in range(chains):
     out_bterm = block.findBTerm(f"scan_out[{chain}]")
     if out_net.getITerms():
         fail(f"scan_out[{chain}] is still driven")
-    # The last QN takes the port's net, through a buffer where its net is a port already
+    # The port meets a buffer of its own, since the last QN also feeds logic
     out_bterm.disconnect()
     odb.dbNet_destroy(out_net)
-    if previous.getBTerms():
-        buffer = odb.dbInst_create(block, session.db.findMaster(f"BUFx2_ASAP7_75t_{session.tcl('set primary_vt')}"),
-                                   f"scan_out_buffer_{chain}")
-        buffer.setLocation(*members[-1].getLocation())
-        buffer.setPlacementStatus("PLACED")
-        buffer.findITerm("A").connect(previous)
-        previous = odb.dbNet_create(block, f"scan_out_{chain}")
-        buffer.findITerm("Y").connect(previous)
+    buffer = odb.dbInst_create(block, session.db.findMaster(f"BUFx2_ASAP7_75t_{session.tcl('set primary_vt')}"),
+                               f"scan_out_buffer_{chain}")
+    buffer.setLocation(*members[-1].getLocation())
+    buffer.setPlacementStatus("PLACED")
+    buffer.findITerm("A").connect(previous)
+    previous = odb.dbNet_create(block, f"scan_out_{chain}")
+    buffer.findITerm("Y").connect(previous)
     out_bterm.connect(previous)
     report.append((chain, len(members), members[0].getName(), members[-1].getName()))
 

@@ -1,0 +1,103 @@
+source $::env(FLOW_DIR)/backend/load.tcl
+
+# Post-route hold buffers
+# Hold misses that the Vt swaps of the ECO stage leave (run s4: a scan input
+# short by 0.5 ps at the fast corner, whose path was RVT already) take new
+# buffers ahead of the endpoint, where its setup slack allows them. Only the
+# nets that the buffers touch lose their wires and are routed again, so the
+# rest of the layout keeps its routes.
+
+set corners {slow typical fast}
+set ::clock_tree_built 1
+load_design 5_3_eco.odb $::env(MODE_SDC) $corners
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/eco/routed.spef
+}
+timing_summary 5_4_before $corners
+
+# Endpoints within the margin
+# Each RVT BUFx2 adds about 10 ps at the fast corner and 25 ps at the slow
+# one. An endpoint takes buffers only where its setup slack keeps the guard
+# after them.
+set hold_margin [expr {[info exists ::env(ECO_BUFFER_MARGIN_PS)] ? $::env(ECO_BUFFER_MARGIN_PS) : 8}]
+set fast_step 10.0
+set slow_step 25.0
+set setup_guard 15.0
+# Endpoints first, since a timing update frees the paths
+set misses {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $hold_margin -sort_by_slack] {
+  set end_pin [get_property $path_end endpoint]
+  if {![get_property $end_pin is_port]} {
+    lappend misses [list [get_full_name $end_pin] [get_property $path_end slack]]
+  }
+}
+set plan {}
+set refused 0
+foreach miss $misses {
+  lassign $miss pin_name slack
+  set count [expr {int(ceil(($hold_margin - $slack) / $fast_step))}]
+  set setup_slack [get_property [get_pins $pin_name] slack_max]
+  if {$setup_slack eq "" || $setup_slack - $count * $slow_step < $setup_guard} {
+    puts "eco: no hold buffer at $pin_name, setup slack $setup_slack ps"
+    incr refused
+    continue
+  }
+  lappend plan [list $pin_name $count]
+}
+puts "eco: [llength $plan] endpoints take hold buffers, $refused refused for setup"
+
+if {[llength $plan] == 0} {
+  write_stage 5_4_hold.odb
+  exit
+}
+
+# Buffers, placed beside the endpoint
+global_route -start_incremental
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+}
+set touched {}
+set added 0
+foreach entry $plan {
+  lassign $entry pin_name count
+  set end_inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+  lassign [$end_inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    lappend touched [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+    incr added
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin_name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    lappend touched eco_hold_net_$added
+  }
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Routes of the touched nets only
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    fail "no net $name after the hold buffers"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $report_dir/5_4_route_drc.rpt -verbose 1
+set drc_count [llength [regexp -all -inline -line {^violation type} [read_file $report_dir/5_4_route_drc.rpt]]]
+puts "eco: $added hold buffers at [llength $plan] endpoints, $drc_count router violations after the reroute"
+write_stage 5_4_hold.odb
