@@ -133,7 +133,7 @@ $(TOP_BUILD)/3_2_stitch.odb: $(TOP_BUILD)/stamps/stitch
 	$(call top_stage,3_2_stitch,-python $(FLOW_SCRIPTS)/top_stitch.py)
 
 # Repair, detailed placement, timing and picture
-TOP_PLACE_IN := $(TOP_BUILD)/3_2_stitch.odb $(TOP_COMMON) $(TOP_FLOW)/detail_place.tcl $(TOP_FLOW_SDC) \
+TOP_PLACE_IN := $(TOP_BUILD)/3_2_stitch.odb $(TOP_COMMON) $(TOP_FLOW)/detail_place.tcl $(TOP_FLOW)/scan_tree.tcl $(TOP_FLOW_SDC) \
   $(TOP_CHANNEL_LIB_SLOW)
 
 $(TOP_BUILD)/stamps/place: $(TOP_BUILD)/3_2_stitch.odb FORCE

@@ -4,6 +4,7 @@ source $::env(TOP_FLOW_DIR)/load.tcl
 load_stage $::env(BUILD_DIR)/3_2_stitch.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
+source $::env(TOP_FLOW_DIR)/scan_tree.tcl
 
 # Port buffers and electrical repair
 estimate_parasitics -placement
@@ -20,6 +21,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Test trees open to later sizing and swaps
+unset_dont_touch [get_nets $scan_tree_nets]
+unset_dont_touch [get_cells $scan_tree_cells]
+
 # Timing at the slow corner
 estimate_parasitics -placement
 set reports $::env(BUILD_DIR)/reports
@@ -33,6 +38,11 @@ puts $summary "flow constraints, scan_en and test_mode free"
 puts $summary "  worst setup slack [format %.1f [sta::worst_slack -max]] ps"
 puts $summary "  total negative slack [format %.1f [sta::total_negative_slack -max]] ps"
 puts $summary "  worst hold slack [format %.1f [sta::worst_slack -min]] ps"
+foreach port {scan_en test_mode} {
+  set pins [get_pins -of_objects [get_nets [lsearch -all -inline $scan_tree_nets ${port}*]] -filter "direction == input"]
+  set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+  puts $summary "  $port tree, worst slew [format %.1f $worst] ps at [llength $pins] pins"
+}
 
 # Functional mode, as sign-off holds the test controls
 set_case_analysis 0 [get_ports {scan_en test_mode}]
