@@ -1,7 +1,7 @@
 # Partition insertion delay, read from its timing view
 
-# Insertion delay of a view, midway between its earliest and latest register
-proc liberty_insertion {lib_file} {
+# Earliest and latest register behind the clock pin of a view, in ps
+proc liberty_clock_tree {lib_file} {
   set text [read_file $lib_file]
   if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
     fail "$lib_file is not in ps"
@@ -15,5 +15,5 @@ proc liberty_insertion {lib_file} {
     }
     lappend delays $value
   }
-  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+  return $delays
 }

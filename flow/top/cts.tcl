@@ -7,8 +7,9 @@ source $::env(FLOW_DIR)/backend/load.tcl
 # to the die's middle and a binary tree along the spine to eight taps, every
 # tap the same length of wire and the same buffers from the port. The tree
 # builder then makes the local trees below the taps and behind the clock
-# gates. Each partition pair has its own chain from the port, and the chains
-# are padded so that the partitions' registers meet the top's.
+# gates. A second root beside the first feeds a chain to each partition
+# pair, and pads ahead of one root or the other bring the partitions'
+# registers to meet the top's.
 
 set corners {slow fast}
 set sdc $::env(MODE_SDC)
@@ -50,28 +51,36 @@ proc trunk_chain {name input_net x y_from y_to step} {
   return $net
 }
 
-# Delay buffers put in series between a net and all its loads
+# Delay buffers put in series between a net and its loads, all of them unless
+# named, placed at the loads' centre; returns the net at the chain's end
 set pad_count 0
-proc pad_net {net count} {
+proc pad_net {net count {loads {}}} {
   global pad_count
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend loads $iterm
+  if {$loads eq ""} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
     }
   }
-  lassign [[lindex $loads 0] getAvgXY] found x y
+  set x 0.0
+  set y 0.0
   foreach load $loads {
+    lassign [$load getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x / double($::dbu)}]
+    set y [expr {$y + $load_y / double($::dbu)}]
     $load disconnect
   }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
   set end $net
   for {set index 0} {$index < $count} {incr index} {
-    set end [trunk_buffer clkpad_[incr pad_count] $end [expr {$x / double($::dbu)}] \
-      [expr {$y / double($::dbu)}] $::delay_master]
+    set end [trunk_buffer clkpad_[incr pad_count] $end $x $y $::delay_master]
   }
   foreach load $loads {
     $load connect $end
   }
+  return $end
 }
 
 # Partition clock pins and the top's sinks off the port's net
@@ -161,6 +170,11 @@ foreach iterm $sinks {
 puts "cts: sinks a tap, south to north: [lmap tap [lsort -integer [dict keys $tap_loads]] {dict get $tap_loads $tap}]"
 
 # Partition chains, one a pair, each pin with a buffer beside it
+# The chains start at a root of their own in the die's middle, so that the
+# south and the north pair get the same buffers and the same length of wire.
+# From the port, the south pair's chain was shorter by four buffers and
+# 230 um, and came 50 ps early once routed against 20 ps estimated (run t6).
+set partition_root_net [trunk_buffer clkbuf_partition_root $middle_net $spine_x $middle_y]
 set pairs [dict create]
 foreach iterm $partition_pins {
   lassign [$iterm getAvgXY] found x y
@@ -169,7 +183,7 @@ foreach iterm $partition_pins {
 set pair_nets [dict create]
 set pair_index 0
 foreach pair_y [lsort -integer [dict keys $pairs]] {
-  set pair_net [trunk_chain clkbuf_pair${pair_index} $source_net $spine_x $port_y $pair_y $chain_step]
+  set pair_net [trunk_chain clkbuf_pair${pair_index} $partition_root_net $spine_x $middle_y $pair_y $chain_step]
   foreach iterm [dict get $pairs $pair_y] {
     lassign [$iterm getAvgXY] found x y
     set pin_x [expr {$x / double($dbu)}]
@@ -226,185 +240,330 @@ for {set pass 0} {$pass < [llength $gate_sizes]} {incr pass} {
   estimate_parasitics -placement
 }
 
-# Tap balance
-# Each tap's local tree is only as deep as its band's sinks need, so the
-# bands arrived apart, the north band's port registers up to 86 ps before the
-# mean (run t4). A band whose registers arrive early by more than half a pad
-# gets pads ahead of its local tree, up to the mean of all registers. Both
-# means are of the late arrival at the slow corner.
-proc band_arrivals {tap_pitch tap_count} {
-  set sums [dict create]
-  set counts [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
+# Branch balance
+# The local trees and the gates below the taps left the top's registers over
+# 300 ps apart, in branches that are each within a few ps (run t6). Each
+# branch is padded as a whole up to the latest register of its clock domain,
+# from the root down: a branch whose registers lie within 20 ps of each other
+# gets pads at its root, and a wider one only the pads that its latest
+# register can take before its branches below are balanced in turn. The
+# registers behind the AXI gate run on their own clock in the functional mode
+# and are balanced among themselves. A pad ahead of a register group is
+# slower than the 30 ps counted, so the first round rounds down and the second
+# tops up to the nearest pad.
+proc branch_loads {net} {
+  set children {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {![$master isSequential] || [string match ICG* [$master getName]]} {
-      continue
+    set pin [[$iterm getMTerm] getName]
+    if {[string match BUF* [$master getName]]} {
+      lappend children [[$inst findITerm Y] getNet] $inst
+    } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} {
+      lappend children [[$inst findITerm GCLK] getNet] $inst
+    } elseif {[$master isSequential] && $pin eq "CLK"} {
+      lappend registers $iterm
     }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-      continue
-    }
-    lassign [$clock_pin getAvgXY] found x y
-    set band [expr {min($tap_count - 1, max(0, int($y / double($::dbu) / $tap_pitch)))}]
-    dict incr counts $band
-    if {![dict exists $sums $band]} {
-      dict set sums $band 0.0
-    }
-    dict set sums $band [expr {[dict get $sums $band] + [pin_arrival $clock_pin]}]
   }
-  set means [dict create]
-  set total 0.0
-  set registers 0
-  dict for {band count} $counts {
-    dict set means $band [expr {[dict get $sums $band] / $count}]
-    set total [expr {$total + [dict get $sums $band]}]
-    incr registers $count
-  }
-  return [list [expr {$total / $registers}] $means]
+  return [list $children $registers]
 }
 
-set tap_pad_delay 30.0
-set tap_report [open $report_dir/4_1_tap_balance.txt w]
-for {set round 0} {$round < 3} {incr round} {
-  lassign [band_arrivals $tap_pitch [llength $tap_nets]] overall means
-  set line [format "round %d: mean %.1f ps, bands south to north %s ps" $round $overall \
-    [join [lmap band [lsort -integer [dict keys $means]] {format %.1f [dict get $means $band]}] " / "]]
-  puts "cts: $line"
-  puts $tap_report $line
-  set padded 0
-  dict for {band mean} $means {
-    set count [expr {int(round(($overall - $mean) / $tap_pad_delay))}]
-    if {$count > 0 && $round < 2} {
-      pad_net [lindex $tap_nets $band] $count
-      incr padded $count
+# The AXI gate starts a domain of its own
+proc domain_below {inst domain} {
+  if {[string match *u_axi_gate* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    return axi
+  }
+  return $domain
+}
+
+proc branch_registers {net domain} {
+  lassign [branch_loads $net] children registers
+  set found [lmap iterm $registers {list $iterm $domain}]
+  foreach {child inst} $children {
+    if {$child ne "NULL"} {
+      lappend found {*}[branch_registers $child [domain_below $inst $domain]]
     }
   }
+  return $found
+}
+
+# Pads a register group can take: to the nearest for a tight group, else as
+# many as its latest register allows
+proc branch_pads {entries shift} {
+  global branch_spread pad_delay branch_fill
+  set slacks [lmap entry $entries {
+    lassign $entry iterm domain
+    expr {[dict get $::branch_targets $domain] - [dict get $::branch_arrivals $iterm] - $shift}
+  }]
+  if {[llength $slacks] == 0} {
+    return [list 0 1]
+  }
+  set low [tcl::mathfunc::min {*}$slacks]
+  if {[tcl::mathfunc::max {*}$slacks] - $low <= $branch_spread} {
+    set mean [expr {[tcl::mathop::+ {*}$slacks] / [llength $slacks]}]
+    return [list [expr {max(0, int(floor($mean / $pad_delay + $branch_fill)))}] 1]
+  }
+  return [list [expr {max(0, int(floor($low / $pad_delay)))}] 0]
+}
+
+proc balance_branch {net domain shift} {
+  lassign [branch_pads [branch_registers $net $domain] $shift] count tight
+  lassign [branch_loads $net] children registers
+  set end $net
+  if {$count > 0} {
+    set end [pad_net $net $count]
+  }
+  if {$tight} {
+    return $count
+  }
+  set shift [expr {$shift + $count * $::pad_delay}]
+  set added $count
+  foreach {child inst} $children {
+    if {$child ne "NULL"} {
+      incr added [balance_branch $child [domain_below $inst $domain] $shift]
+    }
+  }
+
+  # Registers on the net itself, as one group
+  lassign [branch_pads [lmap iterm $registers {list $iterm $domain}] $shift] count tight
+  if {$count > 0} {
+    pad_net $end $count $registers
+    incr added $count
+  }
+  return $added
+}
+
+set pad_delay 30.0
+set branch_spread 20.0
+set branch_report [open $report_dir/4_1_branch_balance.txt w]
+for {set round 0} {$round < 3} {incr round} {
+  set branch_arrivals [dict create]
+  set domains [dict create]
+  foreach entry [branch_registers $root_net clk] {
+    lassign $entry iterm domain
+    set arrival [pin_arrival $iterm]
+    dict set branch_arrivals $iterm $arrival
+    dict lappend domains $domain $arrival
+  }
+  if {$round == 0} {
+    set branch_targets [dict map {domain arrivals} $domains {tcl::mathfunc::max {*}$arrivals}]
+  }
+  set line "round $round:"
+  dict for {domain arrivals} $domains {
+    append line [format " %s %d registers %.1f to %.1f ps (target %.1f ps)," $domain [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [dict get $branch_targets $domain]]
+  }
+  set padded 0
+  if {$round < 2} {
+    set branch_fill [expr {$round == 0 ? 0.0 : 0.5}]
+    set padded [balance_branch $root_net clk 0.0]
+  }
+  append line " $padded pads"
+  puts "cts: $line"
+  puts $branch_report $line
   if {$padded == 0} {
     break
   }
   detailed_placement
   estimate_parasitics -placement
 }
-close $tap_report
+close $branch_report
+puts "cts: $pad_count pads in the branches"
 
-# Early registers
-# Below the taps, a register on a short or ungated branch came up to 103 ps
-# before the mean at the slow corner (run x1), against 50 ps allowed at a port
-# register. Each register more than 30 ps early gets a chain of buffers ahead
-# of its clock pin, about 30 ps each, up to 15 ps before the mean.
-proc register_arrivals {} {
+# Alignment of the partitions with the top
+# A partition counts as its clock pin plus the view's insertion, its earliest
+# register on the early side and its latest on the late side, as the clock
+# tree check reads it. The view's two ends lie 160 ps apart (run r3), so
+# matching means left the top's registers late against the partitions' early
+# side. The shift of the partitions against the top that gives the smallest
+# skew at the slow corner is met to the nearest pad ahead of the partitions'
+# root or of the top's, and the rest by buffer sizes.
+source $::env(FLOW_DIR)/backend/partition_clock.tcl
+lassign [liberty_clock_tree $::env(EXTRA_LIBS_SLOW)] view_early view_late
+
+# Early and late arrival at the slow corner
+proc slow_arrivals {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  get_property $pin arrival_max_rise
+  set vertex [lindex [$pin vertices] 0]
   set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [string match ICG* [$master getName]]} {
-      continue
+  foreach side {min max} {
+    set value ""
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] ne "slow" || ![string match "*(clock prop)*" [$path tag]]} {
+        continue
+      }
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$value eq "" || ($side eq "min" ? $arrival < $value : $arrival > $value)} {
+        set value $arrival
+      }
     }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-      continue
+    $paths finish
+    if {$value eq ""} {
+      fail "no slow-corner clock arrival at [get_full_name $pin]"
     }
-    lappend found [list $clock_pin [pin_arrival $clock_pin]]
+    lappend found $value
   }
   return $found
 }
 
-set early_limit 30.0
-set early_target 15.0
-set early_step 30.0
-set early_buffers 0
-for {set round 0} {$round < 3} {incr round} {
-  set arrivals [register_arrivals]
-  set times [lmap entry $arrivals {lindex $entry 1}]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-
-  # A chain of buffers ahead of each early pin
-  # One pin at a time, since the timer kept the old net of pins that one
-  # insert_buffer had moved together.
-  set early 0
-  foreach entry $arrivals {
-    lassign $entry clock_pin arrival
-    if {$arrival >= $mean - $early_limit} {
-      continue
-    }
-    incr early
-    set count [expr {max(1, int(round(($mean - $early_target - $arrival) / $early_step)))}]
-    set pin_name "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"
-    for {set index 0} {$index < $count} {incr index} {
-      incr early_buffers
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin_name] \
-        -buffer_name clkdelay_$early_buffers -net_name clkdelay_net_$early_buffers
-    }
-  }
-  set earliest [lindex [lsort -real -index 1 $arrivals] 0]
-  set line [format "round %d: register mean %.1f ps, earliest %.1f ps (%s), %d registers early" \
-    $round $mean [lindex $earliest 1] [[[lindex $earliest 0] getInst] getName] $early]
-  puts "cts: $line"
-  if {$early == 0} {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-puts "cts: $early_buffers delay buffers ahead of early registers"
-
-# Alignment of the partitions with the top
-# Pads go ahead of the earlier side: the south pair's chain against the north
-# pair's, then the top's root against the partitions' registers. Each round
-# takes the delay of one pad from what the last one gave.
-source $::env(FLOW_DIR)/backend/partition_clock.tcl
-set insertion [liberty_insertion $::env(EXTRA_LIBS_SLOW)]
-proc pin_mean {iterms} {
-  set total 0.0
-  foreach iterm $iterms {
-    set total [expr {$total + [pin_arrival $iterm]}]
-  }
-  return [expr {$total / [llength $iterms]}]
+proc spread {values} {
+  expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
 }
 
-set pad_delay 30.0
+# Skew against the partitions, and the partitions' shift that minimizes it
+proc partition_skew {} {
+  global root_net partition_pins view_early view_late
+  set top_early {}
+  set top_late {}
+  foreach entry [branch_registers $root_net clk] {
+    lassign $entry iterm domain
+    if {$domain eq "clk"} {
+      lassign [slow_arrivals $iterm] early late
+      lappend top_early $early
+      lappend top_late $late
+    }
+  }
+  set pin_early {}
+  set pin_late {}
+  foreach iterm $partition_pins {
+    lassign [slow_arrivals $iterm] early late
+    lappend pin_early $early
+    lappend pin_late $late
+  }
+  set ratio [expr {[tcl::mathop::+ {*}$pin_early] / [tcl::mathop::+ {*}$pin_late]}]
+  set early_span [list [tcl::mathfunc::min {*}$top_early] [tcl::mathfunc::max {*}$top_early]]
+  set late_span [list [tcl::mathfunc::min {*}$top_late] [tcl::mathfunc::max {*}$top_late]]
+  set partition_early [list [expr {[tcl::mathfunc::min {*}$pin_early] + $view_early}] \
+    [expr {[tcl::mathfunc::max {*}$pin_early] + $view_early}]]
+  set partition_late [list [expr {[tcl::mathfunc::min {*}$pin_late] + $view_late}] \
+    [expr {[tcl::mathfunc::max {*}$pin_late] + $view_late}]]
+  set best_shift 0.0
+  set best_skew 1e9
+  for {set shift -300} {$shift <= 300} {incr shift} {
+    set skew [expr {max([spread [concat $late_span [lmap value $partition_late {expr {$value + $shift}}]]], \
+      [spread [concat $early_span [lmap value $partition_early {expr {$value + $ratio * $shift}}]]])}]
+    if {$skew < $best_skew - 0.01 || ($skew < $best_skew + 0.01 && abs($shift) < abs($best_shift))} {
+      set best_skew $skew
+      set best_shift $shift
+    }
+  }
+  set skew [expr {max([spread [concat $late_span $partition_late]], [spread [concat $early_span $partition_early]])}]
+  return [list $skew $best_shift $best_skew [lindex $early_span 0] [lindex $late_span 1] \
+    [lindex $partition_early 0] [lindex $partition_late 1] $pin_late]
+}
+
 set report [open $report_dir/4_1_partition_clock.txt w]
-for {set round 0} {$round < 3} {incr round} {
-  set arrivals {}
-  dict for {index entry} $pair_nets {
-    lappend arrivals [pin_mean [lindex $entry 1]]
-  }
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set partition_registers [expr {$latest + $insertion}]
-  set top_mean [mean_clock_arrival clk slow]
-  set line [format "round %d: top mean %.1f ps, partition pins %s ps, partition registers %.1f ps" $round \
-    $top_mean [join [lmap arrival $arrivals {format %.1f $arrival}] " / "] $partition_registers]
+proc report_skew {label figures} {
+  lassign $figures skew shift best top_early top_late partition_early partition_late
+  set line [format "%s: top registers %.1f to %.1f ps, partition registers %.1f to %.1f ps, skew %.1f ps\
+    (%.1f ps with the partitions %+.0f ps)" $label $top_early $top_late $partition_early $partition_late \
+    $skew $best $shift]
   puts "cts: $line"
-  puts $report $line
+  puts $::report $line
+}
+
+# Whole pads, the pairs' chains first
+set figures [partition_skew]
+for {set round 0} {$round < 4} {incr round} {
+  report_skew "round $round" $figures
+  set pair_late [dict map {index entry} $pair_nets {
+    tcl::mathfunc::max {*}[lmap iterm [lindex $entry 1] {pin_arrival $iterm}]
+  }]
+  set latest [tcl::mathfunc::max {*}[dict values $pair_late]]
   set padded 0
   dict for {index entry} $pair_nets {
-    set count [expr {int(floor(($latest - [lindex $arrivals $index]) / $pad_delay))}]
+    set count [expr {int(round(($latest - [dict get $pair_late $index]) / $pad_delay))}]
     if {$count > 0} {
       pad_net [lindex $entry 0] $count
       incr padded $count
     }
   }
-  set count [expr {int(floor(($partition_registers - $top_mean) / $pad_delay))}]
-  if {$count > 0} {
-    pad_net $middle_net $count
-    incr padded $count
-  } elseif {$count < 0} {
-    dict for {index entry} $pair_nets {
-      pad_net [lindex $entry 0] [expr {-$count}]
+  if {$padded == 0} {
+    set count [expr {int(round([lindex $figures 1] / $pad_delay))}]
+    set root_pin [[$block findInst [expr {$count > 0 ? "clkbuf_partition_root" : "clkbuf_root"}]] findITerm A]
+    if {$count != 0} {
+      pad_net [$root_pin getNet] [expr {abs($count)}] [list $root_pin]
     }
-    incr padded [expr {-$count}]
+    set padded [expr {abs($count)}]
   }
   if {$padded == 0} {
     break
   }
   detailed_placement
   estimate_parasitics -placement
+  set figures [partition_skew]
 }
-set line [format "final: top mean %.1f ps, partition registers %.1f ps (view insertion %.1f ps)" \
-  [mean_clock_arrival clk slow] [expr {[pin_mean $partition_pins] + $insertion}] $insertion]
-puts "cts: $line"
-puts $report $line
+
+# Buffer sizes for the rest of the shift
+# What is left of the shift goes to the size of the later side's root and of
+# the pads ahead of it, and then each pin early against the latest gets the
+# size of buffer that brings it nearest.
+proc size_for_arrival {buffer iterm target sizes} {
+  set best [lindex [split [[$buffer getMaster] getName] _] 0]
+  set best_error [expr {abs([pin_arrival $iterm] - $target)}]
+  foreach size $sizes {
+    $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$::primary_vt]
+    estimate_parasitics -placement
+    set error [expr {abs([pin_arrival $iterm] - $target)}]
+    if {$error < $best_error} {
+      set best $size
+      set best_error $error
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster ${best}_ASAP7_75t_$::primary_vt]
+  estimate_parasitics -placement
+  puts $::report [format "%s %s, %.1f ps off" [$buffer getName] $best $best_error]
+  return $best_error
+}
+
+set shift [lindex $figures 1]
+if {abs($shift) >= 3.0} {
+  # The arrival is taken two buffers down, since a smaller root's edge also
+  # slows the buffers it drives.
+  set buffer [$block findInst [expr {$shift > 0 ? "clkbuf_partition_root" : "clkbuf_root"}]]
+  set probe [$buffer findITerm A]
+  for {set stage 0} {$stage < 2} {incr stage} {
+    set output [[$probe getInst] findITerm Y]
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        set probe $iterm
+        break
+      }
+    }
+  }
+  set target [expr {[pin_arrival $probe] + abs($shift)}]
+  while {[string match BUF* [[$buffer getMaster] getName]]} {
+    if {[size_for_arrival $buffer $probe $target {BUFx12f BUFx12 BUFx8 BUFx6f BUFx4f}] < 3.0} {
+      break
+    }
+    set buffer [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$buffer eq "NULL" || ![string match clkpad_* [[$buffer getInst] getName]]} {
+      break
+    }
+    set buffer [$buffer getInst]
+  }
+}
+set pin_late [lmap iterm $partition_pins {pin_arrival $iterm}]
+set pin_target [tcl::mathfunc::max {*}$pin_late]
+foreach iterm $partition_pins arrival $pin_late {
+  if {$pin_target - $arrival >= 3.0} {
+    size_for_arrival [[[$iterm getNet] getFirstOutput] getInst] $iterm $pin_target \
+      {BUFx12 BUFx8 BUFx6f BUFx5 BUFx4f}
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+report_skew final [partition_skew]
+puts $report [format "view insertion %.1f to %.1f ps" $view_early $view_late]
 foreach iterm $partition_pins {
-  puts $report [format "%s clock pin %.1f ps" [[$iterm getInst] getName] [pin_arrival $iterm]]
+  puts $report [format "%s clock pin %.1f to %.1f ps" [[$iterm getInst] getName] {*}[slow_arrivals $iterm]]
 }
 close $report
 
