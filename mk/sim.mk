@@ -6,23 +6,40 @@ LEVEL ?= bcc_channel
 SCAN_ODB ?=
 SCAN_CHANNEL_ODB ?=
 
-.PHONY: scan-sim xstate-sim sim-faults fault-scan-sim fault-xstate-sim
+.PHONY: scan-sim scan-sim-final scan-sim-channel-final scan-sim-top-final xstate-sim \
+        sim-faults sim-faults-final fault-scan-sim fault-scan-sim-final fault-xstate-sim
 
-# Database of the level, and of the partition for the top: the latest stitched stage unless given
+# $(1) level, $(2) its database, $(3) the partition's database for the top;
+# an empty database is the level's latest stitched stage
+define scan_sim
+	$(PYTHON) scripts/sim/scan_sim.py --level $(1) --out $(SIM_BUILD)/scan/$(1) \
+	  $(if $(2),--odb $(2)) $(if $(3),--channel-odb $(3))
+endef
+
 scan-sim:
-	$(PYTHON) scripts/sim/scan_sim.py --level $(LEVEL) --out $(SIM_BUILD)/scan/$(LEVEL) \
-	  $(if $(SCAN_ODB),--odb $(SCAN_ODB)) $(if $(SCAN_CHANNEL_ODB),--channel-odb $(SCAN_CHANNEL_ODB))
+	$(call scan_sim,$(LEVEL),$(SCAN_ODB),$(SCAN_CHANNEL_ODB))
+
+# Final databases of both levels, for the whole sign-off
+scan-sim-final: scan-sim-channel-final scan-sim-top-final
+
+scan-sim-channel-final: $(CHANNEL_FINAL_TARGET)
+	$(call scan_sim,bcc_channel,build/bcc_channel/final.odb)
+
+scan-sim-top-final: $(TOP_FINAL_TARGET)
+	$(call scan_sim,bcc_top,build/bcc_top/final.odb,build/bcc_channel/final.odb)
 
 xstate-sim:
 	$(PYTHON) scripts/sim/xstate_sim.py --out $(SIM_BUILD)/xstate
 
 # Each seen to fail on a bad input
 sim-faults: fault-scan-sim fault-xstate-sim
+sim-faults-final: fault-scan-sim-final fault-xstate-sim
 
-fault-scan-sim:
+# Two flops of the partition swapped in its netlist; $(1) is the database
+define scan_fault
 	@mkdir -p $(SIM_BUILD)/faults
 	$(PYTHON) scripts/sim/scan_sim.py --level bcc_channel --out $(SIM_BUILD)/faults/scan --netlists-only \
-	  $(if $(SCAN_ODB),--odb $(SCAN_ODB))
+	  $(if $(1),--odb $(1))
 	$(PYTHON) tests/faults/swap_scan_flops.py $(SIM_BUILD)/faults/scan/bcc_channel.v \
 	  $(SIM_BUILD)/faults/scan/bcc_channel_swapped.v
 	@if $(PYTHON) scripts/sim/scan_sim.py --level bcc_channel --out $(SIM_BUILD)/faults/scan \
@@ -31,6 +48,13 @@ fault-scan-sim:
 	@grep 'scan flops on no chain' $(SIM_BUILD)/faults/scan_sim.log \
 	  || { cat $(SIM_BUILD)/faults/scan_sim.log; echo "scan-sim failed for another reason"; exit 1; }
 	@echo "scan-sim: failed as expected on swapped flops"
+endef
+
+fault-scan-sim:
+	$(call scan_fault,$(SCAN_ODB))
+
+fault-scan-sim-final: $(CHANNEL_FINAL_TARGET)
+	$(call scan_fault,build/bcc_channel/final.odb)
 
 fault-xstate-sim:
 	@mkdir -p $(SIM_BUILD)/faults
