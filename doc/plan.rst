@@ -501,7 +501,105 @@ M6 pin, so that the drop along M6 between the top's straps is counted.
 The top's power density is about 2.3 W/mm2 (est.). Its drop is computed from
 a stated bump pattern: each rail's bumps on a 38 um square pattern, staggered
 between VDD and VSS, each bump entered as source points on the M9 straps
-under a 16 um pad. The top's own run decides whether the 2.0% holds.
+under a 16 um pad. The top's straps are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch per rail
+     - role
+   * - M7
+     - 0.544 um
+     - 10.8 um, VSS 5.4 um east of VDD
+     - crosses every partition pin, 28 cuts of V6 at each crossing
+   * - M8
+     - 2.0 um
+     - 10 um, VSS 5 um north of VDD
+     - carries the current sideways to the M9 columns
+   * - M9
+     - 1.6 um
+     - 38 um, one strap under each bump column
+     - takes the bumps
+
+Sign-off counts each partition with the power of its own run (57.3 mW, so
+81.8 mA at 0.7 V) and enters that current at one node, which it joins to the
+middle of each of the partition's 40 M6 pins of a rail, on the partition's
+vertical centre line. The drop that it reports at a partition is therefore
+the top's grid down to the crossings with the pins, plus the run along each
+pin from its middle to the nearest crossing of its rail. The VDD straps pass
+within 0.3 um of the middle, while the nearest VSS straps are 5.1 to 5.7 um
+away on either side. At 1.32 ohm/um a pin has 7.1 ohm to each of them and
+3.6 ohm both ways, and the 40 pins in parallel have 0.089 ohm, so the
+partition's 81.8 mA drops 7.3 mV (1.04%) on VSS before it reaches the top's
+grid. In the chip the cells draw their current along the whole pin, and the
+partition's own analysis already counts the pins from the crossings, so this
+part is counted in both shares. Moving the VSS straps onto the centre line
+would only hand the same 7.3 mV to VDD (with the two rails' M7 straps
+swapped, VDD read 2.57% and VSS 1.92%), so the top's grid is sized to carry
+it. Of the 14 mV of the top's share, the grid may drop 6.7 mV down to the
+crossings.
+
+With M8 at 1.6 um every 20 um (run s5), both rails dropped about 12.7 mV to
+their worst crossing, and VSS came to 18.3 mV (2.62%). Most of it was on M8,
+which carried each partition's current up to 19 um sideways to the M9
+columns. M8 carries no signals, so its straps are now at the deck's 2 um
+maximum and 10 um apart, which gives M8 2.5 times the conductance per um of
+die and halves the M7 runs to the nearest M8 strap. Even if M8's part (6.5
+to 8.6 mV) and M7's part (about 3 mV) only halve, VSS loses about 5 mV and
+comes to about 13 mV (1.9%). The V7 and V8 arrays keep their cut pitches of
+0.078 and 0.114 um and grow to 26 x 7 and 17 x 14 cuts.
+
+The new grid was tried on the routed database of run t6, with the supply
+wiring replaced and the signal wiring kept (it ends on M7), and run through
+sign-off's ir check. The split along the main current path to the worst
+crossing was read back from the check's current files, about 3% below the
+drop that the check reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - drop, mV
+     - VDD, M8 1.6 um / 20 um (run s5)
+     - VSS, M8 1.6 um / 20 um (run s5)
+     - VDD, M8 2.0 um / 10 um (trial)
+     - VSS, M8 2.0 um / 10 um (trial)
+   * - M9 and V8
+     - 0.0
+     - 3.1
+     - 0.1
+     - 0.9
+   * - M8
+     - 8.6
+     - 6.5
+     - 4.8
+     - 3.4
+   * - M7 and V7
+     - 3.1
+     - 2.9
+     - 1.4
+     - 1.3
+   * - V6
+     - 1.0
+     - 0.1
+     - 0.2
+     - 0.2
+   * - at the worst crossing
+     - 12.7
+     - 12.6
+     - 6.5
+     - 5.8
+   * - reported by sign-off
+     - 13.0 (1.86%)
+     - 18.3 (2.62%)
+     - 6.7 (0.96%)
+     - 12.4 (1.78%)
+
+The VSS figure still holds the 7.3 mV of partition pin. The top's own cells
+drop at most 3.7 mV on either rail in the trial, against 8.7 mV in run s5.
+The trial is not a sign-off figure. The next top run gives that, and its DRC
+has to pass with the new V7 and V8 arrays.
 
 Clock tree
 ----------

@@ -40,8 +40,11 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 
 # Straps over the whole die
+# M8 carries no signals, so its straps are at the deck's 2 um maximum and 10 um
+# apart per rail. At 1.6 um every 20 um, the sideways run on M8 from the
+# partitions to the M9 columns took 6 to 9 mV of the top's 14 mV (run s5).
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_core_ring
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 5.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch \
   -offset [expr {$bump_x0 - [ord::dbu_to_microns [[ord::get_db_core] xMin]]}]
 
