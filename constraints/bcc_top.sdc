@@ -65,7 +65,11 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set axi_outside [at_mean_arrival [expr {$axi_clock_generated ? "clk_axi" : "clk"}]]
+if {$axi_clock_generated} {
+  set axi_outside [at_mean_arrival clk_axi]
+} else {
+  set axi_outside [axi_register_reference]
+}
 set axi_budget [expr {$axi_clock_generated ? 900 : 450}]
 
 # Fabric feed
