@@ -1,31 +1,183 @@
 Catshark-BCC integration notes
 ==============================
 
-Catshark-BCC is one hard block, ``bcc_top``, about 250 x 445 um (est.), with
-four ``bcc_channel`` partitions inside. The feed, AXI4-Lite, mirror syncs,
-clock, resets and scan enter at the south edge, and the laser driver interface
-leaves at the north edge. Ports, registers and timing at the pins are given in
-*Catshark-BCC interface*.
+Catshark-BCC is one hard block, ``bcc_top``, of 271.566 x 468.720 um, fixed
+at the RTL freeze (run t6). It holds four copies of the hardened partition
+``bcc_channel``, one per laser, around a central spine. The feed, AXI4-Lite,
+mirror syncs, clock, resets and scan enter at the south edge, and the laser
+driver interface leaves at the north edge to the adjacent block. The ports,
+registers and their behaviour are specified in *Catshark-BCC interface*, and
+these notes give what the chip around the block must provide and can expect.
+
+Placement and pins
+------------------
+
+The block is placed R0, with its driver interface facing the neighbour on
+the north edge. The bump pattern and supply pins below are given in that
+orientation. Inside, the partitions stand in two columns with a spine of
+40.014 um between them and channels of 8.64 um between the south and north
+pairs (run t6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - laser
+     - lower left corner, um
+     - orientation
+   * - ``u_ch0``
+     - red
+     - 4.320, 17.280
+     - R0
+   * - ``u_ch1``
+     - green
+     - 155.790, 17.280
+     - MY
+   * - ``u_ch2``
+     - blue
+     - 4.320, 241.920
+     - R0
+   * - ``u_ch3``
+     - near-infrared
+     - 155.790, 241.920
+     - MY
+
+Each partition is 111.456 x 216.000 um, and its pins face the spine. Signal
+pins of the block are on the south and north edges only, on M5 and M7 in
+turn, 0.5 um deep at a 0.384 um pitch with 2 um between groups (run t6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - span, um from the west edge
+     - order from west to east
+   * - south
+     - 414
+     - 48.208 to 222.992
+     - feed lanes 0 and 2, scan chains 0, 1, 4 and 5, AXI write channel,
+       ``axi_aresetn``, ``axi_clken``, ``rst_n``, ``clk`` (at 135.804),
+       ``mirror_hsync``, ``mirror_vsync``, ``scan_en``, ``test_mode``, scan
+       chains 8 and 9, AXI read channel, scan chains 6, 7, 2 and 3, feed
+       lanes 3 and 1
+   * - north
+     - 76
+     - 113.964 to 157.584
+     - driver lanes 0, 2, 3 and 1, with 6 um clear on each side of the
+       middle
+
+The block routes signals on M1 to M7 and carries its power grid on M8 and
+M9 over the whole die, so the chip should route no signal across it.
 
 Clocks
 ------
 
-``clk`` is the 1.0 GHz core clock. ``axi_clken`` must be high in every second
-``clk`` cycle, in the cycle before each rising edge of the AXI master's clock,
-and it must run from before either reset is released. The block gates
-``clk`` with it to make ``clk_axi``, so the AXI ports are timed against the
-master's phase with 900 ps each way. No reset of the block moves that phase.
-``mirror_hsync`` and ``mirror_vsync`` are asynchronous.
+``clk`` is the 1.0 GHz core clock and enters at the middle of the south
+edge. The block builds its own tree from a BUFx16f at the pin, and its
+registers see ``clk`` late by the tree's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mean clock arrival at the registers, ps after the ``clk`` pin
+     - SS 0.63 V 100 C
+     - TT 0.70 V 25 C
+     - FF 0.77 V 0 C
+     - run
+   * - ``clk``, registers of the top
+     - 722
+     - 527
+     - 413
+     - s5
+   * - ``clk_axi``, registers of the AXI block
+     - 797
+     - 576
+     - 448
+     - s5
+   * - ``clk`` inside a partition, after its own ``clk`` pin
+     - 463
+     - 323
+     - 242
+     - s4
+
+The port budgets below count from this mean arrival. At chip level the
+neighbours' registers must therefore see ``clk`` about as late as the
+block's own, or the block's ``clk`` pin must be fed that much earlier. The
+latest register of the block, counting those inside the partitions through
+their timing views, sees ``clk`` 868.0 ps after the pin at SS (run t6, own
+clock tree check).
+
+``axi_clken`` comes from a flop of the system clock controller on ``clk``.
+It must be high in every second ``clk`` cycle, in the cycle before each
+rising edge of the AXI master's clock, and must run from before either
+reset is released. The block gates ``clk`` with it at the root of its tree
+to make ``clk_axi`` at 500 MHz, which is high in the first half of every
+second ``clk`` cycle. No reset of the block moves that phase, so the AXI
+master's clock must be ``clk`` divided by two in the same phase. In shift
+mode ``test_mode`` opens the gate, and ``clk_axi`` follows ``clk``.
+
+``mirror_hsync`` and ``mirror_vsync`` are asynchronous and each passes a
+two-flop synchroniser on ``clk``.
 
 Resets
 ------
 
-``rst_n`` and ``axi_aresetn`` may be asserted at any time and in any order,
-and each must stay low for at least 16 ``clk`` cycles with ``axi_clken``
-running. Release both after ``clk`` and ``axi_clken`` are stable. A core
-reset alone keeps the global registers, the map and the coefficients, and an
-AXI reset alone clears CTRL.ENABLE, so the sweep stops after the line in
-progress.
+``rst_n`` and ``axi_aresetn`` are active low. They may be asserted at any
+time and in any order, and each must stay low for at least 16 ``clk``
+cycles with ``axi_clken`` running. Release them after ``clk`` and
+``axi_clken`` are stable. Both are synchronised inside the block, and every
+register acts on them synchronously, so the internal core reset starts
+2 cycles after ``rst_n`` is first sampled low and ends 2 cycles after it is
+first sampled high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - resets
+     - keeps
+     - while asserted
+   * - ``rst_n``
+     - the position generator, the feed distributor, the output registers
+       and every partition, with CH_CTRL and CH_SRC_LINES
+     - the global registers, the map and the coefficients
+     - ``feed_ready`` and ``drv_valid`` are low, and a partition access
+       ends with SLVERR
+   * - ``axi_aresetn``
+     - the AXI4-Lite slave, the bridge to the partitions and the global
+       registers, so CTRL.ENABLE falls
+     - the core domain, which finishes the line in progress and then stops
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
+
+What happens to an access in flight when either reset starts is given in
+*Catshark-BCC interface*, section Clocks and resets. The map and the
+coefficients are never reset, so firmware loads them once after power-up.
+
+Mirror syncs
+------------
+
+The generator acts on the rising edge of the synchronised ``mirror_hsync``
+and latches the rising edge of the synchronised ``mirror_vsync`` until the
+next ``mirror_hsync`` edge takes it. The driver of both pins must keep to
+these rules:
+
+- A pulse is seen when it is high at one or more rising edges of ``clk``.
+  Pulses of 4 cycles or more are always seen.
+- The ``mirror_hsync`` period must be at least 68 + ACTIVE cycles (1,092
+  cycles at 1,024 positions). An edge that comes sooner is ignored and sets
+  STATUS.SYNC_ERROR.
+- A ``mirror_vsync`` edge may come in the same cycle as the ``mirror_hsync``
+  edge that starts the frame, or any time after the previous line's edge. A
+  ``mirror_vsync`` pulse that stays high across several ``mirror_hsync``
+  edges starts one frame only.
+
+The samples of position i of a line leave on ``drv_*`` of all four lanes in
+the cycle that starts at edge E0 + 85 + i, where E0 is the first ``clk``
+edge that samples ``mirror_hsync`` high. The position-to-pin latency is 18
+cycles on every lane, with 0 cycles between the lanes (runs s4 and s5,
+testbench).
 
 Bring-up
 --------
@@ -50,89 +202,363 @@ released, so the fabric can run ahead by about four lines and then sees
 end drops what is left of the source frame up to the next ``feed_sof`` and
 preloads up to seven lines around Y_START. A source frame that starts early
 waits for the frame end. The fabric must therefore deliver 256 beats a lane
-within about P + 56 cycles of each ``mirror_hsync`` edge (P is the line
-period), and the vertical blank must cover the preload and any dropped beats,
-about two line periods when the sweep covers the whole source frame.
+within P + 56 cycles of each ``mirror_hsync`` edge (P is the line period),
+and the vertical blank must cover the preload and any dropped beats, about
+1,850 cycles plus the dropped beats.
 
-Sync timing
------------
+Port budgets
+------------
 
-- Each pulse must be high for at least 4 ``clk`` cycles.
-- The ``mirror_hsync`` period must be at least 68 + ACTIVE cycles (1,092 at
-  1,024 positions). An edge that comes sooner is ignored and sets
-  STATUS.SYNC_ERROR.
-- A ``mirror_vsync`` rising edge is held until the next ``mirror_hsync`` edge,
-  which starts the frame. It may come in the same cycle as that edge or any
-  time after the previous line's edge.
-- Samples appear 85 cycles after the first ``clk`` edge that samples
-  ``mirror_hsync`` high, on all four lanes in the same cycle.
-
-Pins
-----
+Each budget is the time the outside of the block takes, counted from the
+mean clock arrival at the block's registers. For an input it is the latest
+arrival at the pin after that clock edge, and for an output the time that
+the receiver needs before the next edge. Every minimum is 0 ps, so the
+outside must hold an input until the block's registers have seen the edge,
+and an output may change right after it. The budgets assume that each input
+is driven like a BUFx2_ASAP7_75t_R and each output sees 5 fF.
 
 .. list-table::
    :header-rows: 1
 
-   * - side
-     - pins
-   * - south
-     - ``clk``, ``axi_clken``, ``rst_n``, ``axi_aresetn``, ``feed_*``,
-       ``mirror_*``, ``s_axi_*``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
-   * - north
-     - ``drv_valid``, ``drv_sol``, ``drv_sof``, ``drv_sample``
+   * - ports
+     - dir
+     - clock
+     - budget outside
+     - set by
+   * - ``feed_valid``, ``feed_data``, ``feed_sof``, ``feed_eol``
+     - in
+     - ``clk``
+     - 450 ps
+     - specification
+   * - ``feed_ready``
+     - out
+     - ``clk``
+     - 450 ps
+     - specification
+   * - ``drv_valid``, ``drv_sol``, ``drv_sof``, ``drv_sample``
+     - out
+     - ``clk``
+     - 400 ps
+     - specification
+   * - ``s_axi_*``
+     - in, out
+     - ``clk_axi``
+     - 900 ps
+     - specification
+   * - ``axi_clken``
+     - in
+     - ``clk``
+     - 400 ps
+     - team, since the gate sits at the root of the tree, ahead of the
+       registers' mean arrival
+   * - ``scan_en``, ``test_mode``
+     - in
+     - ``clk``
+     - 10% of the period (100 ps, 1,000 ps in shift)
+     - team
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``clk``
+     - 25% of the period (250 ps, 2,500 ps in shift)
+     - team
+   * - ``mirror_hsync``, ``mirror_vsync``, ``rst_n``, ``axi_aresetn``
+     - in
+     - none
+     - at most 1,000 ps from the pin to the first synchroniser stage, with
+       no hold check
+     - team
 
-The block routes signals on M1 to M7 and uses M8 and M9 for its power grid.
-The block's output timing assumes 400 ps outside it, so the neighbour on the
-north edge should register ``drv_*`` close to the edge.
+Inside the block, the partition's bus ports are budgeted the same way. The
+top's side of each boundary takes 65% of the cycle (650 ps), the partition
+keeps 35%, and ``scan_en`` gets 10%. The top balances its own tree against
+the partitions' registers, which sit 431 ps behind the partition's ``clk``
+pin in its slow timing view (run r3), so both sides of every boundary see
+the same clock.
+
+Driver interface at the north edge
+----------------------------------
+
+Every ``drv_*`` pin is driven from a register in the north strip, and the
+neighbour sees the pins change in the window below, taken from the ``make
+handoff`` report of run t6. Times are in ps after the ``clk`` edge at the
+block's ``clk`` pin and include the 5% derates. The slacks also include the
+30 ps and 8 ps uncertainties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - latest change
+     - earliest change
+     - slack against the 400 ps budget
+     - slack against the 0 ps minimum
+   * - SS
+     - 1,043.2 (``drv_sample[31]``)
+     - 798.4 (``drv_valid[2]``)
+     - +301.1
+     - +119.7
+   * - TT
+     - 745.1
+     - 580.4
+     - +389.4
+     - +82.9
+   * - FF
+     - 571.7
+     - 451.7
+     - +439.9
+     - +59.9
+
+At SS the outputs settle only after the next ``clk`` edge at the pin,
+because the output registers see ``clk`` about 790 ps late. The neighbour's
+capture registers must therefore see the edge about as late. Measured from
+the clock at the register that the hand-off SDC takes as its reference, the
+outputs settle 268.9 ps after the edge at SS and change no earlier than
+67.9 ps after it at FF (run t6).
 
 Power
 -----
 
-The block draws 233 mW at full load at the typical corner (run s5), most of
-it in the 64 line macros. Its static drop was planned with 2.0% at the top
-level on top of 1.0% in each partition, from a bump pattern with each rail's
-bumps on a 38 um square pattern, staggered by half a pitch between VDD and
-VSS and centred on the die; the routed top reaches 2.62% on VSS, so the VSS
-side still needs more metal or bumps. In flyback and blanked frames the
-standard-cell power is specified at 15% of full load; the routed partition
-reaches 10.8% in the blanked frame and 23.6% in the flyback (run r3).
+The block has one supply domain, VDD at 0.7 V nominal and VSS. Both pins are
+on M9, seven straps of 1.6 um each running the full height of the die
+(1.071 to 467.649 um), placed under the bump columns (run t6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - strap and bump columns, x in um
+     - bump rows, y in um
+     - bumps
+   * - VDD
+     - 12.283 + 38k, k = 0 to 6 (up to 240.283)
+     - 15.860 + 38k, k = 0 to 11 (up to 433.860)
+     - 84
+   * - VSS
+     - 31.283 + 38k, k = 0 to 6 (up to 259.283)
+     - 34.860 + 38k, k = 0 to 11 (up to 452.860)
+     - 84
+
+Each rail's bumps lie on a 38 um square pattern, seven columns by twelve
+rows, and the VSS pattern is the VDD pattern moved half a pitch east and
+north. The pattern is centred on the die, and each bump is a 16 um pad on
+M9. The chip's bump map must put a bump of the right rail over each
+position, because the static drop below was computed from these positions.
+
+The specification's 3% of static drop per rail is shared out as 1.0% in the
+partition and 2.0% at the top, since the two drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured
+     - run
+   * - ``bcc_channel``, fed at the top's M7 crossings
+     - 1.0%
+     - 0.63% (4.4 mV) (est.)
+     - s4
+   * - ``bcc_top``, fed from the bumps
+     - 2.0%
+     - VDD 1.86% (13.0 mV) (est.), VSS 2.62% (18.3 mV) (est.)
+     - s5
+
+VSS misses its top share, and with the partition's drop added it comes to
+about 3.25% against 3%. The worst node of both rails is the supply terminal
+of a partition, where the analysis enters the partition's whole current
+into the top's grid. The block draws 232.6 mW at full load at TT (est., run
+s5), 229.1 mW of it in the macros.
 
 Scan
 ----
 
 Scan shift runs with ``test_mode`` and ``scan_en`` at 1, every scan flop on
-``clk`` at up to 100 MHz. There are ten chains, and each inverts between its
-flops, so the tester must expect the inverted pattern on ``scan_out``
-wherever a chain has an odd number of flops. In functional mode
-``test_mode`` and ``scan_en`` must be tied to 0.
+``clk`` at up to 100 MHz. ``scan_en`` also holds every clock gate open, and
+``test_mode`` only bypasses the ``clk_axi`` divider. In functional mode both
+must be tied to 0. There are ten chains, and each inverts between its flops
+because the scan flops have only an inverted output, so the pattern leaves
+``scan_out`` inverted on a chain with an odd number of flops.
 
-Deliverables
-------------
+.. list-table::
+   :header-rows: 1
 
-``make top-final flat-gds`` writes them under ``build/`` from the
-repository alone.
+   * - chain
+     - through
+     - flops
+     - ``scan_out`` inverted
+     - run
+   * - 0, 2, 4, 6
+     - chain 0 of ``u_ch0``, ``u_ch1``, ``u_ch2`` and ``u_ch3`` in turn
+     - 2,821
+     - yes
+     - r3
+   * - 1, 3, 5, 7
+     - chain 1 of ``u_ch0``, ``u_ch1``, ``u_ch2`` and ``u_ch3`` in turn
+     - 2,820
+     - no
+     - r3
+   * - 8
+     - the top's own flops
+     - 850
+     - no
+     - t6
+   * - 9
+     - the top's own flops
+     - 853
+     - yes
+     - t6
+
+Chains 0 to 7 cross the top unregistered. The longest chain takes 28.2 us to
+load at 100 MHz. The scan shift simulation passes on the final netlists of
+both levels, with 24,267 flops in all (run t6 with r3).
+
+Hand-off views
+--------------
+
+``make handoff CHANNEL_RUN=r3 TOP_RUN=t6`` writes the views under
+``build/handoff/`` from the finished builds in ``build/bcc_channel`` and
+``build/bcc_top``. ``HANDOFF_CHANNEL_DIR`` and ``HANDOFF_TOP_DIR`` point it
+at other builds, and the run names must name the builds given. The target
+builds nothing. It stops without a manifest when a file is missing, when the
+partition's views were not written from its GDS, when the top was finished
+on another partition GDS or Liberty than the one handed off (both read from
+the stages' stamps), or when a file is older than its level's database.
+For runs r3 and t6 it took about seven minutes on two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file under ``build/handoff/``
+     - content
+   * - ``bcc_channel/bcc_channel.gds``
+     - partition layout
+   * - ``bcc_channel/bcc_channel.lef``
+     - partition abstract
+   * - ``bcc_channel/bcc_channel_{slow,typical,fast}.lib``
+     - partition timing views, one corner each
+   * - ``bcc_channel/bcc_channel.v``
+     - partition netlist
+   * - ``bcc_channel/bcc_channel_{slow,typical,fast}.spef``
+     - partition parasitics
+   * - ``bcc_channel/bcc_channel.{func,shift}.sdc``
+     - partition constraints, one mode each
+   * - ``bcc_top/bcc_top.gds``
+     - top layout with the four partitions as cells
+   * - ``bcc_top/bcc_top_flat.gds``
+     - top layout with the partitions merged into the top cell
+   * - ``bcc_top/bcc_top.v``
+     - top netlist, ``bcc_channel`` as four instances of a macro
+   * - ``bcc_top/bcc_top_{slow,typical,fast}.spef``
+     - top parasitics
+   * - ``bcc_top/bcc_top.{func,shift}.sdc``
+     - top constraints, one mode each
+   * - ``bcc_top/bcc_top.func.north_ports.rpt``
+     - worst ``drv_*`` setup and hold paths at each corner
+   * - ``MANIFEST.json``
+     - each file with its level, kind, corner or mode, sha256, size, source
+       file, run, and the commit of the checkout with a flag for local
+       changes
+
+The GDS, LEF, Liberty, netlists and SPEF are the flow's final files as they
+stand. The netlists leave out taps, fillers and decaps. The SRAM macros
+have no layout in the kit, so they stay empty cells in every GDS. The kit
+has one set of extraction rules, so the three SPEF files of a level carry
+the same RC.
+
+The SDC files are written from each level's final database with OpenSTA's
+``write_sdc``, in one OpenROAD session per level and mode that reads the
+three corners' parasitics and then the mode constraints that sign-off reads.
+Those constraints count every port budget from the clock pin of one
+register, picked nearest the mean arrival at all three corners, so each SDC
+names that pin with ``-reference_pin`` and must be read with the hand-off
+netlist of its level. The top's SDC also needs the partition's Liberty
+views, since the top netlist holds the partitions as macros. The flow's own
+``final.sdc`` of the top is not handed off, because it times the AXI
+registers on ``clk`` for the back-end stages.
+
+The shift SDC files differ from their source in one point. OpenSTA passes no
+rising edge through a clock gate whose test enable is held at 1, so in shift
+it would leave the registers behind every gate unclocked and ``clk_axi``
+without its source latency. The session therefore holds those enables at 0
+(378 gates in the partition and 38 in the top for runs r3 and t6), as the
+flat timing check does, and each gate then follows its functional enable,
+which the timer treats as open. The constraints are read again after that,
+so that the budgets count from the mean over every register.
+
+Flat timing across both levels is run by ``make flat-timing-excerpts
+TOP_RUN=t6 CHANNEL_RUN=r3``, which reads both netlists with the partition's
+netlist and parasitics in each of the four instances. It writes the worst
+setup and hold path of each corner and mode to ``runs/flat_timing.rst``,
+with the commands that made them. For run t6 with r3, setup is met at
+every corner with +20.2 ps at SS, and hold misses by 17.2 ps at FF on one
+scan input of the top. The bus plan with its routed slack is in
+``runs/bus_plan.rst`` (``make check-bus-plan``).
+
+Estimates
+---------
+
+The SRAM macros (``fakeram7_128x64`` and ``fakeram7_256x32``) come with a
+typical Liberty view only, which every corner uses with its cell delays
+derated by 10% both ways. Every figure here that rests on those views is an
+estimate and marked (est.): the power, and the static drop, which adds
+2 mW to each line macro and 1 mW to the map macro on top of their Liberty
+power. The partition's Liberty views carry only arcs from and to its port
+registers, since every bus port is registered next to its pin, so no arc
+of the views passes through a macro. Setup and hold inside the partition
+on paths that start or end at a macro are timed on the typical view with
+the derate at every corner, and are estimates to the same degree.
+
+Open at hand-off
+----------------
+
+The design is not signed off. These misses stand open with their figures,
+and a chip that integrates the block from runs r3 and t6 inherits them.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - file
-   * - partition abstract and timing views, one corner each
-     - ``build/bcc_channel/views/bcc_channel.lef`` and
-       ``bcc_channel_{slow,typical,fast}.lib``
-   * - partition GDS
-     - ``build/bcc_channel/final.gds``
-   * - top GDS, partitions as cells
-     - ``build/bcc_top/final.gds``
-   * - flat GDS
-     - ``build/bcc_top/bcc_top_flat.gds``
-   * - bus plan with routed slack
-     - ``runs/bus_plan.rst`` (``make check-bus-plan``)
-   * - flat timing reports
-     - ``build/checks/flat_timing/`` (``make check-flat-timing``)
+     - figure
+     - run
+   * - partition setup at SS on paths from ``rst_n``
+     - -3.3 ps on 10 endpoints
+     - s4
+   * - partition hold at FF on one scan input
+     - -0.5 ps
+     - s4
+   * - top hold on one scan input of chain 8
+       (``u_output_align.station_sol[0]``), in both modes
+     - -2.6 ps at SS, -13.3 ps at TT, -17.2 ps at FF
+     - s5, and flat in t6
+   * - slew on one ``scan_en`` branch of the top
+     - up to 525.8 ps against 320 ps, at FF
+     - s5
+   * - partition ``scan_out[0]`` without a buffer after the chain's last
+       flop
+     - electrical rule
+     - s4
+   * - port skew at the partition's port registers
+     - 83.3 ps at SS against 50 ps
+     - s4
+   * - static drop on VSS at the top
+     - 2.62% against 2.0% (est.)
+     - s5
 
-The abstract's signal pins are strips of the wire's width along the middle of
-each drawn pin, cut out of the whole-layer obstructions, so that a router can
-reach them. A wire that lands on a strip joins the drawn pin, which is
-0.064 um tall on M4 and 0.032 um on M6.
+A hold miss does not scale with the shift rate, so until the top's scan
+input is mended, shift through chain 8 can fail at FF at any frequency.
+
+Not checked
+-----------
+
+- The capture cycles of a scan test (``test_mode`` at 1, ``scan_en`` at 0)
+  are timed by neither mode.
+- The top's DRC was run on the 264 of 1,316 windows that sign-off drew (run
+  s5), and the flat GDS was not run through DRC or LVS on its own.
+- No Liberty or abstract of ``bcc_top`` itself is written. The chip times
+  the block from its netlist, SPEF and SDC.
+- The budgets assume a BUFx2 driver and a 5 fF load at every port, and the
+  neighbours' real drivers and loads were not timed.
+- Sign-off reads the mode constraints, not the hand-off SDC files. Those
+  were read back in OpenSTA with the hand-off netlists and parasitics of
+  runs r3 and t6 at the slow and fast corners, in both modes, where setup
+  and hold came within 0.5 ps of sign-off runs s4 and s5.

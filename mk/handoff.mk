@@ -1,0 +1,41 @@
+# Hand-off views of both levels and the flat timing excerpts
+
+PYTHON ?= python3
+OPENROAD ?= openroad
+HANDOFF_CHANNEL_DIR ?= build/bcc_channel
+HANDOFF_TOP_DIR ?= build/bcc_top
+CHANNEL_RUN ?=
+TOP_RUN ?=
+HANDOFF_DIR := build/handoff
+HANDOFF_THREADS := 2
+FLAT_TIMING_OUT := $(HANDOFF_DIR)/flat_timing
+
+.PHONY: handoff flat-timing-excerpts
+
+# Only finished builds are read. Nothing here depends on a flow target, and a
+# missing or mismatched input stops the script.
+handoff:
+	$(PYTHON) scripts/flow/handoff.py --channel $(HANDOFF_CHANNEL_DIR) --top $(HANDOFF_TOP_DIR) \
+	  --channel-run '$(CHANNEL_RUN)' --top-run '$(TOP_RUN)' --out $(HANDOFF_DIR) \
+	  --openroad $(OPENROAD) --threads $(HANDOFF_THREADS)
+
+# The check's own verdict goes into the excerpts. A miss there is still an
+# excerpt, but a session that left no report fails the target. Each session
+# runs two threads of its own, so they go one at a time.
+FLAT_TIMING_CHECK = $(PYTHON) scripts/checks/check_flat_timing.py $(HANDOFF_TOP_DIR) $(HANDOFF_CHANNEL_DIR) \
+  --out $(FLAT_TIMING_OUT) --jobs 1
+FLAT_TIMING_MAKE = make flat-timing-excerpts \
+  $(if $(filter-out build/bcc_top,$(HANDOFF_TOP_DIR)),HANDOFF_TOP_DIR=$(HANDOFF_TOP_DIR)) \
+  $(if $(filter-out build/bcc_channel,$(HANDOFF_CHANNEL_DIR)),HANDOFF_CHANNEL_DIR=$(HANDOFF_CHANNEL_DIR)) \
+  TOP_RUN=$(TOP_RUN) CHANNEL_RUN=$(CHANNEL_RUN)
+
+flat-timing-excerpts:
+	@test -n '$(TOP_RUN)' -a -n '$(CHANNEL_RUN)' || { echo "flat-timing-excerpts: set TOP_RUN and CHANNEL_RUN"; exit 1; }
+	@rm -rf $(FLAT_TIMING_OUT)
+	@mkdir -p $(FLAT_TIMING_OUT)
+	@echo "$(FLAT_TIMING_CHECK)"
+	@status=0; $(FLAT_TIMING_CHECK) > $(FLAT_TIMING_OUT)/check.log 2>&1 || status=$$?; \
+	  tail -n 12 $(FLAT_TIMING_OUT)/check.log; \
+	  $(PYTHON) scripts/flow/flat_timing_excerpts.py $(FLAT_TIMING_OUT) \
+	    --top-run '$(TOP_RUN)' --channel-run '$(CHANNEL_RUN)' --status $$status \
+	    --make-command '$(strip $(FLAT_TIMING_MAKE))' --check-command '$(FLAT_TIMING_CHECK)' --out runs/flat_timing.rst
