@@ -172,6 +172,7 @@ module bcc_tb;
   bit  underrun_seen [4];
   bit  underrun_maybe [4];
   int  underrun_count [4];
+  longint beats_taken;
 
   // Generator model
   bit     gen_on;
@@ -640,6 +641,7 @@ module bcc_tb;
     for (int lane = 0; lane < 4; lane++) begin
       taken = feed_valid[lane] && feed_ready[lane];
       if (taken) begin
+        beats_taken++;
         f = fd_frame[lane];
         if (fd_line[lane] == 0 && fd_beat[lane] == 0) begin
           last_sof_frame[lane] = f;
@@ -1217,6 +1219,39 @@ module bcc_tb;
     end
   endtask
 
+  // Macro clocks in an idle window
+  // Every SRAM clock is gated by its access, so with no sweep and no feed beat no macro may see an edge.
+  // The SRAM models count the edges, because a free-running macro clock changes no output.
+  longint idle_from;
+  longint idle_line_edges;
+  longint idle_map_edges;
+  longint idle_beats;
+  int     idle_lines;
+
+  task automatic idle_window_open(int settle);
+    wait_cycles(settle);
+    idle_from = cyc;
+    idle_line_edges = longint'(fakeram7_128x64_activity::clock_edges);
+    idle_map_edges = longint'(fakeram7_256x32_activity::clock_edges);
+    idle_beats = beats_taken;
+    idle_lines = rec_count;
+  endtask
+
+  task automatic idle_window_check(string what);
+    longint line_edges;
+    longint map_edges;
+    line_edges = longint'(fakeram7_128x64_activity::clock_edges) - idle_line_edges;
+    map_edges = longint'(fakeram7_256x32_activity::clock_edges) - idle_map_edges;
+    if (beats_taken != idle_beats || rec_count != idle_lines) begin
+      bench_error($sformatf("%s: %0d feed beats and %0d lines from cycle %0d, so the window is not idle", what,
+                            beats_taken - idle_beats, rec_count - idle_lines, idle_from));
+    end
+    else if (line_edges != 0 || map_edges != 0) begin
+      mismatch($sformatf("%s: %0d line-buffer and %0d map macro clock edges in %0d idle cycles", what, line_edges,
+                         map_edges, cyc - idle_from));
+    end
+  endtask
+
   // Sustained workload with a blanked frame and flybacks
   task automatic test_workload();
     int period;
@@ -1236,8 +1271,12 @@ module bcc_tb;
     for (int lane = 0; lane < 4; lane++) feed_on[lane] = 0;
     @(posedge clk);
     blank_start = cyc;
+    fork
+      idle_window_open(10);
+    join_none
     sweep(4, period, 0);
     blank_end = cyc;
+    idle_window_check("blanked frame");
     for (int lane = 0; lane < 4; lane++) feed_on[lane] = 1;
 
     first_f2 = rec_count;
@@ -2135,6 +2174,7 @@ module bcc_tb;
     bind_count = 0;
     vectors_on = 0;
     active_cycles = 0;
+    beats_taken = 0;
     valid_samples = 0;
     rst_prev = 1;
     core_reset = 0;

@@ -1,4 +1,10 @@
 // Behavioural model of fakeram7_128x64: one port, read gives the old word
+
+// Clock edges of every line-buffer macro, read by the testbench's idle check
+package fakeram7_128x64_activity;
+  longint unsigned clock_edges = 0;
+endpackage
+
 module fakeram7_128x64 (
   output logic [63:0] rd_out,
   input  logic [6:0]  addr_in,
@@ -18,5 +24,14 @@ module fakeram7_128x64 (
       rd_out <= memory[addr_in];
     end
   end
+
+  // Synthesis readers cannot hold a package variable, so the count is left to simulators.
+  // synthesis translate_off
+  import fakeram7_128x64_activity::*;
+
+  always @(posedge clk) begin
+    clock_edges++;
+  end
+  // synthesis translate_on
 
 endmodule

@@ -1,4 +1,10 @@
 // Behavioural model of fakeram7_256x32: one port, read gives the old word
+
+// Clock edges of every map macro, read by the testbench's idle check
+package fakeram7_256x32_activity;
+  longint unsigned clock_edges = 0;
+endpackage
+
 module fakeram7_256x32 (
   output logic [31:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -18,5 +24,14 @@ module fakeram7_256x32 (
       rd_out <= memory[addr_in];
     end
   end
+
+  // Synthesis readers cannot hold a package variable, so the count is left to simulators.
+  // synthesis translate_off
+  import fakeram7_256x32_activity::*;
+
+  always @(posedge clk) begin
+    clock_edges++;
+  end
+  // synthesis translate_on
 
 endmodule
