@@ -63,19 +63,22 @@ foreach inst [$block getInsts] {
     lappend placed $inst
   }
 }
+# insert_buffer appends a number to the names it is given, so the new net is
+# read from the endpoint.
 set touched {}
 set added 0
 foreach entry $plan {
   lassign $entry pin_name count
   set end_inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+  set end_iterm [$end_inst findITerm [lindex [split $pin_name /] end]]
   lassign [$end_inst getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    lappend touched [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+    lappend touched [[$end_iterm getNet] getName]
     incr added
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin_name] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-    lappend touched eco_hold_net_$added
+    lappend touched [[$end_iterm getNet] getName]
   }
 }
 detailed_placement
