@@ -78,15 +78,16 @@ proc axi_register_reference {} {
     -filter "direction == output"]
   set queue [list $gate]
   set registers {}
+  # Dummy loads of the tree builder leave outputs without a net
   for {set index 0} {$index < [llength $queue]} {incr index} {
-    set net [get_nets -quiet -of_objects [lindex $queue $index]]
-    if {$net eq ""} {
+    set driver [lindex $queue $index]
+    if {$driver in {"" NULL} || [sta::Pin_net $driver] in {"" NULL}} {
       continue
     }
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
       set cell [get_cells -of_objects $load]
       if {[string match {BUF*} [get_property $cell ref_name]]} {
-        lappend queue [get_pins -of_objects $cell -filter "direction == output"]
+        lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
       } elseif {[get_property $load is_register_clock]} {
         lappend registers $load
       }

@@ -68,7 +68,12 @@ ROUTE_HOLD_LIMIT_PS ?=
 ROUTE_LIMIT_ENV = $(if $(ROUTE_SETUP_LIMIT_PS),ROUTE_SETUP_LIMIT_PS=$(ROUTE_SETUP_LIMIT_PS)) \
   $(if $(ROUTE_HOLD_LIMIT_PS),ROUTE_HOLD_LIMIT_PS=$(ROUTE_HOLD_LIMIT_PS))
 
+# The partition keeps its routes after the ECO: hold buffers and the reroute
+# they need did not converge there (run r4)
+CHANNEL_ECO_HOLD_BUFFERS := 0
+
 CHANNEL_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(CHANNEL) LEVEL_MACROS="fakeram7_128x64 fakeram7_256x32" \
+  ECO_HOLD_BUFFERS=$(CHANNEL_ECO_HOLD_BUFFERS) \
   FLOW_THREADS=$(BACKEND_THREADS) BUILD_DIR=$(CHANNEL_BUILD) ROUTE_TOP=M6 \
   MODE_SDC=$(CHANNEL_SDC) SHIFT_SDC=constraints/$(CHANNEL).shift.sdc TMPDIR=/tmp $(ROUTE_LIMIT_ENV)
 
@@ -128,7 +133,7 @@ $(CHANNEL_BUILD)/5_3_eco.odb: $(CHANNEL_BUILD)/stamps/eco
 CHANNEL_HOLD_IN := $(CHANNEL_BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco_hold.tcl $(CHANNEL_SDC)
 
 $(CHANNEL_BUILD)/stamps/eco_hold: $(CHANNEL_BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$(CHANNEL_HOLD_IN),eco_hold)
+	$(call stamp,$(CHANNEL_HOLD_IN),eco_hold buffers=$(CHANNEL_ECO_HOLD_BUFFERS))
 
 $(CHANNEL_BUILD)/5_4_hold.odb: $(CHANNEL_BUILD)/stamps/eco_hold
 	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),5_4_hold,$(BACKEND_DIR)/eco_hold.tcl,$(CHANNEL_BACKEND_ENV))

@@ -49,6 +49,14 @@ foreach miss $misses {
 }
 puts "eco: [llength $plan] endpoints take hold buffers, $refused refused for setup"
 
+# A level may keep its routes instead. In run r4 the partition's 42 buffers
+# left 1,917 violations after the reroute's first pass, each pass took 16
+# minutes, and the third stopped on a pin without access point (DRT-1231).
+if {[info exists ::env(ECO_HOLD_BUFFERS)] && !$::env(ECO_HOLD_BUFFERS) && [llength $plan] > 0} {
+  puts "eco: hold buffers are off for this level, [llength $plan] endpoints left as they are"
+  set plan {}
+}
+
 if {[llength $plan] == 0} {
   write_stage 5_4_hold.odb
   exit
