@@ -11,8 +11,9 @@ partition.
 The pictures here are generated: ``bcc_channel_place.png`` by
 ``scripts/flow/layout_image.py`` (run p0), ``bcc_top_place.png`` by
 ``flow/top/detail_place.tcl`` (run t2), and ``bcc_channel_layout.png`` (run
-r3) and ``bcc_top_layout.png`` (run t6) by ``flow/backend/picture.py``. The
-placement pictures are rewritten by each placement run, last by r3 and t6.
+r4) and ``bcc_top_layout.png`` (run t7) by ``flow/backend/picture.py`` with
+``scripts/flow/unit_map.py``, which colours the cells by unit. The placement
+pictures are rewritten by each placement run, last by r3 and t7.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +228,63 @@ placement pictures are rewritten by each placement run, last by r3 and t6.
      - 0 markers in judged rules (264 of 1,316 windows)
      - cell area 1,475 (top's own cells)
      - top_t6.rst
+   * - c1 to c3
+     - bcc_channel (placement of r3)
+     - tree stage only; builder options and branch-balance trials
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - die 24,074 um2
+     - channel_r4.rst
+   * - r4
+     - bcc_channel (RTL of the freeze)
+     - routed, ECO, GDS and views; hold-buffer reroute stopped (DRT-1231), routes kept
+     - +10.5
+     - 0
+     - +20.5 slow, -2.5 fast
+     - 0
+     - 0 router violations
+     - cell area 6,959 after routing
+     - channel_r4.rst
+   * - s6, s6b
+     - bcc_channel (layout of r4)
+     - whole sign-off runs, ``--record``
+     - +10.5
+     - 0
+     - -2.5 at FF, 1 endpoint
+     - 0
+     - 0 markers in judged rules
+     - die 24,074 um2
+     - channel_r4.rst
+   * - y
+     - bcc_top (views of r3)
+     - trial of the new tree, scan trees and hold stage: routed, ECO, hold buffer, final
+     - +28.5
+     - 0
+     - +57.1 slow, +17.4 fast
+     - 0
+     - 0 router violations
+     - die 127,288 um2
+     - top_t7.rst
+   * - t7
+     - bcc_top (views of r4)
+     - routed, ECO, GDS, flat GDS
+     - +25.2
+     - 0
+     - +17.4 slow, +8.8 fast
+     - 0
+     - 0 router violations
+     - die 127,288 um2
+     - top_t7.rst
+   * - s7
+     - bcc_top (layout of t7)
+     - whole sign-off run, ``--record``, and the own checks
+     - +25.2 (all modes and corners)
+     - 0
+     - met, +8.8 at FF
+     - 0
+     - 0 markers in judged rules (264 of 1,316 windows)
+     - cell area 1,337 (top's own cells)
+     - top_t7.rst

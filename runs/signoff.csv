@@ -9,18 +9,18 @@ bcc_channel,bench_full_end_ns,25855
 bcc_channel,bench_full_start_ns,24813
 bcc_channel,bench_latency_cycles,18
 bcc_channel,bench_samples_per_kcycle,4000
-bcc_channel,cell_area_um2,7151.83
+bcc_channel,cell_area_um2,6959.34
 bcc_channel,core_area_um2,23464.2
 bcc_channel,die_area_um2,24074.5
 bcc_channel,excepted_endpoints,0
 bcc_channel,exceptions,2
-bcc_channel,hold_slack_ns,-0.000523
+bcc_channel,hold_slack_ns,-0.002542
 bcc_channel,period_ns,1
-bcc_channel,power_mw,57.2719
-bcc_channel,setup_slack_ns,-0.003293
+bcc_channel,power_mw,57.1781
+bcc_channel,setup_slack_ns,0.010534
 bcc_channel,synth_cells,43744
 bcc_channel,timed_endpoints,25850
-bcc_channel,wire_length_um,320835
+bcc_channel,wire_length_um,317703
 bcc_top,bench_blank_end_ns,23591
 bcc_top,bench_blank_start_ns,19057
 bcc_top,bench_channel_skew_cycles,0
@@ -31,16 +31,16 @@ bcc_top,bench_full_end_ns,25855
 bcc_top,bench_full_start_ns,24813
 bcc_top,bench_latency_cycles,18
 bcc_top,bench_samples_per_kcycle,4000
-bcc_top,cell_area_um2,1475
+bcc_top,cell_area_um2,1336.77
 bcc_top,core_area_um2,122671
 bcc_top,die_area_um2,127288
 bcc_top,excepted_endpoints,16
 bcc_top,exceptions,6
-bcc_top,hold_slack_ns,-0.017242
+bcc_top,hold_slack_ns,0.008778
 bcc_top,max_delays_ns,1
 bcc_top,period_ns,1
-bcc_top,power_mw,232.641
-bcc_top,setup_slack_ns,0.038602
+bcc_top,power_mw,2.73926
+bcc_top,setup_slack_ns,0.025215
 bcc_top,synth_cells,5585
 bcc_top,timed_endpoints,8370
-bcc_top,wire_length_um,161421
+bcc_top,wire_length_um,162722

@@ -11,10 +11,16 @@ proc emit {args} {
 }
 
 # Database, constraints and parasitics
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read, so it is read again once the tree is
+# propagated through the parasitics, as sign-off reads it. Read before them,
+# it took a register 33 ps ahead of sign-off's on run t7.
 set ::clock_tree_built 1
 load_design $::env(BUS_DATABASE) $::env(MODE_SDC) [list $corner]
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $::env(BUS_SPEF)
+read_constraints $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

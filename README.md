@@ -5,61 +5,116 @@ display controller. It takes four laser images from the frame-buffer fabric,
 warps each one by a mesh of offsets and resamples it at the sweep position of
 the scan mirror, so that the red, green, blue and near-infrared spots land
 converged and keystone-free on the windshield. It is built on ASAP7 at 1.0 GHz
-as a top level, `bcc_top`, around four copies of the hardened partition
-`bcc_channel`, with 68 SRAM macros in all.
+as a top level, `bcc_top`, around four mirrored copies of the hardened
+partition `bcc_channel`, with 68 SRAM macros in all.
 
-The ports, registers and behaviour are specified in doc/interface.rst, and the
-plan with its floorplan and clocking in doc/plan.rst.
+<img src="runs/bcc_top_layout.png" alt="bcc_top, run t7" width="520">
 
-<img src="runs/bcc_top_layout.png" alt="bcc_top routed" width="220">
+The routed top of run t7: the four partitions around the spine with their
+SRAM macros outlined, the feed and AXI entering at the south edge, the
+spine's feed stations marked, and the driver lanes leaving at the north
+edge. runs/bcc_channel_layout.png shows the partition of run r4 by unit.
 
-The routed top (run t6): four partitions around the spine, the feed and AXI
-entering at the south edge, the driver lanes leaving at the north edge.
+The ports, registers and behaviour are specified in doc/interface.rst, the
+plan with its floorplan, clocking and power grid in doc/plan.rst, and what
+chip integration needs in doc/integration.rst.
 
-## Targets
+## Status
 
-The design is not signed off. Both levels are routed, filled and streamed to
-GDS, the top's GDS holds the four partitions and a flat GDS is written, and a
-whole `signoff run` has been made at each level in both modes with
-`--record` (runs s4 and s5). Every target that is not met stands in
-signoff/pending with its figure.
+**The design is not signed off.** Both levels are routed, filled and streamed
+to GDS, the top's GDS holds the four partitions and a flat GDS is written,
+and whole `signoff run`s with `--record` have been made on the final build
+(partition s6b, top s7). Every target that is not met stands in
+signoff/pending with its figure and cause, and in the list of open items
+below. Release 1.0 (doc/release.rst) goes out from this build.
+
+All figures below come from commit f9e8039, which holds every input of the
+final builds: partition run r4 and top run t7 on r4's views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty | partition -3.3 ps on 10 endpoints from `rst_n`; top +38.6 ps at every mode and corner; flat +20.2 ps | s4, s5, t6 |
-| hold at every corner | 8 ps uncertainty | partition -0.5 ps on 1 endpoint at FF; top -17.2 ps at FF on 1 scan input; flat -17.2 ps at FF on the same endpoint | s4, s5, t6 |
-| AXI4-Lite clock, divided from the core clock | 500 MHz | met at sign-off in func mode | s5 |
-| position-to-pin latency | at most 21 cycles | 18 cycles | s4, s5 (bench) |
-| skew between the four channels | 0 cycles | 0 cycles | s4, s5 (bench) |
-| throughput | 4,000 samples per 1,000 active cycles | 4,000 | s4, s5 (bench) |
-| SLVT share, each level | at most 28% of cells | partition 6.9%, top 0.9% of the final netlists | r3, t6 |
-| idle standard-cell power, blanked frame and flybacks | at most 15% of full load | blanked frame 10.8% (met), flyback 23.6% of 12.5 mW (partition) | r3 |
-| static IR drop | 1.0% partition and 2.0% top | partition 0.63% fed at the top's M7 crossings; top VDD met, VSS 2.62% from the bump pattern | s4, s5 |
-| partition outline | aspect 1:1.5 to 1:2, 52% starting utilization | core 109.7 x 213.8 um, aspect 1.95, 51.8% | r3 |
-| channels between partitions | at most 10 um | 8.64 um | t6 |
-| routing layers | partition M1 to M6, top M1 to M7 | 0 router violations at both levels; top's M8 and M9 carry supply only | s4, s5 |
-| clock slew at register clock pins | 60 ps at TT | met at both levels | s4, s5 |
-| port skew | 50 ps from the mean | top met; partition 83.3 ps at SS | s4, s5 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty | partition +10.5 ps; top +25.2 ps at every mode and corner; flat +10.7 ps | s6, s7, t7 |
+| hold at every corner | 8 ps uncertainty | partition -2.5 ps at FF on one scan input (open); top +8.8 ps; flat -2.5 ps at FF on the same partition endpoint | s6, s7, t7 |
+| AXI4-Lite clock, divided from the core clock | 500 MHz | met at sign-off in func mode | s7 |
+| position-to-pin latency | at most 21 cycles | 18 cycles | s6, s7 (bench) |
+| skew between the four channels | 0 cycles | 0 cycles | s6, s7 (bench) |
+| throughput | 4,000 samples per 1,000 active cycles | 4,000 | s6, s7 (bench) |
+| SLVT share, each level | at most 28% of cells | partition 6.7%, top 0.6% of the final netlists | r4, t7 |
+| idle standard-cell power, blanked frame and flybacks | at most 15% of full load | blanked frame 10.4% (met), flyback 22.6% of 12.4 mW (open) | r4 |
+| static IR drop | 1.0% partition and 2.0% top | partition 0.61%; top met on both rails | s6, s7 |
+| partition outline | aspect 1:1.5 to 1:2, 52% starting utilization | die 111.456 x 216.000 um, core aspect 1.95 | r4 |
+| channels between partitions | at most 10 um | 8.64 um | t7 |
+| routing layers | partition M1 to M6, top M1 to M7 | 0 router violations at both levels; the top's M8 and M9 carry supply only | r4, t7 |
+| clock slew at register clock pins | 60 ps at TT | partition 57.1 ps, top met | s6, s7 |
+| port skew | 50 ps from the mean | partition 30.4 ps, top 38.9 ps | s6, s7 |
 
-Runs are recorded in runs/runs.rst, the bus plan with its routed slack in
-runs/bus_plan.rst. The bench figures come from the whole runs.
+Own checks of the targets that `signoff` does not measure:
 
-What is open, each in signoff/pending: the partition's setup on `rst_n`
-paths and one hold endpoint, its port skew and the unbuffered `scan_out[0]`;
-the top's one scan-input hold miss, its slew misses on one `scan_en` branch
-and its VSS drop; flat hold on the same scan input; the own clock-tree
-limits (skew and insertion at both levels, the SRAM gates' edges in the
-partition); idle power in the flyback; and the top's level check, which
-waits for the partition. DRC passes at both levels, the top's on the 264 of
-1,316 windows that sign-off drew (run s5).
+| check | limit | measured | run |
+|---|---|---|---|
+| partition clock tree | skew 60 ps, insertion 450 ps at SS | skew 139.4 ps, insertion 572.1 ps (open); edges at every tree pin within the SDC's 100 ps | r4 |
+| top clock tree | skew 100 ps, insertion 700 ps at SS | skew 93.7 ps (met), insertion 859.1 ps clk and 935.5 ps clk_axi (open) | t7 |
+| flat timing, both levels | met at every corner and mode | setup +10.7 ps; hold -2.5 ps at FF on the partition's scan input (open) | t7 with r4 |
+| bus plan | every spine bus routed and timed | pass, worst setup 26.8 ps, worst hold 11.3 ps (runs/bus_plan.rst) | t7 |
+| idle power | 15% of full load | see the targets above | r4 |
+| scan shift, both levels' final netlists | every chain flushes | pass, 2 chains of 5,641 flops in the partition, 10 chains of 24,267 at the top | r4, t7 |
+| four-state reset simulation | no control output unknown | pass | RTL of the freeze |
 
-RTL freeze is declared at commit 4356c02 (RTL and testbench as of that
-commit). The outlines are fixed from then on:
+### Closed in the last runs
+
+- Partition port skew (83.3 ps in s4, now 30.4 ps): the tree stage moves each
+  first-level branch to the registers' mean by measured arrival
+  (runs/channel_r4.rst).
+- Partition setup on `rst_n` paths, which went with the late port clocks.
+- `scan_out[0]` without a buffer: every chain end meets a buffer of its own.
+- Top hold on one scan input (-17.2 ps in s5), top clock skew (135.3 ps in
+  t6), the `scan_en` slew misses (525.8 ps in s5) and the top's VSS drop
+  (2.62% in s5), by the top's new tree, planned test trees and a denser M8
+  grid (runs/top_t7.rst).
+
+### Open
+
+Each item stands in signoff/pending with its figure and cause.
+
+- Partition hold, -2.5 ps at FF on one scan input whose chain neighbours
+  hang on branches 49 ps apart. The post-route hold-buffer stage did not
+  converge in the partition's reroute (DRT-1231), so the partition keeps its
+  routes. Because of it the partition's run is not a pass, and the top's
+  `levels` check stays open too.
+- Partition clock tree, skew 139.4 ps and insertion 572.1 ps against the own
+  60 and 450 ps; top clock insertion 859.1 ps against 700 ps, which follows
+  from the partition's.
+- Idle power in the flyback, 22.6% against 15%. An RTL trial with unit gates
+  near the root reached 19.8% (estimate) and was not adopted
+  (runs/idle_power_gates.rst).
+- One mutant survives at the partition (`map_done` stuck at 1 in the load
+  of `cfg_rdata`): the interface gives `cfg_rdata` a value only with
+  `cfg_ack`, so no test can see it.
+
+No item is held open for a fault of the `signoff` command.
+
+RTL freeze is declared at commit 4356c02, and the outlines are fixed since:
 
 | level | die, width x height | area |
 |---|---|---|
 | `bcc_channel` | 111.456 x 216.000 um | 24,074 um2 |
 | `bcc_top` | 271.566 x 468.720 um | 127,288 um2 |
+
+## Make targets
+
+| command | what it does | time |
+|---|---|---|
+| `make ci` | the CI run, see Tests | about 10 to 30 minutes |
+| `make channel-views` | the partition from RTL to GDS, its post-route ECO and its timing views | about 2.5 hours on 8 threads |
+| `make top-final flat-gds power-sources` | the top on the partition's views to GDS, the flat GDS with four partitions, and sign-off's power sources | about 1 hour on 8 threads |
+| `make signoff` | both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | about 4 hours |
+| `make handoff CHANNEL_RUN=r4 TOP_RUN=t7` | the hand-off views of both levels under build/handoff with a manifest | about 10 minutes |
+| `make flat-timing-excerpts CHANNEL_RUN=r4 TOP_RUN=t7` | runs/flat_timing.rst | about 25 minutes |
+| `make clock-breakdown BREAKDOWN_RUN=r4` | the partition's clock arrival by branch kind | about 5 minutes |
+| `make idle-power-breakdown` | the idle windows' power by unit and class | about 15 minutes |
+
+The flow repeats a database exactly only at the same thread count, which the
+makefiles pin (4 threads before the clock tree, 8 after).
 
 ## Tools
 
@@ -79,11 +134,6 @@ mutants and the design checks of `signoff` at both levels, the partition's
 flow through placement, the early constraint checks at both levels, and the
 project's own checks of the floorplan, scan chains and SLVT share, and the
 four-state reset simulation, each of which is also run once on a bad input
-from tests/faults/. CI runs the same command
-through `.ci/run`, with the top on the placed partition's abstract.
-
-`make top-final flat-gds` builds both levels to GDS (about three hours on
-eight threads), and `make signoff` then runs the whole sign-off of both
-levels and every own check on that build: clock tree, flat timing, bus plan,
-idle power, floorplan, SLVT share and channel widths, each with its run on a
-bad input. Only the SIGNOFF PASS of `signoff` counts as signed off.
+from tests/faults/. CI runs the same command through `.ci/run`, under
+`make -j6` with the two levels' function runs side by side and the top on
+the placed partition's abstract.
