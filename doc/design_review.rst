@@ -89,9 +89,12 @@ and the test or run that covers it.
      - Every macro clock is gated by its access enable, both grids are sized
        at Liberty power plus the assumed figures, and the partition's drop is
        computed from sources at the planned M7 crossings.
-     - sign-off IR at both levels (partition s4: 0.63% fed at the 840
-       M7 crossings; top s5: VDD met, VSS 2.62% against 2.0%, open),
-       strap sizing in the design plan
+     - sign-off IR at both levels (partition s6b: 0.61% fed at the 840
+       M7 crossings; top s7: 0.31%, but without the partitions' current,
+       which s7 did not enter, so the top's drop is open; the last run
+       with it, s5 on the former M8 grid, had VSS at 2.62% against 2.0%,
+       and the present grid gave 1.78% in a trial on t6), strap sizing in
+       the design plan
    * - R10
      - serious
      - A flyback refill drives the 64-bit write bus into all sixteen macros,
@@ -100,8 +103,8 @@ and the test or run that covers it.
      - Write data and address reach only the pair being written. Idle is
        measured in a blanked frame and in the workload's flybacks with the
        feed running.
-     - idle power script, both windows, on the routed partition (r3):
-       blanked frame 10.8% of full load (met) and flyback 23.6% against
+     - idle power script, both windows, on the routed partition (r4):
+       blanked frame 10.4% of full load (met) and flyback 22.6% against
        15%, open; the flyback holds the warp row's build and the ring's
        refill
    * - S1

@@ -2,7 +2,7 @@ Catshark-BCC integration notes
 ==============================
 
 Catshark-BCC is one hard block, ``bcc_top``, of 271.566 x 468.720 um, fixed
-at the RTL freeze (run t6). It holds four copies of the hardened partition
+at the RTL freeze (run t7). It holds four copies of the hardened partition
 ``bcc_channel``, one per laser, around a central spine. The feed, AXI4-Lite,
 mirror syncs, clock, resets and scan enter at the south edge, and the laser
 driver interface leaves at the north edge to the adjacent block. The ports,
@@ -16,7 +16,7 @@ The block is placed R0, with its driver interface facing the neighbour on
 the north edge. The bump pattern and supply pins below are given in that
 orientation. Inside, the partitions stand in two columns with a spine of
 40.014 um between them and channels of 8.64 um between the south and north
-pairs (run t6).
+pairs (run t7).
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ pairs (run t6).
 
 Each partition is 111.456 x 216.000 um, and its pins face the spine. Signal
 pins of the block are on the south and north edges only, on M5 and M7 in
-turn, 0.5 um deep at a 0.384 um pitch with 2 um between groups (run t6).
+turn, 0.5 um deep at a 0.384 um pitch with 2 um between groups (run t7).
 
 .. list-table::
    :header-rows: 1
@@ -86,27 +86,27 @@ registers see ``clk`` late by the tree's insertion delay.
      - FF 0.77 V 0 C
      - run
    * - ``clk``, registers of the top
-     - 722
-     - 527
-     - 413
-     - s5
+     - 757
+     - 554
+     - 435
+     - s7
    * - ``clk_axi``, registers of the AXI block
-     - 797
-     - 576
-     - 448
-     - s5
+     - 862
+     - 626
+     - 488
+     - s7
    * - ``clk`` inside a partition, after its own ``clk`` pin
-     - 463
-     - 323
-     - 242
-     - s4
+     - 467
+     - 325
+     - 244
+     - s6b
 
 The port budgets below count from this mean arrival. At chip level the
 neighbours' registers must therefore see ``clk`` about as late as the
 block's own, or the block's ``clk`` pin must be fed that much earlier. The
 latest register of the block, counting those inside the partitions through
-their timing views, sees ``clk`` 868.0 ps after the pin at SS (run t6, own
-clock tree check).
+their timing views, sees ``clk`` 859.1 ps after the pin at SS. It sits inside
+``u_ch3`` (run t7, own clock tree check).
 
 ``axi_clken`` comes from a flop of the system clock controller on ``clk``.
 It must be high in every second ``clk`` cycle, in the cycle before each
@@ -176,7 +176,7 @@ these rules:
 The samples of position i of a line leave on ``drv_*`` of all four lanes in
 the cycle that starts at edge E0 + 85 + i, where E0 is the first ``clk``
 edge that samples ``mirror_hsync`` high. The position-to-pin latency is 18
-cycles on every lane, with 0 cycles between the lanes (runs s4 and s5,
+cycles on every lane, with 0 cycles between the lanes (runs s6 and s7,
 testbench).
 
 Bring-up
@@ -270,17 +270,19 @@ is driven like a BUFx2_ASAP7_75t_R and each output sees 5 fF.
 
 Inside the block, the partition's bus ports are budgeted the same way. The
 top's side of each boundary takes 65% of the cycle (650 ps), the partition
-keeps 35%, and ``scan_en`` gets 10%. The top balances its own tree against
-the partitions' registers, which sit 431 ps behind the partition's ``clk``
-pin in its slow timing view (run r3), so both sides of every boundary see
-the same clock.
+keeps 35%, and ``scan_en`` gets 10%. The partitions' registers sit 350 to
+496 ps behind the partition's ``clk`` pin in its slow timing view, earliest
+to latest (run r4). The top's tree shifts the partitions' ``clk`` pins
+against its own registers until the skew between the two, early against
+early and late against late, is smallest. That skew is 93.7 ps at SS (run
+t7, own clock tree check).
 
 Driver interface at the north edge
 ----------------------------------
 
 Every ``drv_*`` pin is driven from a register in the north strip, and the
 neighbour sees the pins change in the window below, taken from the ``make
-handoff`` report of run t6. Times are in ps after the ``clk`` edge at the
+handoff`` report of run t7. Times are in ps after the ``clk`` edge at the
 block's ``clk`` pin and include the 5% derates. The slacks also include the
 30 ps and 8 ps uncertainties.
 
@@ -293,34 +295,36 @@ block's ``clk`` pin and include the 5% derates. The slacks also include the
      - slack against the 400 ps budget
      - slack against the 0 ps minimum
    * - SS
-     - 1,043.2 (``drv_sample[31]``)
-     - 798.4 (``drv_valid[2]``)
-     - +301.1
-     - +119.7
+     - 1,014.8 (``drv_sample[31]``)
+     - 794.4 (``drv_sof[1]``)
+     - +365.6
+     - +82.7
    * - TT
-     - 745.1
-     - 580.4
-     - +389.4
-     - +82.9
+     - 719.2
+     - 573.7
+     - +443.8
+     - +49.4
    * - FF
-     - 571.7
-     - 451.7
-     - +439.9
-     - +59.9
+     - 548.6
+     - 444.2
+     - +486.1
+     - +30.9
 
 At SS the outputs settle only after the next ``clk`` edge at the pin,
-because the output registers see ``clk`` about 790 ps late. The neighbour's
+because the output registers see ``clk`` about 770 ps late. The neighbour's
 capture registers must therefore see the edge about as late. Measured from
 the clock at the register that the hand-off SDC takes as its reference, the
-outputs settle 268.9 ps after the edge at SS and change no earlier than
-67.9 ps after it at FF (run t6).
+outputs settle 204.4 ps after the edge at SS and change no earlier than
+38.9 ps after it at FF (run t7).
 
 Power
 -----
 
 The block has one supply domain, VDD at 0.7 V nominal and VSS. Both pins are
 on M9, seven straps of 1.6 um each running the full height of the die
-(1.071 to 467.649 um), placed under the bump columns (run t6).
+(1.071 to 467.649 um), placed under the bump columns (run t7). Below them,
+M8 carries straps of 2.0 um every 10 um for each rail, which take each
+partition's current sideways to the M9 columns.
 
 .. list-table::
    :header-rows: 1
@@ -356,18 +360,25 @@ partition and 2.0% at the top, since the two drops add.
      - run
    * - ``bcc_channel``, fed at the top's M7 crossings
      - 1.0%
-     - 0.63% (4.4 mV) (est.)
-     - s4
-   * - ``bcc_top``, fed from the bumps
+     - VDD 0.61% (4.3 mV) (est.), VSS 0.54% (3.7 mV) (est.)
+     - s6b
+   * - ``bcc_top``, fed from the bumps, top's own cells only
      - 2.0%
-     - VDD 1.86% (13.0 mV) (est.), VSS 2.62% (18.3 mV) (est.)
-     - s5
+     - VDD 0.31% (2.2 mV) (est.), VSS 0.31% (2.2 mV) (est.)
+     - s7
 
-VSS misses its top share, and with the partition's drop added it comes to
-about 3.25% against 3%. The worst node of both rails is the supply terminal
-of a partition, where the analysis enters the partition's whole current
-into the top's grid. The block draws 232.6 mW at full load at TT (est., run
-s5), 229.1 mW of it in the macros.
+The top's figure is not yet a measure of the drop. Sign-off enters each
+partition's current from the partition's own run, and run s7 found none,
+because the partition's run s6b had not finished when s7 looked for it. So
+s7 entered only the top's own 2.7 mW, and the analysis with the partitions'
+current is still open. The last run that entered it was s5 on the former M8
+grid (1.6 um every 20 um), where VSS dropped 2.62% against 2.0% at the
+supply terminal of ``u_ch1``. Replacing that grid with the present one on a
+copy of the same build gave VSS 1.78% and VDD 0.96% (trial on run t6).
+
+At full load at TT each partition draws 57.2 mW (est., run s6b), 44.8 mW of
+it in its macros, and the top's own cells 2.7 mW (est., run s7). The block
+therefore draws about 231 mW, 179 mW of it in the macros.
 
 Scan
 ----
@@ -391,31 +402,31 @@ because the scan flops have only an inverted output, so the pattern leaves
      - chain 0 of ``u_ch0``, ``u_ch1``, ``u_ch2`` and ``u_ch3`` in turn
      - 2,821
      - yes
-     - r3
+     - r4
    * - 1, 3, 5, 7
      - chain 1 of ``u_ch0``, ``u_ch1``, ``u_ch2`` and ``u_ch3`` in turn
      - 2,820
      - no
-     - r3
+     - r4
    * - 8
      - the top's own flops
      - 850
      - no
-     - t6
+     - t7
    * - 9
      - the top's own flops
      - 853
      - yes
-     - t6
+     - t7
 
 Chains 0 to 7 cross the top unregistered. The longest chain takes 28.2 us to
 load at 100 MHz. The scan shift simulation passes on the final netlists of
-both levels, with 24,267 flops in all (run t6 with r3).
+both levels, with 24,267 flops in all (run t7 with r4).
 
 Hand-off views
 --------------
 
-``make handoff CHANNEL_RUN=r3 TOP_RUN=t6`` writes the views under
+``make handoff CHANNEL_RUN=r4 TOP_RUN=t7`` writes the views under
 ``build/handoff/`` from the finished builds in ``build/bcc_channel`` and
 ``build/bcc_top``. ``HANDOFF_CHANNEL_DIR`` and ``HANDOFF_TOP_DIR`` point it
 at other builds, and the run names must name the builds given. The target
@@ -423,7 +434,7 @@ builds nothing. It stops without a manifest when a file is missing, when the
 partition's views were not written from its GDS, when the top was finished
 on another partition GDS or Liberty than the one handed off (both read from
 the stages' stamps), or when a file is older than its level's database.
-For runs r3 and t6 it took about seven minutes on two threads.
+For runs r4 and t7 it took about eight minutes on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -480,19 +491,23 @@ The shift SDC files differ from their source in one point. OpenSTA passes no
 rising edge through a clock gate whose test enable is held at 1, so in shift
 it would leave the registers behind every gate unclocked and ``clk_axi``
 without its source latency. The session therefore holds those enables at 0
-(378 gates in the partition and 38 in the top for runs r3 and t6), as the
+(378 gates in the partition and 38 in the top for runs r4 and t7), as the
 flat timing check does, and each gate then follows its functional enable,
 which the timer treats as open. The constraints are read again after that,
 so that the budgets count from the mean over every register.
 
 Flat timing across both levels is run by ``make flat-timing-excerpts
-TOP_RUN=t6 CHANNEL_RUN=r3``, which reads both netlists with the partition's
-netlist and parasitics in each of the four instances. It writes the worst
-setup and hold path of each corner and mode to ``runs/flat_timing.rst``,
-with the commands that made them. For run t6 with r3, setup is met at
-every corner with +20.2 ps at SS, and hold misses by 17.2 ps at FF on one
-scan input of the top. The bus plan with its routed slack is in
-``runs/bus_plan.rst`` (``make check-bus-plan``).
+TOP_RUN=t7 CHANNEL_RUN=r4``, which reads the top's netlist with the
+partition's netlist and parasitics in each of the four instances. It writes
+the worst setup and hold path of each corner and mode to
+``runs/flat_timing.rst``, with the commands that made them. For run t7 with
+r4, setup is met at every corner with +10.7 ps at SS, the top's own paths
+meet hold, and hold misses by 2.5 ps at FF in both modes on the partition's
+one scan input, in every copy (``make check-flat-timing``). The excerpts in
+``runs/flat_timing.rst`` are still those of t6 with r3, because the target
+has not been run on t7. The bus plan with its routed slack is in
+``runs/bus_plan.rst`` (``make check-bus-plan``). On run t7 every bus meets
+timing, with 26.8 ps of setup and 11.3 ps of hold at the worst.
 
 Estimates
 ---------
@@ -512,7 +527,7 @@ Open at hand-off
 ----------------
 
 The design is not signed off. These misses stand open with their figures,
-and a chip that integrates the block from runs r3 and t6 inherits them.
+and a chip that integrates the block from runs r4 and t7 inherits them.
 
 .. list-table::
    :header-rows: 1
@@ -520,40 +535,47 @@ and a chip that integrates the block from runs r3 and t6 inherits them.
    * - item
      - figure
      - run
-   * - partition setup at SS on paths from ``rst_n``
-     - -3.3 ps on 10 endpoints
-     - s4
-   * - partition hold at FF on one scan input
-     - -0.5 ps
-     - s4
-   * - top hold on one scan input of chain 8
-       (``u_output_align.station_sol[0]``), in both modes
-     - -2.6 ps at SS, -13.3 ps at TT, -17.2 ps at FF
-     - s5, and flat in t6
-   * - slew on one ``scan_en`` branch of the top
-     - up to 525.8 ps against 320 ps, at FF
-     - s5
-   * - partition ``scan_out[0]`` without a buffer after the chain's last
-       flop
-     - electrical rule
-     - s4
-   * - port skew at the partition's port registers
-     - 83.3 ps at SS against 50 ps
-     - s4
-   * - static drop on VSS at the top
-     - 2.62% against 2.0% (est.)
-     - s5
+   * - partition hold at FF on one scan input of chain 1
+       (``u_filter.high_a_s11[56]`` to ``u_coef.vertical_coef[86]``), in
+       both modes
+     - -2.5 ps
+     - s6, s6b, and flat in t7 with r4 in every copy
+   * - the top's level check, which needs a passing run of the partition
+       on the same GDS
+     - none found by s7, and s6b is open on the hold miss above
+     - s7, s6b
+   * - static drop at the top with the partitions' current entered
+     - not measured on the present grid
+     - s7
+   * - clock tree of the partition, own limits
+     - skew 139.4 ps at SS, 96.7 ps at TT and 72.3 ps at FF against 60 ps,
+       insertion 572.1 ps at SS against 450 ps
+     - r4
+   * - clock tree of the top, own limits
+     - insertion 859.1 ps for ``clk`` and 935.5 ps for ``clk_axi`` at SS
+       against 700 ps
+     - t7
+   * - standard-cell power of the partition in the flyback
+     - 22.6% of full load against 15%
+     - r4
 
-A hold miss does not scale with the shift rate, so until the top's scan
-input is mended, shift through chain 8 can fail at FF at any frequency.
+The top's own paths meet setup with +25.2 ps and hold with +8.8 ps, and
+every slew limit, in both modes (run s7). Its clock skew is within the 100
+ps limit at 93.7 ps at SS (run t7). The blanked frame meets the idle limit
+with 10.4% of the partition's full load of 12.4 mW at TT (run r4).
+
+A hold miss does not scale with the shift rate, so until the partition's
+scan input is mended, shift through chains 1, 3, 5 and 7 can fail at FF at
+any frequency.
 
 Not checked
 -----------
 
 - The capture cycles of a scan test (``test_mode`` at 1, ``scan_en`` at 0)
   are timed by neither mode.
-- The top's DRC was run on the 264 of 1,316 windows that sign-off drew (run
-  s5), and the flat GDS was not run through DRC or LVS on its own.
+- DRC ran on the windows that sign-off drew, 264 of the top's 1,316 (run
+  s7) and 53 of the partition's 264 (run s6b). The flat GDS was not run
+  through DRC or LVS on its own.
 - No Liberty or abstract of ``bcc_top`` itself is written. The chip times
   the block from its netlist, SPEF and SDC.
 - The budgets assume a BUFx2 driver and a 5 fF load at every port, and the
@@ -561,4 +583,5 @@ Not checked
 - Sign-off reads the mode constraints, not the hand-off SDC files. Those
   were read back in OpenSTA with the hand-off netlists and parasitics of
   runs r3 and t6 at the slow and fast corners, in both modes, where setup
-  and hold came within 0.5 ps of sign-off runs s4 and s5.
+  and hold came within 0.5 ps of sign-off runs s4 and s5. The read-back was
+  not repeated on the views of runs r4 and t7.
