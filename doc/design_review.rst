@@ -90,11 +90,9 @@ and the test or run that covers it.
        at Liberty power plus the assumed figures, and the partition's drop is
        computed from sources at the planned M7 crossings.
      - sign-off IR at both levels (partition s6b: 0.61% fed at the 840
-       M7 crossings; top s7: 0.31%, but without the partitions' current,
-       which s7 did not enter, so the top's drop is open; the last run
-       with it, s5 on the former M8 grid, had VSS at 2.62% against 2.0%,
-       and the present grid gave 1.78% in a trial on t6), strap sizing in
-       the design plan
+       M7 crossings; top s7b with each partition's current: VDD 0.96%,
+       VSS 1.77% against 2.0% on the M8 grid of 2.0 um every 10 um), strap
+       sizing in the design plan
    * - R10
      - serious
      - A flyback refill drives the 64-bit write bus into all sixteen macros,

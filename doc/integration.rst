@@ -362,22 +362,20 @@ partition and 2.0% at the top, since the two drops add.
      - 1.0%
      - VDD 0.61% (4.3 mV) (est.), VSS 0.54% (3.7 mV) (est.)
      - s6b
-   * - ``bcc_top``, fed from the bumps, top's own cells only
+   * - ``bcc_top``, fed from the bumps, with each partition's current
      - 2.0%
-     - VDD 0.31% (2.2 mV) (est.), VSS 0.31% (2.2 mV) (est.)
-     - s7
+     - VDD 0.96% (6.7 mV) (est.), VSS 1.77% (12.4 mV) (est.)
+     - s7b
 
-The top's figure is not yet a measure of the drop. Sign-off enters each
-partition's current from the partition's own run, and run s7 found none,
-because the partition's run s6b had not finished when s7 looked for it. So
-s7 entered only the top's own 2.7 mW, and the analysis with the partitions'
-current is still open. The last run that entered it was s5 on the former M8
-grid (1.6 um every 20 um), where VSS dropped 2.62% against 2.0% at the
-supply terminal of ``u_ch1``. Replacing that grid with the present one on a
-copy of the same build gave VSS 1.78% and VDD 0.96% (trial on run t6).
+Sign-off enters each partition's current, 57.2 mW at TT from the partition's
+own run, at one node tied to the middle of the partition's M6 supply pins.
+Run s7, made before the partition's run had finished, entered only the top's
+own cells (0.31%), so run s7b repeated the top's whole run once the
+partition's run s6b was complete. On the former M8 grid (1.6 um every 20 um)
+VSS dropped 2.62% in run s5.
 
 At full load at TT each partition draws 57.2 mW (est., run s6b), 44.8 mW of
-it in its macros, and the top's own cells 2.7 mW (est., run s7). The block
+it in its macros, and the top's own cells 2.7 mW (est., run s7b). The block
 therefore draws about 231 mW, 179 mW of it in the macros.
 
 Scan
@@ -542,11 +540,8 @@ and a chip that integrates the block from runs r4 and t7 inherits them.
      - s6, s6b, and flat in t7 with r4 in every copy
    * - the top's level check, which needs a passing run of the partition
        on the same GDS
-     - none found by s7, and s6b is open on the hold miss above
-     - s7, s6b
-   * - static drop at the top with the partitions' current entered
-     - not measured on the present grid
-     - s7
+     - s6b is open on the hold miss above
+     - s7b, s6b
    * - clock tree of the partition, own limits
      - skew 139.4 ps at SS, 96.7 ps at TT and 72.3 ps at FF against 60 ps,
        insertion 572.1 ps at SS against 450 ps
@@ -560,7 +555,7 @@ and a chip that integrates the block from runs r4 and t7 inherits them.
      - r4
 
 The top's own paths meet setup with +25.2 ps and hold with +8.8 ps, and
-every slew limit, in both modes (run s7). Its clock skew is within the 100
+every slew limit, in both modes (runs s7 and s7b). Its clock skew is within the 100
 ps limit at 93.7 ps at SS (run t7). The blanked frame meets the idle limit
 with 10.4% of the partition's full load of 12.4 mW at TT (run r4).
 

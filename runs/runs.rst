@@ -288,3 +288,23 @@ pictures are rewritten by each placement run, last by r3 and t7.
      - 0 markers in judged rules (264 of 1,316 windows)
      - cell area 1,337 (top's own cells)
      - top_t7.rst
+   * - s7b
+     - bcc_top (layout of t7)
+     - whole sign-off run, ``--record``, after s6b
+     - +25.2 (all modes and corners)
+     - 0
+     - met, +8.8 at FF
+     - 0
+     - 0 markers in judged rules (264 of 1,316 windows)
+     - IR VDD 0.96%, VSS 1.77%
+     - top_t7.rst
+   * - release
+     - both levels (r4, t7)
+     - ``signoff run --release`` at each level
+     - as s6b and s7b
+     - 0
+     - as s6b and s7b
+     - 0
+     - as s6b and s7b
+     - partition FAIL (slack), top RELTOP
+     - release.rst

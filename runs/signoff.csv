@@ -39,7 +39,7 @@ bcc_top,exceptions,6
 bcc_top,hold_slack_ns,0.008778
 bcc_top,max_delays_ns,1
 bcc_top,period_ns,1
-bcc_top,power_mw,2.73926
+bcc_top,power_mw,231.452
 bcc_top,setup_slack_ns,0.025215
 bcc_top,synth_cells,5585
 bcc_top,timed_endpoints,8370

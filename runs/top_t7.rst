@@ -125,12 +125,12 @@ hold                           -17.2 ps at FF on one scan input               me
 electrical                     17 to 20 slew pins on one scan_en branch,      met
                                525.8 ps
 clocks                         met                                            met
-IR                             VSS 2.62% against 2.0%                         met
+IR                             VSS 2.62% against 2.0%                         VDD 0.96%, VSS 1.77% (s7b)
 DRC                            0 markers in judged rules                      0 markers in judged rules (264 of 1,316 windows)
 LVS, routing, grid             pass                                           pass
 gatesim, bench, coverage       pass                                           pass
 mutants                        pass                                           pass
-levels                         open: partition run s4 not a pass              open: partition run s6b is OPEN
+levels                         open: partition run s4 not a pass              open: partition run s6b is OPEN (s7b)
 =============================  ============================================  ==================================
 
 Setup is +25.2 ps at SS and hold +8.8 ps at FF, port skew 38.9 ps. The
@@ -141,7 +141,20 @@ run's verdict line::
 The three failures are the rows for IR, slack and electrical that
 signoff/pending still held when the run started, under which nothing
 failed any more ("nothing fails under the pending row ...: remove the
-row"). The rows are gone. The top's only open item is ``levels``: the
+row"). The rows are gone.
+
+s7 also started before the partition's run s6b had finished, so it found no
+partition run to take the partitions' power from: it entered only the top's
+own 2.7 mW into the IR analysis (0.31% on both rails), and its ``levels``
+item found no run that had judged the partition's GDS. Run s7b repeated the
+whole run on the same layout once s6b was complete::
+
+    SIGNOFF OPEN bcc_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... power_mw=231.45 period_ns=1 setup_slack_ns=0.025215 hold_slack_ns=0.008778
+
+With each partition at the 57.18 mW of its own run, the drop is 0.96% on
+VDD and 1.77% on VSS against the top's 2.0% share, as the grid trial on t6
+had given (0.96% and 1.78%). The top's only open item is ``levels``: the
 partition's own run s6b on the same GDS says OPEN (its scan-input hold
 miss), not PASS.
 

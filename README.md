@@ -24,7 +24,8 @@ chip integration needs in doc/integration.rst.
 **The design is not signed off.** Both levels are routed, filled and streamed
 to GDS, the top's GDS holds the four partitions and a flat GDS is written,
 and whole `signoff run`s with `--record` have been made on the final build
-(partition s6b, top s7). Every target that is not met stands in
+(partition s6b: OPEN on one hold miss; top s7b: OPEN on its level check,
+which waits for the partition). Every target that is not met stands in
 signoff/pending with its figure and cause, and in the list of open items
 below. Release 1.0 (doc/release.rst) goes out from this build.
 
@@ -41,7 +42,7 @@ final builds: partition run r4 and top run t7 on r4's views.
 | throughput | 4,000 samples per 1,000 active cycles | 4,000 | s6, s7 (bench) |
 | SLVT share, each level | at most 28% of cells | partition 6.7%, top 0.6% of the final netlists | r4, t7 |
 | idle standard-cell power, blanked frame and flybacks | at most 15% of full load | blanked frame 10.4% (met), flyback 22.6% of 12.4 mW (open) | r4 |
-| static IR drop | 1.0% partition and 2.0% top | partition 0.61%; top met on both rails | s6, s7 |
+| static IR drop | 1.0% partition and 2.0% top | partition VDD 0.61%, VSS 0.54%; top VDD 0.96%, VSS 1.77% | s6b, s7b |
 | partition outline | aspect 1:1.5 to 1:2, 52% starting utilization | die 111.456 x 216.000 um, core aspect 1.95 | r4 |
 | channels between partitions | at most 10 um | 8.64 um | t7 |
 | routing layers | partition M1 to M6, top M1 to M7 | 0 router violations at both levels; the top's M8 and M9 carry supply only | r4, t7 |
