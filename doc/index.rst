@@ -11,3 +11,4 @@ of a head-up display controller, built on ASAP7 at 1.0 GHz.
    interface
    integration
    design_review
+   release

@@ -306,5 +306,5 @@ pictures are rewritten by each placement run, last by r3 and t7.
      - as s6b and s7b
      - 0
      - as s6b and s7b
-     - partition FAIL (slack), top RELTOP
+     - partition FAIL (slack), top FAIL (levels)
      - release.rst

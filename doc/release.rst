@@ -1,0 +1,133 @@
+Catshark-BCC release 1.0
+========================
+
+Release 1.0 is the four-channel beam-convergence and keystone corrector
+``bcc_top`` with its hardened partition ``bcc_channel``, as built by partition
+run r4 and top run t7 from commit f9e8039. **It is not signed off.** The
+sign-off command's release runs (``--release``) at both levels give the
+verdicts below, and the open items are listed with their causes. The release
+goes out from this build because the remaining misses have each had the
+attempts recorded in runs/.
+
+What the release holds
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - source
+   * - RTL and testbench
+     - frozen at commit 4356c02; the bench gained the blanked-frame SRAM
+       clock check since
+   * - constraints by mode
+     - constraints/ (``func`` and ``shift`` for sign-off, ``layout`` modes for
+       the flow)
+   * - flow
+     - flow/ and scripts/flow at commit f9e8039, under make
+   * - partition layout
+     - run r4: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF
+       at each corner, SDC for both modes
+   * - top layout
+     - run t7: GDS, flat GDS with the four partitions, netlist, SPEF at each
+       corner, SDC for both modes
+   * - hand-off views
+     - ``make handoff CHANNEL_RUN=r4 TOP_RUN=t7`` writes them under
+       build/handoff with a manifest of checksums (not committed)
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+     - run
+   * - setup at SS
+     - +10.5 ps
+     - +25.2 ps
+     - s6b, s7b
+   * - hold at FF
+     - -2.5 ps, one scan input
+     - +8.8 ps
+     - s6b, s7b
+   * - port skew
+     - 30.4 ps
+     - 38.9 ps
+     - s6b, s7b
+   * - static IR drop
+     - VDD 0.61%, VSS 0.54%
+     - VDD 0.96%, VSS 1.77% (share 2.0%)
+     - s6b, s7b
+   * - DRC, LVS, routing, grid
+     - pass
+     - pass (DRC on 264 of 1,316 windows)
+     - s6b, s7b
+   * - bench, gatesim, coverage, mutants
+     - pass (one mutant survives)
+     - pass
+     - s6b, s7b
+   * - power at the workload, TT
+     - 57.2 mW a partition (44.8 mW of it the SRAMs' own estimate)
+     - 231.5 mW for the block, 2.7 mW of it the top's own cells
+     - s6b, s7b
+   * - idle power, blanked frame and flyback
+     - 10.4% and 22.6% of full load
+     -
+     - r4
+   * - clock tree, skew and insertion at SS
+     - 139.4 ps and 572.1 ps
+     - 93.7 ps and 859.1 ps
+     - r4, t7
+   * - flat timing, both levels
+     - setup +10.7 ps, hold -2.5 ps at FF
+     -
+     - t7 with r4
+
+Release verdicts
+----------------
+
+``signoff run signoff/bcc_channel.toml --release`` and
+``signoff run signoff/bcc_top.toml -D channel_views=build/bcc_channel/views --release``
+on the final build of commit f9e8039 (with the records of commit 8a902d0)::
+
+    SIGNOFF FAIL bcc_channel (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF FAIL bcc_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars an open item fails. The partition fails on its one
+hold miss, and the top only on its level check, which needs a passing run
+of the partition on the same GDS. The recorded whole runs of the same build
+say OPEN for the same reasons (s6b and s7b).
+
+Known limitations and open items
+--------------------------------
+
+* The partition misses hold by 2.5 ps at FF on one scan input
+  (``u_filter.high_a_s11[56]`` to ``u_coef.vertical_coef[86]/SI``), in both
+  modes. The two flops are chain neighbours on clock branches 49 ps apart.
+  The post-route hold-buffer stage did not converge in the partition's
+  reroute, so the partition keeps its routes. The miss is in shift and
+  capture paths only at the fast corner, and the top's ``levels`` check
+  stays open because of it.
+* The partition's clock tree is 11 to 13 stages deep: skew 139.4 ps and
+  insertion 572.1 ps against the own limits of 60 and 450 ps. The top's
+  insertion (859.1 ps clk, 935.5 ps clk_axi against 700 ps) follows from it.
+* Idle power in the line flyback is 22.6% of full load against 15%. The
+  warp row's build, the ring's refill and the tree builder's delay buffers
+  draw it (runs/idle_power_r3.rst). An RTL trial that gated whole units near
+  the clock root reached 19.8% at the tree stage and was not adopted
+  (runs/idle_power_gates.rst).
+* One mutant survives at the partition (``map_done`` stuck at 1 in the load
+  of ``cfg_rdata``), which no port-level test can see. The top's mutant
+  check passes with three survivors in its draw (a constant bit in the tap
+  alignment's window select, ``head_load_tail`` stuck at 0 in the line
+  writer, and ``~main_valid`` stuck at 0 in a feed station's free flag),
+  which were not examined for better tests in this release.
+* Figures that rest on the SRAMs' typical-only Liberty views and assumed
+  macro power are estimates: SRAM path timing at SS and FF, macro power and
+  the IR drop that follows from it.
+* DRC ran on sampled windows at the top (264 of 1,316) and the partition
+  (53 of 264). The kit has no LVS deck, so LVS traced metal and vias to the
+  cells' pins and extracted no device.

@@ -27,7 +27,12 @@ and whole `signoff run`s with `--record` have been made on the final build
 (partition s6b: OPEN on one hold miss; top s7b: OPEN on its level check,
 which waits for the partition). Every target that is not met stands in
 signoff/pending with its figure and cause, and in the list of open items
-below. Release 1.0 (doc/release.rst) goes out from this build.
+below.
+
+Release 1.0 goes out from this build (commit f9e8039) and is described in
+doc/release.rst. Its `signoff run --release` verdicts are FAIL at both
+levels: the partition on its one hold miss, the top only on its level check,
+which waits for the partition.
 
 All figures below come from commit f9e8039, which holds every input of the
 final builds: partition run r4 and top run t7 on r4's views.
@@ -90,7 +95,8 @@ Each item stands in signoff/pending with its figure and cause.
   (runs/idle_power_gates.rst).
 - One mutant survives at the partition (`map_done` stuck at 1 in the load
   of `cfg_rdata`): the interface gives `cfg_rdata` a value only with
-  `cfg_ack`, so no test can see it.
+  `cfg_ack`, so no test can see it. The top's mutant check passes with
+  three survivors in its draw, which were not examined for better tests.
 
 No item is held open for a fault of the `signoff` command.
 
