@@ -769,20 +769,31 @@ whether that build evaluates them has not been checked, so the assertions
 count as checked only in the development runs made with ``--assert``, which
 are not part of the repository.
 
-Mutants (``signoff run ... --only mutants``) are caught 29 of 30 in the whole
-draw at both levels, and 19 of 20 (partition) and 18 of 20 (top) in control
-logic. The survivors are weaknesses of the bench that are known and listed:
+Mutants (``signoff run ... --only mutants``) are caught in every draw but
+one mutant at the partition and three at the top. Each survivor was applied
+by hand to a scratch copy of the RTL and run through the whole bench with a
+trace of every port in every cycle. None breaks a rule that the
+specification states, so they stay listed:
 
 - ``cfg_rdata`` of a partition held wrong outside its acknowledge cycle. The
   top's bridge samples it only with ``cfg_ack``, so no top-level port shows
   it, and the partition has no bench of its own.
-- extra reads of one line macro that no output uses. Signoff sets such
-  mutants aside when its analysis finishes, and here it did not finish.
-- an out-of-range part-select index in the tap alignment, which Verilator
-  wraps back to the same word, so no simulation shows it.
-- two mutants of the feed path that change only how many beats wait in front
-  of a stalled writer. The specification lets ``feed_ready`` fall in any
-  cycle, so a bench written from it cannot catch them.
+- bit 7 of the tap alignment's select index inverted (mutant 11 at the top).
+  The index is then out of range, which the language leaves unknown, and
+  Verilator keeps only the seven bits that address the word, so it returns
+  the same sample. The port trace matched the unmutated design in every
+  cycle of all 12 bench runs.
+- ``head_load_tail`` stuck at 0 in the line writer (mutant 91). It changes
+  only when ``feed_ready`` rises and falls. A scratch case that cuts a frame
+  short while the writer is held shows one extra beat taken early and two
+  cycles of ``feed_ready`` low later, with every driver output unchanged.
+- ``~main_valid`` stuck at 0 in a feed station's free flag (mutant 106). A
+  stalled, empty station then holds one beat instead of two, so
+  ``feed_ready`` changes by a cycle and the driver outputs stay the same.
+
+The specification lets ``feed_ready`` fall in any cycle and does not give the
+depth of the feed stations, so a check on how many beats a stalled lane takes
+would test the RTL's buffers, not the specification.
 
 Own scripts cover what the sign-off command does not measure: a scan shift
 simulation through every chain, a short four-state simulation in Icarus in
