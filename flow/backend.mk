@@ -68,12 +68,22 @@ ROUTE_HOLD_LIMIT_PS ?=
 ROUTE_LIMIT_ENV = $(if $(ROUTE_SETUP_LIMIT_PS),ROUTE_SETUP_LIMIT_PS=$(ROUTE_SETUP_LIMIT_PS)) \
   $(if $(ROUTE_HOLD_LIMIT_PS),ROUTE_HOLD_LIMIT_PS=$(ROUTE_HOLD_LIMIT_PS))
 
-# The partition keeps its routes after the ECO: hold buffers and the reroute
-# they need did not converge there (run r4)
+# Hold margin at global route
+# Detailed routing moved the partition's worst scan input by 10.7 ps at FF
+# (run r4: +8.2 ps at global route, -2.5 ps routed), so the partition's
+# global-route repair keeps 15 ps instead of the 10 of the earlier stages.
+CHANNEL_ROUTE_HOLD_MARGIN_PS := 15
+
+# The partition keeps its routes after the ECO. A hold buffer there means
+# detailed routing of the whole partition again, since the router reroutes
+# every wire it reads: run r5a's 7 buffers left 2,163 violations after the
+# first pass and 1,877 after the second, and the third stopped on a pin
+# without access point (DRT-1231), as in r4.
 CHANNEL_ECO_HOLD_BUFFERS := 0
+CHANNEL_ECO_BUFFER_MARGIN_PS := 5
 
 CHANNEL_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(CHANNEL) LEVEL_MACROS="fakeram7_128x64 fakeram7_256x32" \
-  ECO_HOLD_BUFFERS=$(CHANNEL_ECO_HOLD_BUFFERS) \
+  ECO_HOLD_BUFFERS=$(CHANNEL_ECO_HOLD_BUFFERS) ECO_BUFFER_MARGIN_PS=$(CHANNEL_ECO_BUFFER_MARGIN_PS) \
   FLOW_THREADS=$(BACKEND_THREADS) BUILD_DIR=$(CHANNEL_BUILD) ROUTE_TOP=M6 \
   MODE_SDC=$(CHANNEL_SDC) SHIFT_SDC=constraints/$(CHANNEL).shift.sdc TMPDIR=/tmp $(ROUTE_LIMIT_ENV)
 
@@ -106,10 +116,10 @@ CHANNEL_GLOBAL_ROUTE_IN := $(CHANNEL_BUILD)/4_cts.odb $(BACKEND_COMMON) $(BACKEN
   $(CHANNEL_SDC)
 
 $(CHANNEL_BUILD)/stamps/global_route: $(CHANNEL_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(CHANNEL_GLOBAL_ROUTE_IN),global_route)
+	$(call stamp,$(CHANNEL_GLOBAL_ROUTE_IN),global_route hold $(CHANNEL_ROUTE_HOLD_MARGIN_PS))
 
 $(CHANNEL_BUILD)/5_1_global.odb: $(CHANNEL_BUILD)/stamps/global_route
-	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),5_1_global,$(BACKEND_DIR)/route_global.tcl,$(CHANNEL_BACKEND_ENV))
+	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),5_1_global,$(BACKEND_DIR)/route_global.tcl,$(CHANNEL_BACKEND_ENV) HOLD_MARGIN_PS=$(CHANNEL_ROUTE_HOLD_MARGIN_PS))
 
 CHANNEL_ROUTE_IN := $(CHANNEL_BUILD)/5_1_global.odb $(BACKEND_COMMON) $(BACKEND_DIR)/route_detail.tcl
 
@@ -133,7 +143,7 @@ $(CHANNEL_BUILD)/5_3_eco.odb: $(CHANNEL_BUILD)/stamps/eco
 CHANNEL_HOLD_IN := $(CHANNEL_BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco_hold.tcl $(CHANNEL_SDC)
 
 $(CHANNEL_BUILD)/stamps/eco_hold: $(CHANNEL_BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$(CHANNEL_HOLD_IN),eco_hold buffers=$(CHANNEL_ECO_HOLD_BUFFERS))
+	$(call stamp,$(CHANNEL_HOLD_IN),eco_hold buffers=$(CHANNEL_ECO_HOLD_BUFFERS) margin=$(CHANNEL_ECO_BUFFER_MARGIN_PS))
 
 $(CHANNEL_BUILD)/5_4_hold.odb: $(CHANNEL_BUILD)/stamps/eco_hold
 	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),5_4_hold,$(BACKEND_DIR)/eco_hold.tcl,$(CHANNEL_BACKEND_ENV))

@@ -49,9 +49,7 @@ foreach miss $misses {
 }
 puts "eco: [llength $plan] endpoints take hold buffers, $refused refused for setup"
 
-# A level may keep its routes instead. In run r4 the partition's 42 buffers
-# left 1,917 violations after the reroute's first pass, each pass took 16
-# minutes, and the third stopped on a pin without access point (DRT-1231).
+# A level may keep its routes instead
 if {[info exists ::env(ECO_HOLD_BUFFERS)] && !$::env(ECO_HOLD_BUFFERS) && [llength $plan] > 0} {
   puts "eco: hold buffers are off for this level, [llength $plan] endpoints left as they are"
   set plan {}
@@ -74,6 +72,7 @@ foreach inst [$block getInsts] {
 # insert_buffer appends a number to the names it is given, so the new net is
 # read from the endpoint.
 set touched {}
+set buffers {}
 set added 0
 foreach entry $plan {
   lassign $entry pin_name count
@@ -87,6 +86,7 @@ foreach entry $plan {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_hold_$added -net_name eco_hold_net_$added
     lappend touched [[$end_iterm getNet] getName]
+    lappend buffers [[[$end_iterm getNet] getFirstOutput] getInst]
   }
 }
 detailed_placement
@@ -96,19 +96,84 @@ foreach inst $placed {
 check_placement -verbose
 global_connect
 
-# Routes of the touched nets only
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    fail "no net $name after the hold buffers"
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Nets to route again
+# The touched nets, and every net on a cell beside a new buffer: a new cell
+# can take the access points of its neighbours' pins, and the router then
+# stops on a net that it did not reroute (DRT-1231, run r4). Neighbours are
+# the cells within 1 um in the buffer's row and the two rows it abuts.
+set reach [ord::microns_to_dbu 1.0]
+set reroute [lsort -unique $touched]
+foreach buffer $buffers {
+  set box [$buffer getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [$box yMin]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [$box yMax]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend reroute [$net getName]
+      }
+    }
   }
 }
+set reroute [lsort -unique $reroute]
+
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      fail "no net $name after the hold buffers"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+destroy_wires $reroute
+puts "eco: [llength $reroute] nets routed again, [llength [lsort -unique $touched]] of them touched by the buffers"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/5_4_route_drc.rpt -verbose 1
+
+# Detailed route, again on a pin without access point
+# A stop on DRT-1231 names the pin. Its net loses its wires as well, and the
+# router starts again, at most four times. Its log goes to a file of its
+# own, where a recovered stop does not read as the stage's error.
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $report_dir/5_4_route_$attempt.log
+  set status [catch {tee -file $route_log -quiet {detailed_route -output_drc $report_dir/5_4_route_drc.rpt -verbose 1}} message]
+  set text [read_file $route_log]
+  set stuck [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+  regsub -all -line {^\[ERROR } $text {[router stop } text
+  puts $text
+  if {!$status} {
+    break
+  }
+  if {$message ne "DRT-1231" || [llength $stuck] == 0 || $attempt == 4} {
+    fail "detailed route of the hold buffers stopped: $message"
+  }
+  set names {}
+  foreach {line pin} $stuck {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      fail "no instance for the pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    lappend names [$net getName]
+  }
+  puts "eco: route attempt $attempt stopped on [llength $names] pins without access point, their nets lose their wires too"
+  destroy_wires [lsort -unique $names]
+}
 set drc_count [llength [regexp -all -inline -line {^violation type} [read_file $report_dir/5_4_route_drc.rpt]]]
 puts "eco: $added hold buffers at [llength $plan] endpoints, $drc_count router violations after the reroute"
+if {$drc_count > 0} {
+  fail "$drc_count router violations after the hold buffers"
+}
 write_stage 5_4_hold.odb
