@@ -11,7 +11,7 @@ partition.
 The pictures here are generated: ``bcc_channel_place.png`` by
 ``scripts/flow/layout_image.py`` (run p0), ``bcc_top_place.png`` by
 ``flow/top/detail_place.tcl`` (run t2), and ``bcc_channel_layout.png`` (run
-r4) and ``bcc_top_layout.png`` (run t7) by ``flow/backend/picture.py`` with
+r5) and ``bcc_top_layout.png`` (run t7) by ``flow/backend/picture.py`` with
 ``scripts/flow/unit_map.py``, which colours the cells by unit. The placement
 pictures are rewritten by each placement run, last by r3 and t7.
 
@@ -308,3 +308,53 @@ pictures are rewritten by each placement run, last by r3 and t7.
      - as s6b and s7b
      - partition FAIL (slack), top FAIL (levels)
      - release.rst
+   * - c4, c5
+     - bcc_channel (placement of r4)
+     - tree only, r4's tree and an LVT tree
+     - not repaired
+     - not read
+     - skew 131.9 and 119.4 ps at SS
+     - not routed
+     - not routed
+     - insertion 606.2 and 492.6 ps at SS
+     - channel_r5.rst
+   * - r5a
+     - bcc_channel (layout of r4)
+     - post-route hold buffers, stopped in the reroute
+     - +10.5
+     - 0
+     - 7 buffers at endpoints within 5 ps
+     - 0
+     - 1,877 router violations after two passes, DRT-1231
+     - as r4
+     - channel_r5.rst
+   * - r5
+     - bcc_channel (placement and tree of r4)
+     - routed, ECO, GDS and views, hold margin 15 ps at global route
+     - +10.6
+     - 0
+     - +18.9 slow, +4.1 fast
+     - 0
+     - 0 router violations
+     - cell area 7,038.6 after routing
+     - channel_r5.rst
+   * - s8
+     - bcc_channel (r5, built from a clean checkout)
+     - whole sign-off run, ``--record``, from ``make signoff``
+     - +15.3 (all modes and corners)
+     - 0
+     - +1.6 at FF
+     - 0
+     - 0 markers in judged rules
+     - SIGNOFF PASS
+     - channel_r5.rst
+   * - t8
+     - bcc_top (views of r5)
+     - placement and tree; stopped in global-route hold repair
+     - -45.4 before repair
+     - -0.18
+     - -33.9 slow, -22.1 fast before repair
+     - not read
+     - not routed
+     - die 271.6 x 468.7 um
+     - top_t8.rst
