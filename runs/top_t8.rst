@@ -39,20 +39,24 @@ capture at 508.3 ps (late): 63 of the 113 ps between them are the 5% early
 and late derates on the shared trunk, which no pessimism removal takes back
 when the launch is a port. Below the trunk station 2's branch takes 325.9 ps
 late against station 3's 275.8 ps early, of which the derates make about
-30 ps. Why t8's miss
-is 27 ps deeper than t7's on the same kind of path was not settled: the
-register at the mean, the feed wires to station 2 (a BUFx12f repeater on the
-way) and the branches all moved with the new placement.
+30 ps.
 
-Hold repair needs about 60 ps with its margin on each of those inputs, and it legalized the
-placement after each step: after 35 minutes it had not reached its tenth
+The same path in t7, read the same way from t7's tree-stage database, meets
+hold by 32.3 ps: station 2's skid registers sit at 828.6 to 830.7 ps there
+(t8: 833.0 to 834.8) and its reference register at 716.4 ps (t8: 721.1), so
+the clocks are much alike. The difference is the data path. t7 entered
+global route with three hold buffers on ``feed_data[135]`` from the tree
+stage's repair on placement parasitics, t8 with one.
+
+Hold repair needs about 60 ps with its margin on each of those inputs, and
+it legalized the placement after each step: after 35 minutes it had not reached its tenth
 iteration, where t7's whole repair took under four minutes. Both runs were
 stopped there.
 
-The next step is to read the arrivals of the feed stations' registers
-against the mean after the tree stage of t8 and t7, and hold the port
-registers' branches at the mean there, as the partition's tree stage does,
-so that global route starts without misses of this size.
+The next step is to have the tree stage's hold repair see the feed inputs as
+global route will, for example by routing the clock nets globally before
+that repair or by a larger margin on the feed and AXI inputs alone, so that
+global route starts without misses of this size.
 
 Not run
 -------
