@@ -559,9 +559,11 @@ every slew limit, in both modes (runs s7 and s7b). Its clock skew is within the 
 ps limit at 93.7 ps at SS (run t7). The blanked frame meets the idle limit
 with 10.4% of the partition's full load of 12.4 mW at TT (run r4).
 
-A hold miss does not scale with the shift rate, so until the partition's
-scan input is mended, shift through chains 1, 3, 5 and 7 can fail at FF at
-any frequency.
+A hold miss does not scale with the shift rate, so with r4's partition
+shift through chains 1, 3, 5 and 7 can fail at FF at any frequency.
+Partition run r5 (commit 6b2c1d0) mends the miss and is signed off (s8:
+hold +1.6 ps at FF), but no top has yet been built and signed off on r5's
+views (runs/top_t8.rst), so the hand-off above stays on r4 and t7.
 
 Not checked
 -----------

@@ -131,3 +131,20 @@ Known limitations and open items
 * DRC ran on sampled windows at the top (264 of 1,316) and the partition
   (53 of 264). The kit has no LVS deck, so LVS traced metal and vias to the
   cells' pins and extracted no device.
+
+After release 1.0
+-----------------
+
+The partition's one hold miss was mended at its cause after the release:
+routing had moved the worst scan input by 10.7 ps, so the partition's
+global-route repair now keeps 15 ps (runs/channel_r5.rst). Partition run r5,
+built by ``make signoff`` from a clean checkout of commit 6b2c1d0, passes its
+whole recorded run (s8) and ``signoff run --release`` on the same layout:
+
+::
+
+    SIGNOFF PASS bcc_channel: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The top has not been rebuilt on r5's views to the end (run t8 stopped in
+global-route hold repair, runs/top_t8.rst), so the top's ``--release``
+verdict above still stands, and no release after 1.0 has been stated.

@@ -120,6 +120,11 @@ The verdict line::
 
     SIGNOFF PASS bcc_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+``signoff run --release`` on the working build's r5 (same netlist, its own
+``--out``) passes too::
+
+    SIGNOFF PASS bcc_channel: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Own checks on r5
 ----------------
 

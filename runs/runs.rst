@@ -358,3 +358,13 @@ pictures are rewritten by each placement run, last by r3 and t7.
      - not routed
      - die 271.6 x 468.7 um
      - top_t8.rst
+   * - release r5
+     - bcc_channel (r5)
+     - ``signoff run --release``
+     - as s8
+     - 0
+     - as s8
+     - 0
+     - as s8
+     - SIGNOFF PASS
+     - channel_r5.rst, release.rst

@@ -23,7 +23,8 @@ chip integration needs in doc/integration.rst.
 
 **The partition is signed off; the top is not.** `bcc_channel` passes its
 whole sign-off run (SIGNOFF PASS, run s8), made by `make signoff` from a
-clean checkout of commit 6b2c1d0 (partition run r5). The top's last whole
+clean checkout of commit 6b2c1d0 (partition run r5), and its
+`signoff run --release` on that layout passes as well. The top's last whole
 run (s7b) is on the earlier partition r4 and stays OPEN on its level check.
 The top rebuilt on r5's views (run t8) stopped in global-route hold repair
 (runs/top_t8.rst), so that `make signoff` did not reach the top's sign-off.
