@@ -586,38 +586,74 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # register lost 34 ps of fast-corner hold between global and detailed
 # routing (run t4), more than the later stages' 25 ps margin, because the
 # partition chains, the taps and the port budgets move apart once routed.
-# Each such register gets RVT buffers ahead of its D pin, about 10 ps each at
-# the fast corner, until it has 45 ps.
+# Each such register or partition pin gets RVT buffers ahead of it, one a
+# round, until it has 45 ps at both corners or six buffers. A buffer gives
+# about 10 ps at the fast corner and 30 ps at the slow one, where the port
+# paths miss, so each round measures again.
+# A port's pin yields the cell of its first load as the start's cell, so a
+# port start is told by the pin itself: run t8 took the feed inputs for top
+# registers and left them without crossing buffers.
+# The stations' registers line the partitions' edges, where the top has only
+# M7 above the partitions beside them. Buffers at the registers made that
+# column so dense that global route's incremental rerouting stalled on the
+# first hold buffer of the later repair (trial t9a), so the buffers stand
+# 12 um further into the spine. A register with less than 40 ps of setup
+# slack gets none, as the AXI inputs went 8.6 ps negative otherwise.
 set crossing_margin 45.0
+set crossing_limit 6
+set crossing_offset 12.0
+set crossing_setup_guard 40.0
 set crossing_buffers 0
-set crossing_registers 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                    -slack_max $crossing_margin -sort_by_slack] {
-  set start [get_property [get_property $path_end startpoint] full_name]
-  set start_cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
-  if {$start_cell ne "" && ![string match u_ch* [get_full_name $start_cell]]} {
-    continue
+set crossing_counts [dict create]
+for {set round 0} {$round < $crossing_limit} {incr round} {
+  # Names first, since an edit of the netlist frees the paths found
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                      -slack_max $crossing_margin -sort_by_slack] {
+    set start [get_property $path_end startpoint]
+    if {![$start is_top_level_port]} {
+      set start_cell [get_cells -quiet -of_objects $start]
+      if {$start_cell eq "" || ![string match u_ch* [get_full_name $start_cell]]} {
+        continue
+      }
+    }
+    set end_pin [get_property $path_end endpoint]
+    if {[$end_pin is_top_level_port] || [get_property $end_pin direction] ne "input"} {
+      continue
+    }
+    lappend ends [get_full_name $end_pin]
   }
-  set end_pin [get_property $path_end endpoint]
-  if {[get_property $end_pin direction] ne "input" || [get_cells -quiet -of_objects $end_pin] eq ""} {
-    continue
-  }
-  set count [expr {min(4, int(ceil(($crossing_margin - [get_property $path_end slack]) / 10.0)))}]
-  set end_name [get_full_name $end_pin]
-  set end_inst [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
-  lassign [$end_inst getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
+  set ends [lmap end_name $ends {
+    if {[dict exists $crossing_counts $end_name] && [dict get $crossing_counts $end_name] >= $crossing_limit} {
+      continue
+    }
+    if {[get_property [get_pins $end_name] slack_max] < $crossing_setup_guard} {
+      continue
+    }
+    set end_name
+  }]
+  set added 0
+  foreach end_name $ends {
+    lassign [[sta::sta_to_db_pin [get_pins $end_name]] getAvgXY] found x y
+    set x [ord::dbu_to_microns $x]
+    set shift [expr {min($crossing_offset, abs($spine_x - $x))}]
+    set x [expr {$spine_x > $x ? $x + $shift : $x - $shift}]
     incr crossing_buffers
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $end_name] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -location [list $x [ord::dbu_to_microns $y]] \
       -buffer_name crossing_hold_$crossing_buffers -net_name crossing_hold_net_$crossing_buffers
+    dict incr crossing_counts $end_name
+    incr added
   }
-  incr crossing_registers
+  puts "cts: crossing round $round, $added buffers"
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
 }
-puts "cts: $crossing_buffers crossing buffers ahead of $crossing_registers registers"
-detailed_placement
+puts "cts: $crossing_buffers crossing buffers ahead of [dict size $crossing_counts] registers"
 check_placement -verbose
-estimate_parasitics -placement
 
 timing_summary 4_1_cts $corners
 write_timing_reports 4_1_cts $corners
