@@ -577,7 +577,10 @@ reread_constraints $sdc
 # The wider margin of the later stages ran the hold repair here out of
 # buffers (RSZ-0060), so the tree keeps 10 ps.
 set hold_margin 10
-repair_design
+# Feed nets of 150 to 160 um from a BUFx12f came out of detailed routing
+# with 327 to 374 ps edges against the 320 ps limit (run t9), so no wire
+# runs longer than 100 um without a repeater.
+repair_design -max_wire_length 100
 repair_timing -setup -repair_tns 100 -max_iterations 600 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
