@@ -368,3 +368,43 @@ pictures are rewritten by each placement run, last by r3 and t7.
      - as s8
      - SIGNOFF PASS
      - channel_r5.rst, release.rst
+   * - t9a
+     - bcc_top (placement of t8)
+     - tree with crossing buffers on port inputs; stopped in global-route hold repair
+     - -8.6 at the tree stage
+     - -0.02
+     - -1.9 fast at global route, 634 endpoints under 25 ps
+     - not read
+     - not routed
+     - 1,047 crossing buffers
+     - top_t9.rst
+   * - t9
+     - bcc_top (placement of t8)
+     - routed, ECO, GDS; crossing buffers 12 um into the spine (trial t9b)
+     - +28.1
+     - 0
+     - +8.7 fast
+     - 0
+     - 0 router violations; 14 pins over the slew limit
+     - 805 crossing buffers
+     - top_t9.rst
+   * - so_t9
+     - bcc_top (t9, views of r5)
+     - whole sign-off run without ``--record``, as a preview
+     - met (slack PASS)
+     - 0
+     - met
+     - 0
+     - DRC and LVS pass
+     - FAIL: electrical (14 slew pins); levels OPEN with no partition run in that build
+     - top_t9.rst
+   * - t9c, t10
+     - bcc_top (placement of t8)
+     - t9 with no wire over 100 um at the tree stage; t9c a trial at four threads, t10 the make build at eight, identical
+     - +27.9
+     - 0
+     - +18.4 fast
+     - 0
+     - 0 router violations, 0 electrical misses after the ECO
+     - 485 repeaters on 428 long nets
+     - top_t9.rst
