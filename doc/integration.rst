@@ -2,7 +2,7 @@ Catshark-BCC integration notes
 ==============================
 
 Catshark-BCC is one hard block, ``bcc_top``, of 271.566 x 468.720 um, fixed
-at the RTL freeze (run t7). It holds four copies of the hardened partition
+at the RTL freeze (runs t7 and t10). It holds four copies of the hardened partition
 ``bcc_channel``, one per laser, around a central spine. The feed, AXI4-Lite,
 mirror syncs, clock, resets and scan enter at the south edge, and the laser
 driver interface leaves at the north edge to the adjacent block. The ports,
@@ -16,7 +16,7 @@ The block is placed R0, with its driver interface facing the neighbour on
 the north edge. The bump pattern and supply pins below are given in that
 orientation. Inside, the partitions stand in two columns with a spine of
 40.014 um between them and channels of 8.64 um between the south and north
-pairs (run t7).
+pairs (runs t7 and t10, the same floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,8 @@ pairs (run t7).
 
 Each partition is 111.456 x 216.000 um, and its pins face the spine. Signal
 pins of the block are on the south and north edges only, on M5 and M7 in
-turn, 0.5 um deep at a 0.384 um pitch with 2 um between groups (run t7).
+turn, 0.5 um deep at a 0.384 um pitch with 2 um between groups (runs t7 and
+t10).
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +106,8 @@ The port budgets below count from this mean arrival. At chip level the
 neighbours' registers must therefore see ``clk`` about as late as the
 block's own, or the block's ``clk`` pin must be fed that much earlier. The
 latest register of the block, counting those inside the partitions through
-their timing views, sees ``clk`` 859.1 ps after the pin at SS. It sits inside
-``u_ch3`` (run t7, own clock tree check).
+their timing views, sees ``clk`` 841.6 ps after the pin at SS. It sits inside
+``u_ch0`` (run t10, own clock tree check).
 
 ``axi_clken`` comes from a flop of the system clock controller on ``clk``.
 It must be high in every second ``clk`` cycle, in the cycle before each
@@ -270,19 +271,19 @@ is driven like a BUFx2_ASAP7_75t_R and each output sees 5 fF.
 
 Inside the block, the partition's bus ports are budgeted the same way. The
 top's side of each boundary takes 65% of the cycle (650 ps), the partition
-keeps 35%, and ``scan_en`` gets 10%. The partitions' registers sit 350 to
-496 ps behind the partition's ``clk`` pin in its slow timing view, earliest
-to latest (run r4). The top's tree shifts the partitions' ``clk`` pins
+keeps 35%, and ``scan_en`` gets 10%. The partitions' registers sit 349 to
+494 ps behind the partition's ``clk`` pin in its slow timing view, earliest
+to latest (run r5). The top's tree shifts the partitions' ``clk`` pins
 against its own registers until the skew between the two, early against
-early and late against late, is smallest. That skew is 93.7 ps at SS (run
-t7, own clock tree check).
+early and late against late, is smallest. That skew is 86.0 ps at SS (run
+t10, own clock tree check).
 
 Driver interface at the north edge
 ----------------------------------
 
 Every ``drv_*`` pin is driven from a register in the north strip, and the
 neighbour sees the pins change in the window below, taken from the ``make
-handoff`` report of run t7. Times are in ps after the ``clk`` edge at the
+handoff`` report of run t10. Times are in ps after the ``clk`` edge at the
 block's ``clk`` pin and include the 5% derates. The slacks also include the
 30 ps and 8 ps uncertainties.
 
@@ -295,34 +296,34 @@ block's ``clk`` pin and include the 5% derates. The slacks also include the
      - slack against the 400 ps budget
      - slack against the 0 ps minimum
    * - SS
-     - 1,014.8 (``drv_sample[31]``)
-     - 794.4 (``drv_sof[1]``)
-     - +365.6
-     - +82.7
+     - 1,014.3 (``drv_sample[31]``)
+     - 785.9 (``drv_sof[1]``)
+     - +343.5
+     - +94.8
    * - TT
-     - 719.2
-     - 573.7
-     - +443.8
-     - +49.4
+     - 716.2
+     - 566.0
+     - +427.5
+     - +59.6
    * - FF
-     - 548.6
-     - 444.2
-     - +486.1
-     - +30.9
+     - 544.9
+     - 437.3
+     - +473.3
+     - +39.1
 
 At SS the outputs settle only after the next ``clk`` edge at the pin,
-because the output registers see ``clk`` about 770 ps late. The neighbour's
+because the output registers see ``clk`` about 765 ps late. The neighbour's
 capture registers must therefore see the edge about as late. Measured from
 the clock at the register that the hand-off SDC takes as its reference, the
-outputs settle 204.4 ps after the edge at SS and change no earlier than
-38.9 ps after it at FF (run t7).
+outputs settle 226.6 ps after the edge at SS and change no earlier than
+47.1 ps after it at FF (run t10).
 
 Power
 -----
 
 The block has one supply domain, VDD at 0.7 V nominal and VSS. Both pins are
 on M9, seven straps of 1.6 um each running the full height of the die
-(1.071 to 467.649 um), placed under the bump columns (run t7). Below them,
+(1.071 to 467.649 um), placed under the bump columns (runs t7 and t10). Below them,
 M8 carries straps of 2.0 um every 10 um for each rail, which take each
 partition's current sideways to the M9 columns.
 
@@ -400,31 +401,32 @@ because the scan flops have only an inverted output, so the pattern leaves
      - chain 0 of ``u_ch0``, ``u_ch1``, ``u_ch2`` and ``u_ch3`` in turn
      - 2,821
      - yes
-     - r4
+     - r5
    * - 1, 3, 5, 7
      - chain 1 of ``u_ch0``, ``u_ch1``, ``u_ch2`` and ``u_ch3`` in turn
      - 2,820
      - no
-     - r4
+     - r5
    * - 8
      - the top's own flops
      - 850
      - no
-     - t7
+     - t10
    * - 9
      - the top's own flops
      - 853
      - yes
-     - t7
+     - t10
 
 Chains 0 to 7 cross the top unregistered. The longest chain takes 28.2 us to
 load at 100 MHz. The scan shift simulation passes on the final netlists of
-both levels, with 24,267 flops in all (run t7 with r4).
+both levels, with 24,267 flops in all (run t10 with r5, in the clean
+checkout's ``make signoff``).
 
 Hand-off views
 --------------
 
-``make handoff CHANNEL_RUN=r4 TOP_RUN=t7`` writes the views under
+``make handoff CHANNEL_RUN=r5 TOP_RUN=t10`` writes the views under
 ``build/handoff/`` from the finished builds in ``build/bcc_channel`` and
 ``build/bcc_top``. ``HANDOFF_CHANNEL_DIR`` and ``HANDOFF_TOP_DIR`` point it
 at other builds, and the run names must name the builds given. The target
@@ -432,7 +434,8 @@ builds nothing. It stops without a manifest when a file is missing, when the
 partition's views were not written from its GDS, when the top was finished
 on another partition GDS or Liberty than the one handed off (both read from
 the stages' stamps), or when a file is older than its level's database.
-For runs r4 and t7 it took about eight minutes on two threads.
+For runs r5 and t10 it took about eight minutes on two threads, beside other
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -489,23 +492,21 @@ The shift SDC files differ from their source in one point. OpenSTA passes no
 rising edge through a clock gate whose test enable is held at 1, so in shift
 it would leave the registers behind every gate unclocked and ``clk_axi``
 without its source latency. The session therefore holds those enables at 0
-(378 gates in the partition and 38 in the top for runs r4 and t7), as the
+(378 gates in the partition and 38 in the top for runs r5 and t10), as the
 flat timing check does, and each gate then follows its functional enable,
 which the timer treats as open. The constraints are read again after that,
 so that the budgets count from the mean over every register.
 
 Flat timing across both levels is run by ``make flat-timing-excerpts
-TOP_RUN=t7 CHANNEL_RUN=r4``, which reads the top's netlist with the
+TOP_RUN=t10 CHANNEL_RUN=r5``, which reads the top's netlist with the
 partition's netlist and parasitics in each of the four instances. It writes
 the worst setup and hold path of each corner and mode to
-``runs/flat_timing.rst``, with the commands that made them. For run t7 with
-r4, setup is met at every corner with +10.7 ps at SS, the top's own paths
-meet hold, and hold misses by 2.5 ps at FF in both modes on the partition's
-one scan input, in every copy (``make check-flat-timing``). The excerpts in
-``runs/flat_timing.rst`` are still those of t6 with r3, because the target
-has not been run on t7. The bus plan with its routed slack is in
-``runs/bus_plan.rst`` (``make check-bus-plan``). On run t7 every bus meets
-timing, with 26.8 ps of setup and 11.3 ps of hold at the worst.
+``runs/flat_timing.rst``, with the commands that made them. For run t10 with
+r5 in every copy, setup is met at every corner with +18.9 ps at SS and hold
+with +6.6 ps at FF, in both modes (``make check-flat-timing`` in the clean
+checkout's ``make signoff``). The bus plan with its routed slack is in
+``runs/bus_plan.rst`` (``make check-bus-plan``). On run t10 every bus meets
+timing, with 38.0 ps of setup and 19.2 ps of hold at the worst.
 
 Estimates
 ---------
