@@ -89,9 +89,9 @@ and the test or run that covers it.
      - Every macro clock is gated by its access enable, both grids are sized
        at Liberty power plus the assumed figures, and the partition's drop is
        computed from sources at the planned M7 crossings.
-     - sign-off IR at both levels (partition s6b: 0.61% fed at the 840
-       M7 crossings; top s7b with each partition's current: VDD 0.96%,
-       VSS 1.77% against 2.0% on the M8 grid of 2.0 um every 10 um), strap
+     - sign-off IR at both levels (partition s11: 0.59% fed at the 840
+       M7 crossings; top s12 with each partition's current: VDD 0.96%,
+       VSS 1.78% against 2.0% on the M8 grid of 2.0 um every 10 um), strap
        sizing in the design plan
    * - R10
      - serious
@@ -101,8 +101,8 @@ and the test or run that covers it.
      - Write data and address reach only the pair being written. Idle is
        measured in a blanked frame and in the workload's flybacks with the
        feed running.
-     - idle power script, both windows, on the routed partition (r4):
-       blanked frame 10.4% of full load (met) and flyback 22.6% against
+     - idle power script, both windows, on the routed partition (r5):
+       blanked frame 10.4% of full load (met) and flyback 22.7% against
        15%, open; the flyback holds the warp row's build and the ring's
        refill
    * - S1

@@ -117,3 +117,7 @@ checkout's ``make signoff`` makes.
 
 Not run here: the top's own checks and flat timing on t9 or t10; they run in
 the clean checkout's ``make signoff``.
+
+The clean checkout's ``make signoff`` rebuilt t10 with the same
+``final.odb`` and signed it off in run s12 on partition run s11, with every
+own check on t10 run there (runs/signoff_clean.rst).
