@@ -87,20 +87,20 @@ registers see ``clk`` late by the tree's insertion delay.
      - FF 0.77 V 0 C
      - run
    * - ``clk``, registers of the top
-     - 757
-     - 554
-     - 435
-     - s7
+     - 734
+     - 535
+     - 418
+     - s12
    * - ``clk_axi``, registers of the AXI block
-     - 862
-     - 626
-     - 488
-     - s7
+     - 864
+     - 625
+     - 486
+     - s12
    * - ``clk`` inside a partition, after its own ``clk`` pin
      - 467
      - 325
      - 244
-     - s6b
+     - s11
 
 The port budgets below count from this mean arrival. At chip level the
 neighbours' registers must therefore see ``clk`` about as late as the
@@ -177,7 +177,7 @@ these rules:
 The samples of position i of a line leave on ``drv_*`` of all four lanes in
 the cycle that starts at edge E0 + 85 + i, where E0 is the first ``clk``
 edge that samples ``mirror_hsync`` high. The position-to-pin latency is 18
-cycles on every lane, with 0 cycles between the lanes (runs s6 and s7,
+cycles on every lane, with 0 cycles between the lanes (runs s11 and s12,
 testbench).
 
 Bring-up
@@ -361,23 +361,23 @@ partition and 2.0% at the top, since the two drops add.
      - run
    * - ``bcc_channel``, fed at the top's M7 crossings
      - 1.0%
-     - VDD 0.61% (4.3 mV) (est.), VSS 0.54% (3.7 mV) (est.)
-     - s6b
+     - VDD 0.59% (4.1 mV) (est.), VSS 0.54% (3.7 mV) (est.)
+     - s11
    * - ``bcc_top``, fed from the bumps, with each partition's current
      - 2.0%
-     - VDD 0.96% (6.7 mV) (est.), VSS 1.77% (12.4 mV) (est.)
-     - s7b
+     - VDD 0.96% (6.7 mV) (est.), VSS 1.78% (12.4 mV) (est.)
+     - s12
 
 Sign-off enters each partition's current, 57.2 mW at TT from the partition's
 own run, at one node tied to the middle of the partition's M6 supply pins.
-Run s7, made before the partition's run had finished, entered only the top's
-own cells (0.31%), so run s7b repeated the top's whole run once the
-partition's run s6b was complete. On the former M8 grid (1.6 um every 20 um)
-VSS dropped 2.62% in run s5.
+The top's run therefore follows the partition's run of the same build, as
+``make signoff`` orders them. The worst VSS node lies at ``u_ch3``'s supply
+terminal in run s12. On the former M8 grid (1.6 um every 20 um) VSS
+dropped 2.62% in run s5.
 
-At full load at TT each partition draws 57.2 mW (est., run s6b), 44.8 mW of
-it in its macros, and the top's own cells 2.7 mW (est., run s7b). The block
-therefore draws about 231 mW, 179 mW of it in the macros.
+At full load at TT each partition draws 57.2 mW (est., run s11), 44.8 mW of
+it in its macros, and the top's own cells 2.8 mW (est., run s12). The block
+therefore draws 231.5 mW, 179 mW of it in the macros.
 
 Scan
 ----
@@ -525,8 +525,12 @@ the derate at every corner, and are estimates to the same degree.
 Open at hand-off
 ----------------
 
-The design is not signed off. These misses stand open with their figures,
-and a chip that integrates the block from runs r4 and t7 inherits them.
+Both levels are signed off on runs r5 and t10 (runs s11 and s12, SIGNOFF
+PASS, and ``--release`` passes at both levels). The top's own paths meet
+setup with +27.9 ps and hold with +18.4 ps, and every slew limit, in both
+modes, and flat timing across both levels meets setup with +18.9 ps and
+hold with +6.6 ps. These own limits stand open with their figures, and a
+chip that integrates the block from runs r5 and t10 inherits them.
 
 .. list-table::
    :header-rows: 1
@@ -534,37 +538,22 @@ and a chip that integrates the block from runs r4 and t7 inherits them.
    * - item
      - figure
      - run
-   * - partition hold at FF on one scan input of chain 1
-       (``u_filter.high_a_s11[56]`` to ``u_coef.vertical_coef[86]``), in
-       both modes
-     - -2.5 ps
-     - s6, s6b, and flat in t7 with r4 in every copy
-   * - the top's level check, which needs a passing run of the partition
-       on the same GDS
-     - s6b is open on the hold miss above
-     - s7b, s6b
    * - clock tree of the partition, own limits
-     - skew 139.4 ps at SS, 96.7 ps at TT and 72.3 ps at FF against 60 ps,
-       insertion 572.1 ps at SS against 450 ps
-     - r4
+     - skew 137.4 ps at SS, 95.3 ps at TT and 70.9 ps at FF against 60 ps,
+       insertion 569.7 ps at SS against 450 ps
+     - r5
    * - clock tree of the top, own limits
-     - insertion 859.1 ps for ``clk`` and 935.5 ps for ``clk_axi`` at SS
-       against 700 ps
-     - t7
+     - insertion 841.6 ps for ``clk`` and 937.0 ps for ``clk_axi`` at SS
+       against 700 ps; skew 86.0 ps, within the 100 ps limit
+     - t10
    * - standard-cell power of the partition in the flyback
-     - 22.6% of full load against 15%
-     - r4
+     - 22.7% of full load against 15%
+     - r5
 
-The top's own paths meet setup with +25.2 ps and hold with +8.8 ps, and
-every slew limit, in both modes (runs s7 and s7b). Its clock skew is within the 100
-ps limit at 93.7 ps at SS (run t7). The blanked frame meets the idle limit
-with 10.4% of the partition's full load of 12.4 mW at TT (run r4).
-
-A hold miss does not scale with the shift rate, so with r4's partition
-shift through chains 1, 3, 5 and 7 can fail at FF at any frequency.
-Partition run r5 (commit 6b2c1d0) mends the miss and is signed off (s8:
-hold +1.6 ps at FF), but no top has yet been built and signed off on r5's
-views (runs/top_t8.rst), so the hand-off above stays on r4 and t7.
+The insertion matters to the chip through the clock arrival above, which
+the port budgets and the driver window already count. The blanked frame
+meets the idle limit with 10.4% of the partition's full load of 12.4 mW at
+TT (run r5).
 
 Not checked
 -----------
@@ -572,7 +561,7 @@ Not checked
 - The capture cycles of a scan test (``test_mode`` at 1, ``scan_en`` at 0)
   are timed by neither mode.
 - DRC ran on the windows that sign-off drew, 264 of the top's 1,316 (run
-  s7) and 53 of the partition's 264 (run s6b). The flat GDS was not run
+  s12) and 53 of the partition's 264 (run s11). The flat GDS was not run
   through DRC or LVS on its own.
 - No Liberty or abstract of ``bcc_top`` itself is written. The chip times
   the block from its netlist, SPEF and SDC.
@@ -582,4 +571,4 @@ Not checked
   were read back in OpenSTA with the hand-off netlists and parasitics of
   runs r3 and t6 at the slow and fast corners, in both modes, where setup
   and hold came within 0.5 ps of sign-off runs s4 and s5. The read-back was
-  not repeated on the views of runs r4 and t7.
+  not repeated on the views of runs r5 and t10.

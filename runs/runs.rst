@@ -11,9 +11,10 @@ partition.
 The pictures here are generated: ``bcc_channel_place.png`` by
 ``scripts/flow/layout_image.py`` (run p0), ``bcc_top_place.png`` by
 ``flow/top/detail_place.tcl`` (run t2), and ``bcc_channel_layout.png`` (run
-r5) and ``bcc_top_layout.png`` (run t7) by ``flow/backend/picture.py`` with
+r5) and ``bcc_top_layout.png`` (run t10) by ``flow/backend/picture.py`` with
 ``scripts/flow/unit_map.py``, which colours the cells by unit. The placement
-pictures are rewritten by each placement run, last by r3 and t7.
+pictures are rewritten by each placement run, last by r3 and by the top of
+the clean build of s12 (the placement of t10).
 
 .. list-table::
    :header-rows: 1
@@ -408,3 +409,63 @@ pictures are rewritten by each placement run, last by r3 and t7.
      - 0 router violations, 0 electrical misses after the ECO
      - 485 repeaters on 428 long nets
      - top_t9.rst
+   * - s9
+     - bcc_channel (r5, clean checkout of 20b43ab)
+     - whole sign-off run, ``--record``, from ``make signoff``
+     - +15.3
+     - 0
+     - +1.6 at FF
+     - 0
+     - 0 judged markers
+     - SIGNOFF PASS; the build was lost with its machine
+     - signoff_clean.rst
+   * - s10
+     - bcc_top (t10 of the same build)
+     - whole sign-off run, ``--record``; stopped by a machine stop before it reported
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - none
+     - signoff_clean.rst
+   * - s11
+     - bcc_channel (r5, clean checkout of 82be2b8)
+     - whole sign-off run, ``--record``, from ``make signoff``
+     - +15.3
+     - 0
+     - +1.6 at FF
+     - 0
+     - 0 judged markers in 53 of 264 windows
+     - SIGNOFF PASS
+     - signoff_clean.rst
+   * - s12
+     - bcc_top (t10 of the same build, on r5's views)
+     - whole sign-off run, ``--record``, from ``make signoff``
+     - +27.9
+     - 0
+     - +18.4 at FF
+     - 0
+     - 0 judged markers in 264 of 1,316 windows
+     - SIGNOFF PASS, levels passed on s11
+     - signoff_clean.rst
+   * - release r5, clean
+     - bcc_channel (r5 of the s11 build)
+     - ``signoff run --release``
+     - as s11
+     - 0
+     - as s11
+     - 0
+     - as s11
+     - SIGNOFF PASS
+     - signoff_clean.rst, release.rst
+   * - release t10
+     - bcc_top (t10 of the s12 build)
+     - ``signoff run --release``
+     - as s12
+     - 0
+     - as s12
+     - 0
+     - as s12
+     - SIGNOFF PASS, levels passed
+     - signoff_clean.rst, release.rst

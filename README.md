@@ -8,9 +8,9 @@ converged and keystone-free on the windshield. It is built on ASAP7 at 1.0 GHz
 as a top level, `bcc_top`, around four mirrored copies of the hardened
 partition `bcc_channel`, with 68 SRAM macros in all.
 
-<img src="runs/bcc_top_layout.png" alt="bcc_top, run t7" width="520">
+<img src="runs/bcc_top_layout.png" alt="bcc_top, run t10" width="520">
 
-The routed top of run t7: the four partitions around the spine with their
+The routed top of run t10: the four partitions around the spine with their
 SRAM macros outlined, the feed and AXI entering at the south edge, the
 spine's feed stations marked, and the driver lanes leaving at the north
 edge. runs/bcc_channel_layout.png shows the partition of run r5 by unit.
@@ -21,88 +21,93 @@ chip integration needs in doc/integration.rst.
 
 ## Status
 
-**The partition is signed off; the top is not.** `bcc_channel` passes its
-whole sign-off run (SIGNOFF PASS, run s8), made by `make signoff` from a
-clean checkout of commit 6b2c1d0 (partition run r5), and its
-`signoff run --release` on that layout passes as well. The top's last whole
-run (s7b) is on the earlier partition r4 and stays OPEN on its level check.
-The top rebuilt on r5's views (run t8) stopped in global-route hold repair
-(runs/top_t8.rst), so that `make signoff` did not reach the top's sign-off.
-Every target that is not met stands in signoff/pending with its figure and
-cause, and in the list of open items below.
+**Both levels are signed off.** One `make -j3 signoff SIGNOFF_JOBS=4` from a
+clean checkout of commit 82be2b8 rebuilt both levels to GDS on an empty
+build folder and gave SIGNOFF PASS at `bcc_channel` (run s11, partition
+layout r5) and at `bcc_top` (run s12, top layout t10 on r5's views), whose
+`levels` check passed on s11 (runs/signoff_clean.rst). `signoff run
+--release` on that build passes at both levels. **Release 1.1** goes out
+from commit 82be2b8 (runs r5 and t10) with those verdicts, as described in
+doc/release.rst. It replaces release 1.0 (commit f9e8039), which was not
+signed off.
 
-Release 1.0 went out from commit f9e8039 (partition r4, top t7) and is
-described in doc/release.rst. Its `signoff run --release` verdicts were FAIL
-at both levels: the partition on its one hold miss, since mended in r5, and
-the top only on its level check.
+Three of the project's own checks stay open, each after the attempts
+recorded in runs/ and each listed in signoff/pending with its figure and
+cause: the partition's clock tree, the top's clock insertion and the idle
+power in the line flyback, where the block draws 22.7% of full load against
+the specification's 15% (see Open below). The design therefore does not yet
+meet every target of the specification.
 
-Partition figures come from commit 6b2c1d0 (runs r5 and s8), top figures
-from commit f9e8039 (runs t7 and s7b, on the views of partition r4).
+Every figure below comes from the build of commit 82be2b8 (runs r5, t10,
+s11 and s12).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty | partition +15.3 ps; top +25.2 ps at every mode and corner; flat +10.7 ps (with r4) | s8, s7, t7 |
-| hold at every corner | 8 ps uncertainty | partition +1.6 ps at FF; top +8.8 ps; flat -2.5 ps at FF on r4's scan input, not run with r5 | s8, s7, t7 |
-| AXI4-Lite clock, divided from the core clock | 500 MHz | met at sign-off in func mode | s7 |
-| position-to-pin latency | at most 21 cycles | 18 cycles | s8, s7 (bench) |
-| skew between the four channels | 0 cycles | 0 cycles | s8, s7 (bench) |
-| throughput | 4,000 samples per 1,000 active cycles | 4,000 | s8, s7 (bench) |
-| SLVT share, each level | at most 28% of cells | partition 6.7%, top 0.6% of the final netlists | r4, t7 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty | partition +15.3 ps; top +27.9 ps; flat +18.9 ps, at every mode and corner | s11, s12, flat on t10 with r5 |
+| hold at every corner | 8 ps uncertainty | partition +1.6 ps at FF; top +18.4 ps at FF; flat +6.6 ps at FF | s11, s12, flat on t10 with r5 |
+| AXI4-Lite clock, divided from the core clock | 500 MHz | met at sign-off in func mode | s12 |
+| position-to-pin latency | at most 21 cycles | 18 cycles | s11, s12 (bench) |
+| skew between the four channels | 0 cycles | 0 cycles | s11, s12 (bench) |
+| throughput | 4,000 samples per 1,000 active cycles | 4,000 | s11, s12 (bench) |
+| SLVT share, each level | at most 28% of cells | partition 6.5% of 53,006, top 0.5% of 10,044 | r5, t10 |
 | idle standard-cell power, blanked frame and flybacks | at most 15% of full load | blanked frame 10.4% (met), flyback 22.7% of 12.4 mW (open) | r5 |
-| static IR drop | 1.0% partition and 2.0% top | partition VDD 0.59%, VSS 0.54%; top VDD 0.96%, VSS 1.77% | s8, s7b |
+| static IR drop | 1.0% partition and 2.0% top | partition VDD 0.59%, VSS 0.54%; top VDD 0.96%, VSS 1.78% | s11, s12 |
 | partition outline | aspect 1:1.5 to 1:2, 52% starting utilization | die 111.456 x 216.000 um, core aspect 1.95 | r5 |
-| channels between partitions | at most 10 um | 8.64 um | t7 |
-| routing layers | partition M1 to M6, top M1 to M7 | 0 router violations at both levels; the top's M8 and M9 carry supply only | r5, t7 |
-| clock slew at register clock pins | 60 ps at TT | partition 58.1 ps, top met | s8, s7 |
-| port skew | 50 ps from the mean | partition 30.7 ps, top 38.9 ps | s8, s7 |
+| channels between partitions | at most 10 um | 8.64 um | t10 |
+| routing layers | partition M1 to M6, top M1 to M7 | 0 router violations at both levels; the top's M8 and M9 carry supply only | s11, s12 |
+| clock slew at register clock pins | 60 ps at TT | partition 58.1 ps, top 38.2 ps | s11, s12 |
+| port skew | 50 ps from the mean | partition 30.7 ps, top 25.3 ps (`clk`) and 15.6 ps (`clk_axi`) | s11, s12 |
 
-Own checks of the targets that `signoff` does not measure:
+Own checks of the targets that `signoff` does not measure, all run by the
+same `make signoff`, each also on a bad input where it failed as expected:
 
 | check | limit | measured | run |
 |---|---|---|---|
-| partition clock tree | skew 60 ps, insertion 450 ps at SS | skew 137.4 ps, insertion 569.7 ps (open, from the clock breakdown of r5; the check itself needs a top on r5) | r5 |
-| top clock tree | skew 100 ps, insertion 700 ps at SS | skew 93.7 ps (met), insertion 859.1 ps clk and 935.5 ps clk_axi (open) | t7 |
-| flat timing, both levels | met at every corner and mode | setup +10.7 ps; hold -2.5 ps at FF on r4's scan input; not run with r5 (open) | t7 with r4 |
-| bus plan | every spine bus routed and timed | pass, worst setup 26.8 ps, worst hold 11.3 ps (runs/bus_plan.rst) | t7 |
+| partition clock tree | skew 60 ps, insertion 450 ps at SS | skew 137.4 ps, insertion 569.7 ps (open) | r5 |
+| top clock tree | skew 100 ps, insertion 700 ps at SS | skew 86.0 ps (met), insertion 841.6 ps `clk` and 937.0 ps `clk_axi` (open) | t10 |
+| flat timing, both levels | met at every corner and mode | pass, setup +18.9 ps at SS, hold +6.6 ps at FF (runs/flat_timing.rst) | t10 with r5 |
+| bus plan | every spine bus routed and timed | pass, worst setup 38.0 ps, worst hold 19.2 ps (runs/bus_plan.rst) | t10 |
 | idle power | 15% of full load | see the targets above | r5 |
-| scan shift, both levels' final netlists | every chain flushes | pass, 2 chains of 5,641 flops in the partition (r5), 10 chains of 24,267 at the top (t7) | r5, t7 |
-| four-state reset simulation | no control output unknown | pass | RTL of the freeze, in the clean checkout's `make signoff` of s8 |
+| scan shift, both levels' final netlists | every chain flushes | pass, 2 chains of 5,641 flops in the partition, 10 chains of 24,267 at the top | r5, t10 |
+| channels, floorplan, SLVT share | as specified | pass | r5, t10 |
+| four-state reset simulation | no control output unknown | pass | RTL of the freeze |
 
 ### Closed in the last runs
 
-- Partition hold (-2.5 ps at FF in r4, now +1.6 ps): routing had moved the
-  worst scan input by 10.7 ps, so the partition's global-route repair keeps
-  15 ps instead of 10 (runs/channel_r5.rst). Post-route hold buffers were
-  tried first (r5a) and did not converge, since the router routes the whole
-  partition again.
-- Partition port skew (83.3 ps in s4, now 30.7 ps), by the tree stage's
-  branch balance (runs/channel_r4.rst).
-- Top hold, top clock skew, the `scan_en` slew misses and the top's VSS drop
-  (runs/top_t7.rst).
+- The top on r5's views and the top's `levels` check. Hold buffers for the
+  crossing from the spine into the partitions now reach the port inputs,
+  sit 12 um into the spine and keep a setup guard, so that global routing's
+  repair converges (runs/top_t9.rst).
+- The top's slew on long feed nets (14 pins in the preview so_t9): no wire
+  of the tree stage runs over 100 um without a repeater (run t10).
+- Flat timing across both levels, now met at every corner and mode.
+- `make signoff` from a clean checkout, which now builds and signs off both
+  levels in 3 h 50 min (runs/signoff_clean.rst).
+- Before these: the partition's hold (runs/channel_r5.rst), its port skew
+  (runs/channel_r4.rst), and the top's hold, skew, `scan_en` slew and VSS
+  drop (runs/top_t7.rst).
 
 ### Open
 
 Each item stands in signoff/pending with its figure and cause.
 
-- The top on r5's views. Run t8 stopped in global-route hold repair on 975
-  endpoints, the worst of them feed inputs at -33.9 ps (runs/top_t8.rst).
-  Until a top on r5 is signed off, the top's `levels` check and flat timing
-  stay open.
 - Partition clock tree, skew 137.4 ps and insertion 569.7 ps against the own
   60 and 450 ps, after three attempts (branch balance, the builder's
-  options, an LVT tree); top clock insertion 859.1 ps against 700 ps, which
-  follows from the partition's.
+  options, an LVT tree); top clock insertion 841.6 ps (`clk`) and 937.0 ps
+  (`clk_axi`) against 700 ps, most of which is the partition's own
+  insertion behind its clock pin.
 - Idle power in the flyback, 22.7% against 15%. An RTL trial with unit gates
   near the root reached 19.8% (estimate) and was not adopted
-  (runs/idle_power_gates.rst).
-- `make signoff` from a clean checkout has built and signed off the
-  partition, but not the top (see above).
+  (runs/idle_power_gates.rst). It needs an RTL change after freeze, with
+  the bench, equivalence, coverage and mutants again, which was not made.
 - Mutants: one survives at the partition (`map_done` stuck at 1 in the load
   of `cfg_rdata`) and three in the top's draw (a constant bit of the tap
   alignment's select index, `head_load_tail` stuck at 0 in the line writer,
   `~main_valid` stuck at 0 in a feed station's free flag). Each was run by
   hand through the whole bench with a port trace, and none changes a
   behaviour that the specification states (doc/plan.rst, Verification).
+- DRC ran on the windows that sign-off drew (53 of 264 in the partition, 264
+  of 1,316 at the top), and the flat GDS had no DRC or LVS run of its own.
 
 No item is held open for a fault of the `signoff` command.
 
@@ -117,12 +122,12 @@ RTL freeze is declared at commit 4356c02, and the outlines are fixed since:
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the CI run, see Tests | about 10 to 30 minutes |
-| `make channel-views` | the partition from RTL to GDS, its post-route ECO and its timing views | about 2.5 hours on 8 threads |
-| `make top-final flat-gds power-sources` | the top on the partition's views to GDS, the flat GDS with four partitions, and sign-off's power sources | about 1 hour on 8 threads |
-| `make signoff` | both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | partition and its sign-off 2.5 hours on a shared machine (s8); the top half has not completed |
-| `make handoff CHANNEL_RUN=r4 TOP_RUN=t7` | the hand-off views of both levels under build/handoff with a manifest | about 10 minutes |
-| `make flat-timing-excerpts CHANNEL_RUN=r4 TOP_RUN=t7` | runs/flat_timing.rst | about 25 minutes |
+| `make ci` | the CI run, see Tests | 14 minutes (823 s, commit be94b85) |
+| `make channel-views` | the partition from RTL to GDS, its post-route ECO and its timing views | about 2 hours |
+| `make top-final flat-gds power-sources` | the top on the partition's views to GDS, the flat GDS with four partitions, and sign-off's power sources | about 30 minutes |
+| `make -j3 signoff SIGNOFF_JOBS=4` | both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | 3 h 50 min (s11 and s12) |
+| `make handoff CHANNEL_RUN=r5 TOP_RUN=t10` | the hand-off views of both levels under build/handoff with a manifest | about 9 minutes |
+| `make flat-timing-excerpts CHANNEL_RUN=r5 TOP_RUN=t10` | runs/flat_timing.rst | about 20 minutes |
 | `make clock-breakdown BREAKDOWN_RUN=r4` | the partition's clock arrival by branch kind | about 5 minutes |
 | `make idle-power-breakdown` | the idle windows' power by unit and class | about 15 minutes |
 
