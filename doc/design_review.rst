@@ -104,7 +104,8 @@ and the test or run that covers it.
      - idle power script, both windows, on the routed partition (r5):
        blanked frame 10.4% of full load (met) and flyback 22.7% against
        15%, open; the flyback holds the warp row's build and the ring's
-       refill
+       refill, and three attempts at the tree stage reached 18.8% at best
+       (runs/idle_power_tree.rst)
    * - S1
      - serious
      - The first line of a frame was warped with the y of the line before it.

@@ -95,11 +95,17 @@ Each item stands in signoff/pending with its figure and cause.
   60 and 450 ps, after three attempts (branch balance, the builder's
   options, an LVT tree); top clock insertion 841.6 ps (`clk`) and 937.0 ps
   (`clk_axi`) against 700 ps, most of which is the partition's own
-  insertion behind its clock pin.
-- Idle power in the flyback, 22.7% against 15%. An RTL trial with unit gates
-  near the root reached 19.8% (estimate) and was not adopted
-  (runs/idle_power_gates.rst). It needs an RTL change after freeze, with
-  the bench, equivalence, coverage and mutants again, which was not made.
+  insertion behind its clock pin. A later trial at the tree stage that makes
+  the builder's delay buffers BUFx4 narrows the partition's skew to
+  102.9 ps at SS (estimate, run e3 in runs/idle_power_tree.rst); it is not
+  in the flow, since the signed-off layouts would have to be rebuilt.
+- Idle power in the flyback, 22.7% against 15%, after three attempts, all
+  estimates at the tree stage: unit gates near the root (19.8%), a narrow
+  serial multiply-add for the warp row (taken back on setup), and a lighter
+  clock tree, whose best form with the gated RTL reached 18.8%
+  (runs/idle_power_gates.rst, runs/idle_power_tree.rst). None was adopted.
+  The flyback holds the warp row's build, which the plan puts there (6.3% of
+  full load on its own), the ring's refill and the tree's trunk.
 - Mutants: one survives at the partition (`map_done` stuck at 1 in the load
   of `cfg_rdata`) and three in the top's draw (a constant bit of the tap
   alignment's select index, `head_load_tail` stuck at 0 in the line writer,
