@@ -58,22 +58,22 @@ builder and before the branch balance:
 The timing repair that ends the stage failed after the first edit, which
 destroys the builder's buffers (``RSZ`` crashed in ``repairDriver``, then
 ``ORD-2018``), so for the trials it runs in a session of its own on the
-written database. That split alone costs timing: the control run ``ec``,
+written database. That split alone costs timing: the control run ``wc``,
 which has neither edit, repairs to -38.7 ps of setup and -33.3 ps of hold at
 SS, where the one-session stage gives -2.0 and +19.5 ps. The timing of the
-split runs is read against ``ec``, and ``e3`` repeats ``e2`` in one session.
+split runs is read against ``wc``, and ``w3`` repeats ``w2`` in one session.
 The edits are kept as ``runs/idle_power_tree.patch`` against 82be2b8, with
 ``GATE_WORD_SINKS=0`` and ``SMALL_DELAY_BUFFERS=0`` turning them off, and
-e3's one-session form as ``runs/small_delay_buffers.patch``.
+w3's one-session form as ``runs/small_delay_buffers.patch``.
 
 Results
 -------
 
 Every run starts from a placement of the clean build's flow, the frozen RTL
 from r5's placement and the gated RTL from the earlier trial's, and runs
-the tree stage at eight threads (e2 at four). e1 and g1 ran with
-``SMALL_DELAY_BUFFERS=0``, e2 and g3 with ``GATE_WORD_SINKS=0``, and ec with
-both. e0 is the clean build's own tree stage and g0 the earlier trial's. The
+the tree stage at eight threads (w2 at four). w1 and v1 ran with
+``SMALL_DELAY_BUFFERS=0``, w2 and v3 with ``GATE_WORD_SINKS=0``, and wc with
+both. w0 is the clean build's own tree stage and v0 the earlier trial's. The
 idle-power check ran on each tree-stage database with placement parasitics
 (``scripts/power/placed_views.tcl``), so every figure is an estimate. On
 r5's own tree stage the estimate gives 22.7%, as the routed run does.
@@ -81,32 +81,32 @@ r5's own tree stage the estimate gives 22.7%, as the routed run does.
 ===  ======  =================  =======  =====  =======  =============  =============
 run  RTL     tree edits         full     blank  flyback  delay buffers  clock buffers
 ===  ======  =================  =======  =====  =======  =============  =============
-e0   frozen  none (r5's stage)  12.498   10.5%  22.7%    55             1,452
-e1   frozen  word gates         12.081   11.3%  23.6%    57             515
-e2   frozen  small delays       12.327   9.5%   21.7%    51             1,452
-e3   frozen  small delays       12.336   9.5%   21.8%    51             1,452
-g0   gated   none               12.872   8.9%   19.8%    93             1,499
-g1   gated   word gates         12.427   9.4%   20.4%    95             542
-g2   gated   both               12.195   8.4%   19.5%    92             542
-g3   gated   small delays       12.643   7.9%   18.8%    90             1,499
+w0   frozen  none (r5's stage)  12.498   10.5%  22.7%    55             1,452
+w1   frozen  word gates         12.081   11.3%  23.6%    57             515
+w2   frozen  small delays       12.327   9.5%   21.7%    51             1,452
+w3   frozen  small delays       12.336   9.5%   21.8%    51             1,452
+v0   gated   none               12.872   8.9%   19.8%    93             1,499
+v1   gated   word gates         12.427   9.4%   20.4%    95             542
+v2   gated   both               12.195   8.4%   19.5%    92             542
+v3   gated   small delays       12.643   7.9%   18.8%    90             1,499
 ===  ======  =================  =======  =====  =======  =============  =============
 
 Full load in mW at the typical corner.
 
 Removing the word gates' trees takes 0.42 mW off full load and nothing off
-the flyback (e0 to e1, tree 2.972 to 2.558 mW at full load, 1.259 to 1.257 mW
+the flyback (w0 to w1, tree 2.972 to 2.558 mW at full load, 1.259 to 1.257 mW
 in the flyback), because those gates are closed in the idle windows anyway.
 The share rises, so that edit works against the limit. The small delay
-buffers take 0.155 mW off the flyback and 0.17 mW off full load (e0 to e2),
-and on the gated RTL they bring the flyback to 18.8% (g3), the best figure
-so far. g3 still draws 2.383 mW in the flyback where 15% of its full load
+buffers take 0.155 mW off the flyback and 0.17 mW off full load (w0 to w2),
+and on the gated RTL they bring the flyback to 18.8% (v3), the best figure
+so far. v3 still draws 2.383 mW in the flyback where 15% of its full load
 allows 1.896 mW.
 
 The tree itself, by the own clock-tree check's measure on the same
 databases (func mode, placement parasitics):
 
 ============================  =========  =========  =========  =========
-tree stage                    e0         e1         e2, e3     g3
+tree stage                    w0         w1         w2, w3     v3
 ============================  =========  =========  =========  =========
 skew at SS                    131.9 ps   153.7 ps   102.9 ps   129.7 ps
 insertion at SS               606.2 ps   628.1 ps   595.0 ps   643.1 ps
@@ -124,18 +124,18 @@ Timing after the repair, SS worst setup and hold, with FF hold:
 ===  ==============  =======  ================
 run  session         setup    hold SS / FF
 ===  ==============  =======  ================
-e0   one             -2.0     +19.5 / +5.0
-ec   split           -38.7    -33.3 / -29.3
-e1   split           -57.9    -59.5 / -56.5
-e2   split           -68.8    -35.8 / -31.7
-e3   one             0.0      +18.9 / +4.0
-g0   one             -11.8    +13.9 / +9.8
-g3   split           -71.1    -35.8 / -42.9
+w0   one             -2.0     +19.5 / +5.0
+wc   split           -38.7    -33.3 / -29.3
+w1   split           -57.9    -59.5 / -56.5
+w2   split           -68.8    -35.8 / -31.7
+w3   one             0.0      +18.9 / +4.0
+v0   one             -11.8    +13.9 / +9.8
+v3   split           -71.1    -35.8 / -42.9
 ===  ==============  =======  ================
 
-Most of the loss comes from the split session itself: e3 is e2's tree
-repaired in one session and closes as well as e0. The word gates cost hold
-on top of that (e1 against ec). The small delay buffers are therefore the
+Most of the loss comes from the split session itself: w3 is w2's tree
+repaired in one session and closes as well as w0. The word gates cost hold
+on top of that (w1 against wc). The small delay buffers are therefore the
 one edit worth carrying into the flow, in one session
 (``runs/small_delay_buffers.patch``). With the frozen RTL they take the
 flyback from 22.7% to 21.8% and the partition's skew from 131.9 to 102.9 ps
@@ -146,7 +146,7 @@ again.
 Why the flyback stays over
 --------------------------
 
-In g3 the flyback still holds the warp row's build (0.797 mW), the ring's
+In v3 the flyback still holds the warp row's build (0.797 mW), the ring's
 refill (0.643 mW), the trunk (0.465 mW, of it 0.268 mW in the 90 delay
 buffers that the gated RTL's deeper branches need) and the writer
 (0.252 mW). The plan builds the warp row in the flyback, so that the first

@@ -469,9 +469,9 @@ the clean build of s12 (the placement of t10).
      - as s12
      - SIGNOFF PASS, levels passed
      - signoff_clean.rst, release.rst
-   * - e0 to e3, ec
+   * - w0 to w3, wc
      - bcc_channel (placement of r5 from the clean build)
-     - tree only; tree edits for idle power, split repair session in e1, e2 and ec
+     - tree only; tree edits for idle power, split repair session in w1, w2 and wc
      - -2.0, -57.9, -68.8, 0.0, -38.7
      - -0.003, -7.10, -5.64, 0, -2.67
      - +19.5, -59.5, -35.8, +18.9, -33.3
@@ -479,9 +479,9 @@ the clean build of s12 (the placement of t10).
      - not routed
      - flyback 22.7%, 23.6%, 21.7%, 21.8% and not measured (estimates)
      - idle_power_tree.rst
-   * - g0 to g3
+   * - v0 to v3
      - bcc_channel (gated RTL of the idle-power trial, its own placement)
-     - tree only; the same tree edits, split repair session in g1 to g3
+     - tree only; the same tree edits, split repair session in v1 to v3
      - -11.8, -40.0, -63.7, -71.1
      - -0.23, -1.75, -1.22, -2.81
      - +13.9, -77.7, -76.9, -35.8

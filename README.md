@@ -95,9 +95,11 @@ Each item stands in signoff/pending with its figure and cause.
   60 and 450 ps, after three attempts (branch balance, the builder's
   options, an LVT tree); top clock insertion 841.6 ps (`clk`) and 937.0 ps
   (`clk_axi`) against 700 ps, most of which is the partition's own
-  insertion behind its clock pin. A later trial at the tree stage that makes
+  insertion behind its clock pin (up to 494 ps, so the top would have to
+  reach the pins within 206 ps, where every top tree so far took 287 ps or
+  more). A later trial at the tree stage that makes
   the builder's delay buffers BUFx4 narrows the partition's skew to
-  102.9 ps at SS (estimate, run e3 in runs/idle_power_tree.rst); it is not
+  102.9 ps at SS (estimate, run w3 in runs/idle_power_tree.rst); it is not
   in the flow, since the signed-off layouts would have to be rebuilt.
 - Idle power in the flyback, 22.7% against 15%, after three attempts, all
   estimates at the tree stage: unit gates near the root (19.8%), a narrow
