@@ -143,6 +143,35 @@ at SS at the tree stage, which meets neither own limit. They are not in the
 flow, since the signed-off layouts would have to be rebuilt and signed off
 again.
 
+Routed w3
+---------
+
+w3's tree was routed with the flow of 82be2b8 (global and detailed route,
+post-route ECO, finishing) to see what the tree-stage figures become. It is
+not signed off and none of it is used.
+
+==========================================  ==================  ==================
+routed partition, flow's own figures        r5 (s11 build)      w3
+==========================================  ==================  ==================
+setup at SS                                 +10.6 ps            +2.8 ps
+hold at SS / FF                             +18.9 / +4.1 ps     +21.2 / -0.2 ps
+electrical misses after the ECO             0                   17 (``scan_en``)
+clock tree skew at SS / TT / FF             137.4 / 95.3 /      121.7 / 85.5 /
+                                            70.9 ps             65.2 ps
+clock tree insertion at SS                  569.7 ps            563.5 ps
+worst clock pin slew at SS                  77.0 ps             73.3 ps
+idle power, blanked frame / flyback         10.4% / 22.7%       9.5% / 22.0%
+==========================================  ==================  ==================
+
+The skew gains 15.7 ps at SS of the 29 ps seen at the tree stage, and both
+own clock-tree limits stay missed. The flyback draws 2.697 mW against
+12.274 mW at full load, 0.12 mW less than r5, of which the 51 delay buffers
+now draw 0.291 mW against r5's 0.433 mW. The routed w3 also leaves one hold miss
+of 0.2 ps at FF and 17 slew misses of up to 4.8 ps against 320 ps on
+``scan_en`` pins in the warp row and the configuration block, which the ECO
+stage did not repair, so the edit needs more than the patch before it can
+be carried into the flow.
+
 Why the flyback stays over
 --------------------------
 
@@ -161,7 +190,7 @@ Neither was made.
 Not run
 -------
 
-* No routed run, sign-off timing or extraction of any of these trees.
+* No sign-off run of any of these trees, and no routed run except w3's.
 * The gated RTL is the earlier trial's, with its own bench, coverage and
   mutant runs (runs/idle_power_gates.rst). Equivalence was not run.
 * The idle windows of one seed only, at the typical corner, as in the check.

@@ -479,6 +479,16 @@ the clean build of s12 (the placement of t10).
      - not routed
      - flyback 22.7%, 23.6%, 21.7%, 21.8% and not measured (estimates)
      - idle_power_tree.rst
+   * - w3, routed
+     - bcc_channel (w3's tree)
+     - routed, post-route ECO and GDS with the flow of 82be2b8; not signed off
+     - +2.8
+     - 0
+     - -0.2 at FF on one endpoint
+     - 0
+     - 0 router violations; 17 scan_en slew misses after the ECO
+     - clock skew 121.7 ps at SS, flyback 22.0%
+     - idle_power_tree.rst
    * - v0 to v3
      - bcc_channel (gated RTL of the idle-power trial, its own placement)
      - tree only; the same tree edits, split repair session in v1 to v3

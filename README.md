@@ -99,8 +99,9 @@ Each item stands in signoff/pending with its figure and cause.
   reach the pins within 206 ps, where every top tree so far took 287 ps or
   more). A later trial at the tree stage that makes
   the builder's delay buffers BUFx4 narrows the partition's skew to
-  102.9 ps at SS (estimate, run w3 in runs/idle_power_tree.rst); it is not
-  in the flow, since the signed-off layouts would have to be rebuilt.
+  121.7 ps at SS once routed (run w3 in runs/idle_power_tree.rst, not signed
+  off, with 17 `scan_en` slew misses left by the ECO); it is not in the
+  flow, since the signed-off layouts would have to be rebuilt.
 - Idle power in the flyback, 22.7% against 15%, after three attempts, all
   estimates at the tree stage: unit gates near the root (19.8%), a narrow
   serial multiply-add for the warp row (taken back on setup), and a lighter
