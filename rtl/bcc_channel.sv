@@ -169,6 +169,7 @@ module bcc_channel
   logic [2:0]  y_shift;
   logic [10:0] src_lines;
   logic [10:0] last_line;
+  logic        ctrl_write;
   logic        underrun_event;
   logic        feed_error;
   logic        map_request;
@@ -198,6 +199,7 @@ module bcc_channel
     .y_shift          (y_shift),
     .src_lines        (src_lines),
     .last_line        (last_line),
+    .ctrl_write       (ctrl_write),
     .underrun_event   (underrun_event),
     .feed_error_event (feed_error),
     .map_request      (map_request),
@@ -215,20 +217,20 @@ module bcc_channel
     .coef_rdata       (coef_rdata)
   );
 
-  // Warp row
+  // Warp row, the next line's y hinted on a token's x
   logic [MAP_NODES-1:0][15:0] row_dx;
   logic [MAP_NODES-1:0][15:0] row_dy;
-  logic [MAP_NODES-2:0][16:0] slope_dx;
-  logic [MAP_NODES-2:0][16:0] slope_dy;
 
   bcc_warp_row u_warp_row (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .position_s1 (pos_valid_s1),
-    .load_start  (pos_line_s1),
-    .load_y      (pos_y_s1),
+    .token       (pos_line_s1),
+    .token_y     (pos_y_s1),
+    .hint_y      (pos_x_s1),
     .y_shift     (y_shift),
+    .ctrl_write  (ctrl_write),
     .map_request (map_request),
     .map_write   (map_write),
     .map_index   (map_index),
@@ -237,9 +239,7 @@ module bcc_channel
     .map_done    (map_done),
     .map_rdata   (map_rdata),
     .row_dx      (row_dx),
-    .row_dy      (row_dy),
-    .slope_dx    (slope_dx),
-    .slope_dy    (slope_dy)
+    .row_dy      (row_dy)
   );
 
   // Source point
@@ -259,8 +259,6 @@ module bcc_channel
     .y_s1            (pos_y_s1),
     .row_dx          (row_dx),
     .row_dy          (row_dy),
-    .slope_dx        (slope_dx),
-    .slope_dy        (slope_dy),
     .last_line       (last_line),
     .row_a_s6        (row_a_s6),
     .row_b_s6        (row_b_s6),

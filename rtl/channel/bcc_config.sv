@@ -17,6 +17,7 @@ module bcc_config
   output logic [2:0]  y_shift,
   output logic [10:0] src_lines,
   output logic [10:0] last_line,
+  output logic        ctrl_write,
   input  logic        underrun_event,
   input  logic        feed_error_event,
   output logic        map_request,
@@ -89,6 +90,7 @@ module bcc_config
   logic [10:0] src_lines_next;
 
   assign register_write = request && write_q;
+  assign ctrl_write = register_write && address_q == ADDR_CTRL;
   assign status_clear = (register_write && address_q == ADDR_STATUS && wstrb_q[0]) ? wdata_q[1:0] : 2'b00;
   assign src_lines_next[7:0] = wstrb_q[0] ? wdata_q[7:0] : src_lines[7:0];
   assign src_lines_next[10:8] = wstrb_q[1] ? wdata_q[10:8] : src_lines[10:8];
@@ -100,7 +102,7 @@ module bcc_config
       last_line <= 11'd1023;
       status <= 2'b00;
     end else begin
-      if (register_write && address_q == ADDR_CTRL && wstrb_q[0]) begin
+      if (ctrl_write && wstrb_q[0]) begin
         y_shift <= wdata_q[2:0];
       end
       if (register_write && address_q == ADDR_SRC_LINES && wstrb_q[0]) begin

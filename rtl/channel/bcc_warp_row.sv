@@ -1,9 +1,9 @@
-// Warp row loader and map port
-// A line token starts a load: the two map rows around the token's y are read node by node (32 reads), and each
-// node's dx and dy are interpolated in y through one shared multiplier into the 16-entry warp row, together with
-// the slope from each node to the next, so that x interpolation needs no subtraction of its own. Configuration
-// accesses to the map share the macro's port and wait while a load is reading. A map write is a read-modify-write
-// because the macro has no byte enables.
+// Warp row builder and map port
+// A line token carries the line's y and, on its x, the y expected for the next line. From the line's first
+// position the two map rows around that hint are read (32 reads) and interpolated in y into the back bank, which
+// keeps the y it was built for and a built flag. The next token copies the back bank into the front bank, which
+// the warp reads, when the flag is set and the y matches, and otherwise has the row built in the lead-in and
+// copied when it ends. Configuration accesses share the macro's port, and a map write is a read-modify-write.
 module bcc_warp_row
   import bcc_pkg::*;
 (
@@ -11,9 +11,11 @@ module bcc_warp_row
   input  logic                       rst_n,
   input  logic                       scan_en,
   input  logic                       position_s1,
-  input  logic                       load_start,
-  input  logic [15:0]                load_y,
+  input  logic                       token,
+  input  logic [15:0]                token_y,
+  input  logic [15:0]                hint_y,
   input  logic [2:0]                 y_shift,
+  input  logic                       ctrl_write,
   input  logic                       map_request,
   input  logic                       map_write,
   input  logic [7:0]                 map_index,
@@ -22,9 +24,7 @@ module bcc_warp_row
   output logic                       map_done,
   output logic [31:0]                map_rdata,
   output logic [MAP_NODES-1:0][15:0] row_dx,
-  output logic [MAP_NODES-1:0][15:0] row_dy,
-  output logic [MAP_NODES-2:0][16:0] slope_dx,
-  output logic [MAP_NODES-2:0][16:0] slope_dy
+  output logic [MAP_NODES-1:0][15:0] row_dy
 );
 
   typedef enum logic [1:0] {
@@ -51,26 +51,121 @@ module bcc_warp_row
     return value[15:0];
   endfunction
 
+  // Build decision
+  // A token stops a build that is still running. When no matching row is ready it starts the lead-in build,
+  // one cycle late when an access waits for the port, so that the access goes first.
+  load_state_t   load_state;
+  access_state_t access_state;
+  logic          building;
+  logic          build_ahead;
+  logic          build_stale;
+  logic          back_built;
+  logic          ahead_armed;
+  logic          lead_pending;
+  logic          front_load;
+  logic [15:0]   hint_q;
+  logic [15:0]   y_q;
+  logic [2:0]    shift_q;
+
+  logic          map_written;
+  logic          clear_now;
+  logic          token_match;
+  logic          stop;
+  logic          access_waiting;
+  logic          lead_wanted;
+  logic          start_lead;
+  logic          start_ahead;
+  logic          load_go;
+  logic          node_last;
+  logic          build_end;
+  logic          copy;
+
+  assign map_written = map_done && map_write;
+  assign clear_now = map_written || ctrl_write;
+  assign token_match = back_built && y_q == token_y && !clear_now;
+  assign stop = token && building;
+  assign access_waiting = access_state == ACCESS_IDLE && map_request && !map_done;
+  assign lead_wanted = (token && !token_match) || lead_pending;
+  assign start_lead = lead_wanted && !access_waiting;
+  assign start_ahead = ahead_armed && position_s1;
+  assign load_go = start_lead || start_ahead;
+  assign build_end = building && node_last;
+  assign copy = (token && token_match) || front_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      building <= 1'b0;
+      build_ahead <= 1'b0;
+      build_stale <= 1'b0;
+      back_built <= 1'b0;
+      ahead_armed <= 1'b0;
+      lead_pending <= 1'b0;
+      front_load <= 1'b0;
+    end else begin
+      if (load_go) begin
+        building <= 1'b1;
+        build_ahead <= start_ahead;
+      end else if (stop || build_end) begin
+        building <= 1'b0;
+      end
+
+      if (load_go) begin
+        build_stale <= clear_now;
+      end else if (clear_now) begin
+        build_stale <= 1'b1;
+      end
+
+      // A clear also wins over a build that ends in the same cycle
+      if (token || load_go || clear_now) begin
+        back_built <= 1'b0;
+      end else if (build_end && build_ahead && !build_stale) begin
+        back_built <= 1'b1;
+      end
+
+      if (token) begin
+        ahead_armed <= 1'b1;
+      end else if (position_s1) begin
+        ahead_armed <= 1'b0;
+      end
+
+      lead_pending <= lead_wanted && !start_lead;
+      front_load <= build_end && !build_ahead;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (token) begin
+      hint_q <= hint_y;
+    end
+    if (token && !token_match) begin
+      y_q <= token_y;
+    end else if (start_ahead) begin
+      y_q <= hint_q;
+    end
+    if (load_go) begin
+      shift_q <= y_shift;
+    end
+  end
+
   // Load sequence
-  load_state_t load_state;
   logic [4:0]  read_count;
-  logic [15:0] y_q;
-  logic [2:0]  shift_q;
   logic [9:0]  cell_full;
   logic [3:0]  cell_q;
   logic [15:0] frac_q;
   logic        load_issue;
 
-  assign load_issue = load_state == LOAD_READ;
+  assign load_issue = load_state == LOAD_READ && !stop;
   assign cell_full = 10'(y_q >> (4'd6 + 4'(shift_q)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_state <= LOAD_IDLE;
       read_count <= 5'd0;
-    end else if (load_start) begin
+    end else if (load_go) begin
       load_state <= LOAD_CELL;
       read_count <= 5'd0;
+    end else if (stop) begin
+      load_state <= LOAD_IDLE;
     end else begin
       case (load_state)
         LOAD_CELL: begin
@@ -92,10 +187,6 @@ module bcc_warp_row
   end
 
   always_ff @(posedge clk) begin
-    if (load_start) begin
-      y_q <= load_y;
-      shift_q <= y_shift;
-    end
     if (load_state == LOAD_CELL) begin
       cell_q <= (cell_full > 10'd14) ? 4'd14 : cell_full[3:0];
     end
@@ -105,15 +196,18 @@ module bcc_warp_row
   end
 
   // Configuration access
-  access_state_t access_state;
+  // A new access waits while a build starts or reads. The write half of an access already under way may still
+  // go in the two cycles before the first read, so it never waits for a build.
   logic          port_free;
+  logic          write_free;
   logic          access_issue;
   logic          access_write_issue;
   logic [31:0]   merged;
 
-  assign port_free = load_state == LOAD_IDLE && !load_start;
+  assign port_free = (load_state == LOAD_IDLE || stop) && !load_go;
+  assign write_free = load_state != LOAD_READ || stop;
   assign access_issue = access_state == ACCESS_IDLE && map_request && !map_done && port_free;
-  assign access_write_issue = access_state == ACCESS_WRITE && port_free;
+  assign access_write_issue = access_state == ACCESS_WRITE && write_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,7 +233,7 @@ module bcc_warp_row
           end
         end
         ACCESS_WRITE: begin
-          if (port_free) begin
+          if (write_free) begin
             access_state <= ACCESS_IDLE;
             map_done <= 1'b1;
           end
@@ -201,14 +295,15 @@ module bcc_warp_row
 
   // Node pairs
   // The word of row cy is held until the word of row cy + 1 arrives. The pair is then interpolated for dx
-  // and dy in two cycles, which keeps pace with one pair every two reads.
+  // and dy in two cycles, which keeps pace with one pair every two reads. A stopped build is flushed from
+  // here to the node register, so none of its nodes lands after the next build has started.
   logic       read_pending;
   logic       read_arrived;
   logic [4:0] pending_count;
   logic [4:0] arrived_count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || stop) begin
       read_pending <= 1'b0;
       read_arrived <= 1'b0;
     end else begin
@@ -244,7 +339,7 @@ module bcc_warp_row
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || stop) begin
       pair_step <= 2'd0;
     end else if (read_arrived && arrived_count[0]) begin
       pair_step <= 2'd1;
@@ -268,7 +363,7 @@ module bcc_warp_row
   assign lower_value = (pair_step == 2'd2) ? pair_lower[31:16] : pair_lower[15:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || stop) begin
       mul_valid <= 1'b0;
     end else begin
       mul_valid <= pair_step != 2'd0;
@@ -292,7 +387,7 @@ module bcc_warp_row
   logic signed [24:0] product_high;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || stop) begin
       product_valid <= 1'b0;
     end else begin
       product_valid <= mul_valid;
@@ -330,7 +425,7 @@ module bcc_warp_row
     end
   end
 
-  // The sum of the halves and the shift by the row pitch take a stage each. The flyback leaves room for it.
+  // The sum of the halves and the shift by the row pitch take a stage each
   logic               sum_valid;
   logic               sum_comp;
   logic [3:0]         sum_node;
@@ -338,7 +433,7 @@ module bcc_warp_row
   logic signed [33:0] product_sum;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || stop) begin
       sum_valid <= 1'b0;
     end else begin
       sum_valid <= product_valid;
@@ -383,7 +478,7 @@ module bcc_warp_row
   logic signed [27:0] scaled_step;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || stop) begin
       scaled_valid <= 1'b0;
     end else begin
       scaled_valid <= sum_valid;
@@ -399,18 +494,14 @@ module bcc_warp_row
     end
   end
 
-  // Row and slope write
-  // Nodes arrive in order, so the slope of cell n - 1 is taken from the node just before, held per component.
+  // Node write
   logic               node_valid;
   logic               node_comp;
   logic [3:0]         node_index;
   logic signed [15:0] node_value;
-  logic signed [15:0] previous_dx;
-  logic signed [15:0] previous_dy;
-  logic signed [16:0] node_slope;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || stop) begin
       node_valid <= 1'b0;
     end else begin
       node_valid <= scaled_valid;
@@ -436,23 +527,13 @@ module bcc_warp_row
     end
   end
 
-  logic [16:0] previous_value;
+  assign node_last = node_valid && node_comp && node_index == 4'(MAP_NODES - 1);
 
-  assign previous_value = node_comp ? 17'(previous_dy) : 17'(previous_dx);
-
-  bcc_prefix_add #(
-    .WIDTH (17)
-  ) u_slope_sub (
-    .a        (17'(node_value)),
-    .b        (~previous_value),
-    .carry_in (1'b1),
-    .sum      (node_slope)
-  );
-
-  // Row clock
-  // The row and slope registers change only on a node write, so their word
-  // gates hang behind one gate on node_valid.
-  logic row_clk;
+  // Back bank
+  // The back bank changes only on a node write, so its entry gates hang behind one gate on node_valid.
+  logic                       row_clk;
+  logic [MAP_NODES-1:0][15:0] back_dx;
+  logic [MAP_NODES-1:0][15:0] back_dy;
 
   bcc_clock_gate u_row_gate (
     .clk         (clk),
@@ -464,22 +545,22 @@ module bcc_warp_row
   always_ff @(posedge row_clk) begin
     if (node_valid) begin
       if (node_comp) begin
-        row_dy[node_index] <= node_value;
-        previous_dy <= node_value;
+        back_dy[node_index] <= node_value;
       end else begin
-        row_dx[node_index] <= node_value;
-        previous_dx <= node_value;
-      end
-      if (node_index != 4'd0 && node_comp) begin
-        slope_dy[node_index - 4'd1] <= node_slope;
-      end
-      if (node_index != 4'd0 && !node_comp) begin
-        slope_dx[node_index - 4'd1] <= node_slope;
+        back_dx[node_index] <= node_value;
       end
     end
   end
 
-  // Row complete and held while a position reads it
+  // Front bank, read by the warp
+  always_ff @(posedge clk) begin
+    if (copy) begin
+      row_dx <= back_dx;
+      row_dy <= back_dy;
+    end
+  end
+
+  // Front bank held while a line runs
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -490,9 +571,9 @@ module bcc_warp_row
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!(node_valid && position_s1));
-      assert (!(position_s1 && (load_state != LOAD_IDLE || read_pending || read_arrived || pair_step != 2'd0
-                                || mul_valid || product_valid || sum_valid || scaled_valid)));
+      assert (!(copy && position_s1));
+      assert (!(position_s1 && (lead_pending || front_load || (building && !build_ahead))));
+      assert (!(token && position_s1));
     end
   end
 

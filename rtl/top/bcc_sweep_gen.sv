@@ -2,7 +2,9 @@
 // A synchronised mirror_hsync edge starts a line when the generator is idle, either at a latched
 // frame start or at the next line of an open frame. The line sends its token, then LINE_LEAD
 // cycles later ACTIVE positions on consecutive cycles, and the last line of a frame is followed
-// by a frame end token. The global registers are captured at the edge that starts the line.
+// by a frame end token. The global registers are captured at the edge that starts the line. The
+// line token carries on x the y expected for the next line, so that the partitions can build its
+// warp row ahead.
 module bcc_sweep_gen
   import bcc_pkg::*;
 (
@@ -92,6 +94,7 @@ module bcc_sweep_gen
   logic [15:0] line_x_step;
   logic [10:0] line_active;
   logic [15:0] line_y_start;
+  logic [6:0]  line_y_step;
   logic [5:0]  lead_count;
   logic [10:0] remaining;
   logic [1:0]  tail_count;
@@ -170,6 +173,7 @@ module bcc_sweep_gen
     line_x_step <= x_step;
     line_active <= active;
     line_y_start <= y_start;
+    line_y_step <= y_step_used;
     if (start_frame) begin
       line_index <= 11'd0;
       line_y <= y_start;
@@ -238,10 +242,16 @@ module bcc_sweep_gen
 
   // Output register
   logic        out_load;
+  logic [15:0] x_next;
   logic [15:0] y_next;
+  logic [15:0] y_hint;
   logic        out_clk;
 
   assign out_load = (state == RUN) | token_due | tail_end | send_end;
+
+  // Next line's y from this line's registers, Y_START after the frame's last line
+  assign y_hint = last_line ? line_y_start : line_y + {9'd0, line_y_step};
+  assign x_next = token_due ? y_hint : x_position;
 
   always_comb begin
     if (send_end) begin
@@ -273,7 +283,7 @@ module bcc_sweep_gen
   );
 
   always_ff @(posedge out_clk) begin
-    pos_x <= x_position;
+    pos_x <= x_next;
     pos_y <= y_next;
   end
 
