@@ -281,8 +281,8 @@ following.
 - Otherwise (before the first frame start, or after the last line) the edge
   is ignored.
 
-For a line it sends a line token with the line's y, and then, starting 64
-cycles after the token, ACTIVE positions on consecutive cycles, x of position
+For a line it sends a line token with the line's y and the next line's y as
+a hint (see Partition ports), and then, starting 64 cycles after the token, ACTIVE positions on consecutive cycles, x of position
 i being X_START + i * X_STEP modulo 2**16. After the last position of line
 LINES - 1 it sends a frame end token with y = Y_START in the next cycle. A
 ``mirror_hsync`` edge that comes while the generator is busy with a line
@@ -298,9 +298,8 @@ corrected samples appear on ``drv_*`` of all four lanes in the cycle that
 starts at edge E0 + 85 + i, that is 18 cycles after the position. A
 ``mirror_hsync`` period must therefore be at least 68 + ACTIVE cycles.
 
-A partition uses a line token to load the warp row for that line (64 cycles
-are enough), and every token, once it has passed the read pipeline, releases
-ring slots. Tokens are released 16 cycles after they enter the partition,
+A partition uses a line token to put the warp row for that line in place,
+and every token, once it has passed the read pipeline, releases ring slots. Tokens are released 16 cycles after they enter the partition,
 which is after the last read of any position that came before.
 
 Partition behaviour
@@ -485,10 +484,12 @@ Access rules
 
    * - case
      - outcome
-   * - map access while the warp row loads
-     - the access waits until the load has ended, so a load uses the map as
-       it was at its start. A map write acknowledged before a line token
-       enters the partition is used by that line's load.
+   * - map access while a warp row is built
+     - a new access waits while a build starts or reads the map. A map
+       write acknowledged before a line token enters the partition is used
+       by that line's row. An access already waiting or under way when the
+       token enters is completed first, and whether such a write is used by
+       that line is free. It is used from the next line on.
    * - coefficient write during an active line
      - takes effect at once, so samples of that line may mix old and new
        coefficients from the write onwards. Write coefficients in the
@@ -510,11 +511,12 @@ Access rules
      - takes effect at the next ``mirror_hsync`` edge that the generator
        acts on, except CTRL.ENABLE (see above)
    * - CH_CTRL or CH_SRC_LINES write during an active line
-     - CH_CTRL is read when a line's warp row loads. CH_SRC_LINES takes
-       effect at once.
+     - a CH_CTRL write acknowledged before a line token enters the
+       partition is used by that line's row. CH_SRC_LINES takes effect at
+       once.
 
 An AXI partition access takes about 10 ``clk`` cycles, or up to 60 if it
-meets a warp row load.
+meets a warp row build.
 
 Scan
 ----
@@ -566,7 +568,7 @@ its pin, on both sides of the boundary.
    * - ``pos_line``
      - in
      - 1
-     - line token, the line's y on ``pos_y``
+     - line token, the line's y on ``pos_y`` and the hint on ``pos_x``
    * - ``pos_end``
      - in
      - 1
@@ -621,7 +623,15 @@ its pin, on both sides of the boundary.
      - scan chains
 
 At most one of ``pos_valid``, ``pos_line`` and ``pos_end`` is high in a
-cycle. A position in the partition's input port in cycle c gives its sample on
+cycle.
+
+The hint on a line token's ``pos_x`` is the y that the generator expects on
+the next line token. It is the line's y plus min(Y_STEP, 64), modulo 2**16,
+or Y_START after the frame's last line, from the registers that the
+generator read at this line's ``mirror_hsync`` edge. A frame end token
+carries no hint. A partition may build the hinted row ahead, but the row that
+a line uses always follows from the y on its own token, so a wrong hint
+changes no output. The hint releases no ring slot. A position in the partition's input port in cycle c gives its sample on
 ``out_*`` in cycle c + 16. The generator's output register drives the
 partition's input port directly, and the top adds two registers behind (a
 spine station and the north output register), which makes the 18 cycles. ``cfg_req`` is never raised again before ``cfg_ack`` of

@@ -27,9 +27,10 @@ while the other seven can be read.
 
 The sweep position generator in the top turns the mirror syncs into one
 position per cycle while a line is active, with x and y in unsigned 10.6
-fixed point. Before each line it sends a line token with the line's y. Each
-partition uses the token to build a 16-entry warp row from its 16 x 16 map of
-(dx, dy) offsets, and then interpolates only in x along the line. Each
+fixed point. Before each line it sends a line token with the line's y and the
+y it expects for the next line. Each partition builds a 16-entry warp row
+from its 16 x 16 map of (dx, dy) offsets, for the next line while the current
+one runs, and interpolates only in x along the line. Each
 position becomes a source point, the two source rows around it are read, and
 a 2-tap vertical and a 4-tap horizontal polyphase filter give the sample.
 
@@ -60,8 +61,8 @@ Units
      - 16 macros
    * - mesh-warp address generator
      - partition
-     - map in one ``fakeram7_256x32``, warp row build in the flyback, x
-       interpolation, source point and clamps
+     - map in one ``fakeram7_256x32``, warp row built ahead during the
+       line, x interpolation, source point and clamps
      - 7,000 cells, 1 macro
    * - two-row read and alignment
      - partition
@@ -290,6 +291,81 @@ the last read of every position ahead of it. The x interpolation is a 13 x
 17-bit product, so it gets two stages, as do the 12 x 16-bit vertical and the
 12 x 20-bit horizontal products.
 
+Warp row
+--------
+
+Release 1.1 built each line's warp row in the 64 cycles after its token,
+which put 32 map reads and the y interpolation into the line flyback, about
+6% of full load there. The row is now built ahead, during the line before.
+
+Each line token carries a hint on ``pos_x``, the y that the generator expects
+for the next line (see *Catshark-BCC interface*, section Partition ports).
+The partition keeps two banks of 16 nodes of (dx, dy), 512 bits each. The
+warp reads the front bank. The builder writes the back bank, which keeps the
+y that it was built for (``y_q``) and a built flag. From the line's first
+position the builder reads the two map rows around the hint and fills the
+back bank, and the flag is set when its last node is written. At the next
+token the banks are swapped when the flag is set and the bank's y equals the
+token's y. The swap copies the back bank into the front bank in the token's
+cycle, because the front bank's old row is never needed again and a copy
+keeps the 2:1 select out of the warp's row pick.
+
+When the token finds no matching row, the row is built in the lead-in as in
+release 1.1 and copied into the front bank when it ends, at most 46 cycles
+after the token (see Derived sizes and margins). A map access that waits for
+the port or is under way at the token is completed first. The write half of
+an access never waits for a build, because it may go in the two cycles before
+a build's first read, so the lead-in build starts at most one cycle late.
+
+The flag is cleared by a reset, every token, the start of a build, a map
+write in the cycle in which the macro is written and ``map_done`` is sent, and
+any CH_CTRL write in the cycle in which Y_SHIFT changes. A clear wins over a
+build that ends in the same cycle. A clear while a build runs also keeps that
+build from setting the flag, because the build has already read the map or
+Y_SHIFT from before the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case at a line token
+     - outcome
+   * - flag set, bank y equals the token's y
+     - swap, nothing is built in the flyback
+   * - first line after a reset
+     - flag clear, lead-in build
+   * - previous line had ACTIVE = 0
+     - no build ahead ran and the last token cleared the flag, lead-in build
+   * - hint differs from the token's y (Y_STEP or Y_START changed, a frame
+       started early, the frame's last line before a new frame)
+     - lead-in build over the back bank
+   * - build ahead still running (ACTIVE of 39 or less at the shortest
+       period)
+     - the token stops it and flushes its interpolation pipeline, serves a
+       waiting map access, and builds in the lead-in
+   * - map or CH_CTRL write acknowledged after the build ahead started and
+       before the token
+     - the flag was cleared or never set, lead-in build with the new values
+   * - map write 0 to 3 cycles around the line's first position
+     - its write half goes ahead of the build's reads, and its clear during
+       the build keeps the flag down, so the next line is built in the lead-in
+
+The flag and its clears close two hazards. A token that matched on y alone
+could swap in a row two lines old after a line with ACTIVE = 0, or a
+half-built bank at the shortest period. A map write that was read before a
+build started and written after it could leave a stale node in a bank that
+still looked built, although the write was acknowledged before the token.
+
+Neither bank holds slopes. The warp picks nodes cx and cx + 1 of the front
+bank and takes the slope as their 17-bit difference, which is exactly the
+slope that release 1.1 stored, since the nodes are saturated to 16 bits before
+either is formed. The two banks hold 1,024 flops against 1,022 for release
+1.1's row and slopes, and the hint adds 16. The warp keeps its four stages,
+with the subtraction after the row pick in its first stage.
+
+A new map access waits while a build starts or reads, at most 35 cycles, so a
+partition access stays within the latency that *Catshark-BCC interface*
+gives.
+
 Derived sizes and margins
 -------------------------
 
@@ -302,11 +378,13 @@ one line advances floor(y) by at most one per line, so the writer needs at
 most one new line per sweep line.
 
 Flyback. The line token enters a partition 64 cycles before the line's first
-position. The warp row needs two map rows of 16 nodes, 32 reads at one a
-cycle, then about 6 cycles for the access and the interpolation pipeline, so
-the row is ready about 38 cycles after the token and 26 cycles spare
-remain. The shortest ``mirror_hsync`` period is 68 + ACTIVE cycles, 1,092 at
-1,024 positions.
+position. A warp row build takes 44 cycles from its start to its last node:
+2 for the cell and fraction, 32 reads at one a cycle, and 10 for the access
+and the interpolation pipeline. A lead-in build starts with the token, or one
+cycle later behind a waiting map access, and its copy into the front bank
+takes one more cycle, so the row is in place at most 46 cycles after the
+token and 18 cycles spare remain. The shortest ``mirror_hsync`` period is
+68 + ACTIVE cycles, 1,092 at 1,024 positions.
 
 Feed bandwidth. A lane carries 64 bits a cycle, 64 Gb/s, and needs one
 source line (256 beats) per sweep line at most. At the shortest period that
@@ -671,9 +749,9 @@ Each pipeline stage group and each macro is behind an ICG on its valid or
 access bit, and the ICGs take ``scan_en`` on their test enable. Two groups
 of gates sit behind one more gate each, because they are idle almost all the
 time and are many. The coefficient bank's 190-odd word gates are behind a
-gate that opens only for a coefficient write, and the warp row's 64 entry
-gates behind one on ``node_valid``, which opens only while a row is built in
-the flyback. Without these, the tree to those gates alone drew about a tenth
+gate that opens only for a coefficient write, and the back bank's 32 entry
+gates of the warp row behind one on ``node_valid``, which opens only while a
+row is built. Without these, the tree to those gates alone drew about a tenth
 of full load in both idle windows (run r2).
 
 Idle power
