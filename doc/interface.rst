@@ -282,8 +282,9 @@ following.
   is ignored.
 
 For a line it sends a line token with the line's y and the next line's y as
-a hint (see Partition ports), and then, starting 64 cycles after the token, ACTIVE positions on consecutive cycles, x of position
-i being X_START + i * X_STEP modulo 2**16. After the last position of line
+a hint (see Partition ports), and then, starting 64 cycles after the token,
+ACTIVE positions on consecutive cycles, x of position i being X_START + i *
+X_STEP modulo 2**16. After the last position of line
 LINES - 1 it sends a frame end token with y = Y_START in the next cycle. A
 ``mirror_hsync`` edge that comes while the generator is busy with a line
 (from its edge until the cycle after its last position) is ignored and sets
@@ -299,8 +300,9 @@ starts at edge E0 + 85 + i, that is 18 cycles after the position. A
 ``mirror_hsync`` period must therefore be at least 68 + ACTIVE cycles.
 
 A partition uses a line token to put the warp row for that line in place,
-and every token, once it has passed the read pipeline, releases ring slots. Tokens are released 16 cycles after they enter the partition,
-which is after the last read of any position that came before.
+and every token, once it has passed the read pipeline, releases ring slots.
+Tokens are released 16 cycles after they enter the partition, which is after
+the last read of any position that came before.
 
 Partition behaviour
 -------------------
