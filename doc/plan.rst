@@ -683,9 +683,93 @@ With no valid sweep only the trunk, the gates, the synchronisers, the
 generator's control registers and the writer toggle. Idle standard-cell power
 is measured in two windows, a blanked frame with the feed idle and the line
 flybacks of the sustained workload with the feed running, and each must be
-within 15% of full load. The writer's data and address reach only the macro
-pair being written, so that a refill in the flyback does not toggle the whole
-ring's input pins.
+within 15% of full load.
+
+Gates near the root
+~~~~~~~~~~~~~~~~~~~
+
+Four gates in ``bcc_channel`` sit between the clock pin and the sample
+path, so that in the flyback their whole subtrees stop, tree buffers and
+leaf gates included. Synthesis (``clockgate``) then puts the leaf gates of
+each stage group below them as before. Every gate is a ``bcc_clock_gate``
+with ``scan_en`` on its test enable, so all four are open in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - stages
+     - enable register, set from
+   * - ``u_warp_gate``
+     - ``u_warp``
+     - 1 to 5
+     - ``warp_open``: ``lead_due``, stage bits 1 to 4
+   * - ``u_read_gate``
+     - ``u_ring`` read access, line check and row select
+     - 6 to 8
+     - ``read_open``: reset, stage bits 5 to 7
+   * - ``u_sample_gate``
+     - ``u_align``, ``u_filter``, the coefficient selects of ``u_coef``
+     - 6 to 14
+     - ``sample_open``: stage bits 5 to 13
+   * - ``u_control_gate``
+     - stage bits 2 to 16, line marks along the pipe, token stages 3 to 15,
+       ``release_row``, output registers
+     - 1 to 16
+     - ``control_open``: reset, ``lead_due``, stage bits 1 to 15, token
+       stages 1 to 14
+
+Each enable is a flop on the free clock, so it reaches its gate with most
+of a cycle in hand even though the gate's clock arrives early. It is set in
+the cycle before the edge that it lets through. A stage bit in that cycle
+stands for a position that will be one stage further on, so a gate covering
+stages a to b takes the bits a - 1 to b - 1. The gate therefore closes one
+cycle after the last position has left its stages, which covers a short
+ACTIVE and a line whose drain overlaps the next token as well.
+
+A new position cannot be seen a cycle ahead, because the ``pos_valid`` pin
+has 35% of the cycle and drives only its input register. Instead a counter
+(``lead_count``) is loaded with 63 by each line token in the input register.
+Positions start exactly 64 cycles after their token and then come on
+consecutive cycles, so ``lead_due`` (count 1) marks the cycle before the
+first position and every later position follows one already in stage 1.
+With ACTIVE = 0 the warp and control gates open for one cycle and close
+again. A frame end token loads no count. It follows the last position by
+one cycle and travels on the token stages alone, which keep the control
+gate open until its release. The hsync period of at least 68 + ACTIVE
+cycles keeps a second token from arriving while a count runs.
+
+What stays on the free clock: the input registers, the token's second
+stage and the line marks (``line_open``, ``line_first``, ``frame_open``),
+because a token arriving in the input register can't be foreseen, and the
+lead counter, the four enables, the configuration slave, the warp row
+loader, the writer and the ring's write side. A reset reaches the gates one
+cycle late through the enables, which the minimum reset of 16 cycles
+allows. Nothing on the warp and sample gates has a reset.
+
+Write data to the written line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The writer's skid register (``head_data``) drives the ring's eight line
+write registers (``write_data_q``), each of which loads through its own
+leaf gate. Such a register has no mux at its D pins, so in release 1.1
+every feed beat reached the D pins of all 512 of them over the height of
+the macro columns. The writer now keeps the line being written as a one-hot
+register (``write_line``), which changes only at a line's last beat or a
+released frame end, and each line of the ring masks the write data and word
+with its bit before its registers. Only the written line's D pins then move,
+and a line register loads only when its own bit is set. Where placement
+puts the masks decides how much of the shared wire still moves with a beat.
+
+``scripts/power/write_path_buffers.tcl`` counts the buffers and inverters
+on both legs of the path in a placed or routed partition
+(``make write-path-buffers``). In the routed release database the leg from
+``head_data`` to the 512 line register D pins holds 145 placement buffers,
+64 inverters (the QN of the skid flops) and two others, and no hold buffer.
+The 841 hold buffers of the path lie on the second leg, from the line
+registers to the 1,024 macro data pins, which moves only with the written
+line's register.
 
 Scan
 ----

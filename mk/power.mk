@@ -44,3 +44,11 @@ idle-power-breakdown:
 	  > $(BREAKDOWN_OUT)/breakdown.log 2>&1 \
 	  || { tail -n 20 $(BREAKDOWN_OUT)/breakdown.log; echo "idle-power-breakdown failed"; exit 1; }
 	@cat $(BREAKDOWN_OUT)/flyback.breakdown.txt
+
+# Buffers on the ring's write data path of a placed or routed partition
+WRITE_PATH_ODB ?= $(CHANNEL_FINAL_DIR)/final.odb
+
+.PHONY: write-path-buffers
+
+write-path-buffers:
+	BUFFER_ODB=$(WRITE_PATH_ODB) openroad -no_init -no_splash -threads 4 -exit scripts/power/write_path_buffers.tcl

@@ -2,7 +2,8 @@
 // A position is warped through the mesh row, reads its two source rows from the eight-line ring and passes the
 // polyphase filter, leaving CHANNEL_LATENCY cycles after it entered. Line tokens load the warp row, and every
 // token is released RELEASE_DELAY cycles after it entered, which moves the writer's line limit and, for a frame
-// end, starts the next source frame.
+// end, starts the next source frame. The warp, the ring's read side, the alignment and filter, and the pipeline's
+// own control each run behind a clock gate near the root, open only while a position or token is in their stages.
 module bcc_channel
   import bcc_pkg::*;
 (
@@ -74,15 +75,91 @@ module bcc_channel
   // Pipeline valid bits
   logic [CHANNEL_LATENCY:1] stage_valid;
 
+  assign stage_valid[1] = pos_valid_s1;
+
+  // Lead to a line's first position
+  // Positions come LINE_LEAD cycles after their line token and then on consecutive cycles, so the gates below
+  // open from a count started by the token. The pos_valid pin can't open them, because its budget leaves no
+  // room for logic ahead of the input register.
+  localparam int LEAD_WIDTH = $clog2(LINE_LEAD);
+
+  logic [LEAD_WIDTH-1:0] lead_count;
+  logic                  lead_due;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_count <= '0;
+    end else if (pos_line_s1) begin
+      lead_count <= LEAD_WIDTH'(LINE_LEAD - 1);
+    end else if (lead_count != '0) begin
+      lead_count <= lead_count - 1'b1;
+    end
+  end
+
+  assign lead_due = lead_count == LEAD_WIDTH'(1);
+
+  // Gate enables
+  // Each enable is registered, so that it reaches its gate from a flop. It is set in the cycle before the one
+  // it opens: a stage bit there moves to the next stage, and the first position of a line is due after lead_due.
+  // Reset takes one cycle to reach the gates, which a reset of 16 cycles covers.
+  localparam int TOKEN_STAGES = RELEASE_DELAY - 1;
+
+  logic [TOKEN_STAGES:1] token_line;
+  logic [TOKEN_STAGES:1] token_end;
+  logic                  warp_open;
+  logic                  read_open;
+  logic                  sample_open;
+  logic                  control_open;
+
+  always_ff @(posedge clk) begin
+    warp_open <= lead_due || |stage_valid[4:1];
+    read_open <= !rst_n || |stage_valid[7:5];
+    sample_open <= |stage_valid[13:5];
+    control_open <= !rst_n || lead_due || |stage_valid[CHANNEL_LATENCY-1:1] || |token_line[TOKEN_STAGES-1:1]
+                    || |token_end[TOKEN_STAGES-1:1];
+  end
+
+  // Gates near the root
+  logic warp_clk;
+  logic read_clk;
+  logic sample_clk;
+  logic control_clk;
+
+  bcc_clock_gate u_warp_gate (
+    .clk         (clk),
+    .enable      (warp_open),
+    .test_enable (scan_en),
+    .gated_clk   (warp_clk)
+  );
+
+  bcc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_open),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  bcc_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_open),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  bcc_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_open),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       stage_valid[CHANNEL_LATENCY:2] <= '0;
     end else begin
       stage_valid[CHANNEL_LATENCY:2] <= stage_valid[CHANNEL_LATENCY-1:1];
     end
   end
-
-  assign stage_valid[1] = pos_valid_s1;
 
   // Line and frame marks
   logic line_open;
@@ -115,7 +192,7 @@ module bcc_channel
   assign sol_stage[1] = line_open;
   assign sof_stage[1] = line_open && line_first;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     for (int stage = 1; stage < CHANNEL_LATENCY - 1; stage++) begin
       if (stage_valid[stage]) begin
         sol_stage[stage+1] <= sol_stage[stage];
@@ -127,28 +204,50 @@ module bcc_channel
   // Token release
   // Stage 1 is the input register, so the release acts in the cycle RELEASE_DELAY - 1 after entry and
   // the writer sees it from cycle RELEASE_DELAY on.
-  localparam int TOKEN_STAGES = RELEASE_DELAY - 1;
-
-  logic [TOKEN_STAGES:1]      token_line;
-  logic [TOKEN_STAGES:1]      token_end;
   logic [TOKEN_STAGES:1][9:0] token_row;
 
   assign token_line[1] = pos_line_s1;
   assign token_end[1] = pos_end_s1;
   assign token_row[1] = pos_y_s1[15:6];
 
+  // A token's second stage runs on the free clock, since no gate can see a token coming before its input
+  // register holds it.
+  logic       token_line_s2;
+  logic       token_end_s2;
+  logic [9:0] token_row_s2;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      token_line[TOKEN_STAGES:2] <= '0;
-      token_end[TOKEN_STAGES:2] <= '0;
+      token_line_s2 <= 1'b0;
+      token_end_s2 <= 1'b0;
     end else begin
-      token_line[TOKEN_STAGES:2] <= token_line[TOKEN_STAGES-1:1];
-      token_end[TOKEN_STAGES:2] <= token_end[TOKEN_STAGES-1:1];
+      token_line_s2 <= token_line[1];
+      token_end_s2 <= token_end[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int stage = 1; stage < TOKEN_STAGES; stage++) begin
+    if (token_line[1] || token_end[1]) begin
+      token_row_s2 <= token_row[1];
+    end
+  end
+
+  assign token_line[2] = token_line_s2;
+  assign token_end[2] = token_end_s2;
+  assign token_row[2] = token_row_s2;
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      token_line[TOKEN_STAGES:3] <= '0;
+      token_end[TOKEN_STAGES:3] <= '0;
+    end else begin
+      token_line[TOKEN_STAGES:3] <= token_line[TOKEN_STAGES-1:2];
+      token_end[TOKEN_STAGES:3] <= token_end[TOKEN_STAGES-1:2];
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    for (int stage = 2; stage < TOKEN_STAGES; stage++) begin
       if (token_line[stage] || token_end[stage]) begin
         token_row[stage+1] <= token_row[stage];
       end
@@ -157,7 +256,7 @@ module bcc_channel
 
   logic [9:0] release_row;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       release_row <= 10'd0;
     end else if (token_line[TOKEN_STAGES] || token_end[TOKEN_STAGES]) begin
@@ -253,7 +352,7 @@ module bcc_channel
   logic [5:0]      phase_h_s6;
 
   bcc_warp u_warp (
-    .clk             (clk),
+    .clk             (warp_clk),
     .stage_valid     (stage_valid[5:1]),
     .x_s1            (pos_x_s1),
     .y_s1            (pos_y_s1),
@@ -274,7 +373,7 @@ module bcc_channel
 
   // Line-buffer writer
   logic                        write_go;
-  logic [2:0]                  write_slot;
+  logic [RING_LINES-1:0]       write_line;
   logic [7:0]                  write_word;
   logic [63:0]                 write_data;
   logic [RING_LINES-1:0][10:0] line_tag;
@@ -292,7 +391,7 @@ module bcc_channel
     .release_row  (release_row),
     .src_lines    (src_lines),
     .write_go     (write_go),
-    .write_slot   (write_slot),
+    .write_line   (write_line),
     .write_word   (write_word),
     .write_data   (write_data),
     .line_tag     (line_tag),
@@ -309,6 +408,7 @@ module bcc_channel
 
   bcc_line_ring u_ring (
     .clk             (clk),
+    .read_clk        (read_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .stage_valid     (stage_valid[8:6]),
@@ -317,7 +417,7 @@ module bcc_channel
     .even_address_s6 (even_address_s6),
     .odd_address_s6  (odd_address_s6),
     .write_go        (write_go),
-    .write_slot      (write_slot),
+    .write_line      (write_line),
     .write_word      (write_word),
     .write_data      (write_data),
     .line_tag        (line_tag),
@@ -336,7 +436,7 @@ module bcc_channel
   logic [3:0][15:0] taps_b_s10;
 
   bcc_tap_align u_align (
-    .clk           (clk),
+    .clk           (sample_clk),
     .stage_valid   (stage_valid[9:6]),
     .word_odd_s6   (word_odd_s6),
     .tap_offset_s6 (tap_offset_s6),
@@ -356,6 +456,7 @@ module bcc_channel
 
   bcc_coef_bank u_coef (
     .clk              (clk),
+    .select_clk       (sample_clk),
     .scan_en          (scan_en),
     .write            (coef_write),
     .write_phase      (coef_phase),
@@ -377,7 +478,7 @@ module bcc_channel
   logic [15:0] sample_s15;
 
   bcc_poly_filter u_filter (
-    .clk                 (clk),
+    .clk                 (sample_clk),
     .stage_valid         (stage_valid[14:6]),
     .phase_v_s6          (phase_v_s6),
     .phase_h_s6          (phase_h_s6),
@@ -392,7 +493,7 @@ module bcc_channel
   );
 
   // Output register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       out_sol <= 1'b0;
       out_sof <= 1'b0;
@@ -402,7 +503,7 @@ module bcc_channel
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (stage_valid[CHANNEL_LATENCY-1]) begin
       out_sample <= sample_s15;
     end

@@ -3,6 +3,7 @@ module bcc_coef_bank
   import bcc_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  select_clk,
   input  logic                  scan_en,
   input  logic                  write,
   input  logic [5:0]            write_phase,
@@ -65,14 +66,14 @@ module bcc_coef_bank
 
   for (genvar tap = 0; tap < 4; tap++) begin : g_vertical
     (* keep *)
-    always_ff @(posedge clk) begin
+    always_ff @(posedge select_clk) begin
       if (vertical_load) begin
         vertical_coef[tap] <= vertical_select;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     if (horizontal_load) begin
       for (int tap = 0; tap < 4; tap++) begin
         horizontal_coef[tap] <= coef[horizontal_phase][tap + 2];

@@ -17,7 +17,7 @@ module bcc_line_writer
   input  logic [9:0]                  release_row,
   input  logic [10:0]                 src_lines,
   output logic                        write_go,
-  output logic [2:0]                  write_slot,
+  output logic [RING_LINES-1:0]       write_line,
   output logic [7:0]                  write_word,
   output logic [63:0]                 write_data,
   output logic [RING_LINES-1:0][10:0] line_tag,
@@ -156,6 +156,8 @@ module bcc_line_writer
     end
   end
 
+  logic [2:0] write_slot;
+
   assign pop = write_go || drop;
   assign write_slot = line_count[2:0];
   assign write_word = beat_count;
@@ -182,6 +184,19 @@ module bcc_line_writer
       feed_ready_q <= !tail_valid_next && state_next != LOCK_IDLE
                       && !(state_next == LOCK_WRITE && head_valid_next && head_sof_next);
       feed_error <= write_go && (head_eol != (beat_count == LAST_BEAT));
+    end
+  end
+
+  // Line being written, one-hot
+  // It follows line_count[2:0] from a register of its own, so the ring's per-line data selects stay still
+  // for a whole line.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_line <= RING_LINES'(1);
+    end else if (release_end) begin
+      write_line <= RING_LINES'(1);
+    end else if (write_go && beat_count == LAST_BEAT) begin
+      write_line <= {write_line[RING_LINES-2:0], write_line[RING_LINES-1]};
     end
   end
 

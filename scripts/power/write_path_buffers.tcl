@@ -1,0 +1,86 @@
+# Buffers on the ring's write data path, by kind
+#
+# Environment: BUFFER_ODB (a placed or routed partition database)
+
+read_db $::env(BUFFER_ODB)
+set block [ord::get_db_block]
+
+# Walk back from a pin through single-input buffers and inverters
+# A cell shared by several pins counts once in its leg. The walk stops at the
+# first other cell, which names the leg's source.
+proc walk_back {leg iterm} {
+  upvar #0 cells_$leg cells sources_$leg sources
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      dict incr sources "port [$net getName]"
+      return
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      regsub {\\?\[[0-9]+\\?\].*$} [$cell getName] {} source
+      dict incr sources $source
+      return
+    }
+    if {[dict exists $cells [$cell getName]]} {
+      return
+    }
+    dict set cells [$cell getName] $master
+    set net [[$cell findITerm A] getNet]
+  }
+}
+
+# Two legs: writer to the line registers' D pins, line registers to the macros
+set legs {line_register macro}
+foreach leg $legs {
+  set cells_$leg [dict create]
+  set sources_$leg [dict create]
+}
+set pins_line_register 0
+set pins_macro 0
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match "u_ring.u_line*write_data_q*" $name]} {
+    walk_back line_register [$inst findITerm D]
+    incr pins_line_register
+  } elseif {[string match "u_ring.u_line*" $name] && [[$inst getMaster] getName] eq "fakeram7_128x64"} {
+    foreach iterm [$inst getITerms] {
+      if {[string match "wd_in*" [[$iterm getMTerm] getName]]} {
+        walk_back macro $iterm
+        incr pins_macro
+      }
+    }
+  }
+}
+
+if {$pins_line_register == 0 || $pins_macro == 0} {
+  puts "write_path_buffers: no line write register or line macro in $::env(BUFFER_ODB)"
+  exit 1
+}
+
+# Tally by name (hold, place, rebuffer, ...) and by cell
+puts "write_path_buffers: $::env(BUFFER_ODB)"
+foreach leg $legs {
+  set kinds [dict create]
+  set masters [dict create]
+  dict for {name master} [set cells_$leg] {
+    if {[regexp {^INV} $master]} {
+      set kind inverter
+    } elseif {![regexp {^([a-z_]*[a-z])_?[0-9]*$} $name -> kind]} {
+      set kind other
+    }
+    dict incr kinds $kind
+    dict incr masters $master
+  }
+  set source_list [lsort [dict keys [set sources_$leg]]]
+  puts "leg $leg: [set pins_$leg] pins, [dict size [set cells_$leg]] cells, from [join $source_list {, }]"
+  foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
+    puts [format "  %-12s %6d" $kind $count]
+  }
+  foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $masters] {
+    puts [format "  %-24s %6d" $master $count]
+  }
+}
