@@ -759,17 +759,40 @@ the macro columns. The writer now keeps the line being written as a one-hot
 register (``write_line``), which changes only at a line's last beat or a
 released frame end, and each line of the ring masks the write data and word
 with its bit before its registers. Only the written line's D pins then move,
-and a line register loads only when its own bit is set. Where placement
-puts the masks decides how much of the shared wire still moves with a beat.
+and a line register loads only when its own bit is set.
 
 ``scripts/power/write_path_buffers.tcl`` counts the buffers and inverters
-on both legs of the path in a placed or routed partition
-(``make write-path-buffers``). In the routed release database the leg from
-``head_data`` to the 512 line register D pins holds 145 placement buffers,
-64 inverters (the QN of the skid flops) and two others, and no hold buffer.
-The 841 hold buffers of the path lie on the second leg, from the line
-registers to the 1,024 macro data pins, which moves only with the written
-line's register.
+on each leg of the path in a placed or routed partition
+(``make write-path-buffers``). The release database and this RTL, both
+placed by the same flow, compare as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - leg
+     - release 1.1, placed
+     - release 1.1, routed
+     - masked, placed
+   * - ``head_data`` to the masks
+     - (no masks)
+     - (no masks)
+     - 146 buffers, 72 inverters
+   * - to the 512 line register D pins
+     - 145 buffers, 64 inverters
+     - 147 buffers, 64 inverters, no hold buffer
+     - none (512 AND2 masks drive the pins)
+   * - line registers to the 1,024 macro data pins
+     - 512 buffers, 512 inverters
+     - 512 buffers, 841 hold buffers, 512 inverters
+     - 512 buffers, 512 inverters
+
+The placer puts every mask beside its register, so the shared buffers
+ahead of the masks still switch with each beat. What the masks save is the
+D pins of seven lines' registers, whose clocks rest low with the master
+latch open, so every data change reached its internal nodes. The hold
+buffers of the release lie on the last leg, which moves only with the
+written line's register. The routed figures of this RTL come with its next
+build.
 
 Scan
 ----

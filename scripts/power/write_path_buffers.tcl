@@ -21,6 +21,11 @@ proc walk_back {leg iterm} {
     set master [[$cell getMaster] getName]
     if {![regexp {^(BUF|HB|INV)} $master]} {
       regsub {\\?\[[0-9]+\\?\].*$} [$cell getName] {} source
+      if {[string match "_*" $source]} {
+        set source $master
+        upvar #0 logic_$leg logic
+        dict set logic [$cell getName] 1
+      }
       dict incr sources $source
       return
     }
@@ -32,11 +37,12 @@ proc walk_back {leg iterm} {
   }
 }
 
-# Two legs: writer to the line registers' D pins, line registers to the macros
+# Legs: writer to the line registers' D pins, line registers to the macros
 set legs {line_register macro}
-foreach leg $legs {
+foreach leg {line_register macro mask_input} {
   set cells_$leg [dict create]
   set sources_$leg [dict create]
+  set logic_$leg [dict create]
 }
 set pins_line_register 0
 set pins_macro 0
@@ -54,6 +60,21 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+
+# Logic right ahead of the line registers (the per-line masks) gets a leg of
+# its own from its inputs back to the writer
+set pins_mask_input 0
+foreach name [dict keys $logic_line_register] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      walk_back mask_input $iterm
+      incr pins_mask_input
+    }
+  }
+}
+if {$pins_mask_input > 0} {
+  lappend legs mask_input
 }
 
 if {$pins_line_register == 0 || $pins_macro == 0} {
@@ -75,8 +96,11 @@ foreach leg $legs {
     dict incr kinds $kind
     dict incr masters $master
   }
-  set source_list [lsort [dict keys [set sources_$leg]]]
-  puts "leg $leg: [set pins_$leg] pins, [dict size [set cells_$leg]] cells, from [join $source_list {, }]"
+  set source_list {}
+  dict for {source count} [set sources_$leg] {
+    lappend source_list "$source ($count)"
+  }
+  puts "leg $leg: [set pins_$leg] pins, [dict size [set cells_$leg]] cells, from [join [lsort $source_list] {, }]"
   foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
     puts [format "  %-12s %6d" $kind $count]
   }
