@@ -762,6 +762,96 @@ different cubic kernel and gain per lane, and Y_START at 1.625 lines. In the
 model the earliest read comes 816 cycles after its line was written, so the
 bench's feed stations cannot cause an underrun there.
 
+A second bench of the top, ``tests/bcc_warp_row_tb.sv`` (``bcc_warp_row_tb``,
+an extra bench in ``signoff/bcc_top.toml``), is aimed at the warp row built
+ahead. Sign-off runs it in the coverage and mutant checks, which CI runs, and
+not under ``--only bench``, which runs ``bcc_tb`` alone. It also drives only
+the ports and checks every sample against the reference arithmetic of
+``tb/bcc_ref_pkg.sv``. Each sweep frame gets a source frame of 8 lines that is
+complete in the ring before the frame starts, so no read can underrun and
+every sample is exact.
+
+The bench works out each line's row from the map and Y_SHIFT as they stood
+when the line's token entered the partition. Let E0 be the ``clk`` edge that
+first samples the line's ``mirror_hsync`` high, so the token is at the
+partition's port from E0 + 3 and the first position from E0 + 67.
+
+- A map or CH_CTRL write whose ``s_axi_bvalid`` is seen by E0 + 4 was
+  acknowledged inside the partition before the token entered, so the line
+  must use it.
+- A write whose later AW or W handshake comes at E0 + 67 or later reached the
+  partition after the first position, so the line must not use it.
+- A write in between may go either way. Every sample of the line must then
+  fit the row with it or every sample the row without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``short_lines``
+     - ACTIVE of 0, 1 and 33 in every order at the shortest ``mirror_hsync``
+       period (68 + ACTIVE cycles), with y and map rows that change on every
+       line, over five frames
+   * - ``hint_miss``
+     - lines whose y differs from the one that the previous line announced:
+       Y_STEP written during a line and Y_START changed between frames. With
+       Y_START unchanged, map and CH_CTRL writes between frames on three lanes
+       and none on the fourth, then a core reset between frames, after which
+       Y_SHIFT is 0 on every lane
+   * - ``map_race``
+     - one write per line to a node of the current row, its handshake stepped
+       cycle by cycle from 16 cycles before E0 to 80 after it on both
+       ``axi_clken`` phases, at a period of 164 or 165 cycles. The next line
+       must use every write
+   * - ``ctrl_race``
+     - the same with CH_CTRL writes that change Y_SHIFT
+
+Each race run fails unless the handshakes cover every cycle from before the
+token to past the first position, the next line is decided for every write,
+and at least two writes fall on each decided side of a line's own token.
+
+The bench was run on scratch copies of the RTL, each with one fault patched
+into ``bcc_channel.sv`` or ``bcc_config.sv``, and fails on each of them. Each
+entry gives the wrong samples that the run counted, and any of them fails the
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - ``short_lines``
+     - ``hint_miss``
+     - ``map_race``
+     - ``ctrl_race``
+   * - after a line without positions, the row is loaded for the y of the
+       token two back
+     - 1,346
+     - 2,400
+     - 384
+     - 384
+   * - a token less than 40 cycles after the previous line's first position
+       gets the row of the token two back
+     - stopped at 100 mismatches
+     - 2,400
+     - none
+     - none
+   * - after a line whose first position came 40 or more cycles before the
+       token, the row is loaded for the y that the line announced
+     - 140
+     - 5,732
+     - none
+     - none
+   * - map writes acknowledged at once and written 16 cycles later
+     - none
+     - none
+     - 1,233
+     - none
+
+The build ahead in the line does not exist in this release, so a
+map write that meets it cannot be planted yet. ``map_race`` and ``ctrl_race``
+already judge the next line for every write near a first position.
+
 The RTL carries assertions: the slot being written is never read, the warp
 row is not written while a position uses it, and at most one of the position
 bus strobes is high. Signoff builds the bench with ``--binary --timing``, and
