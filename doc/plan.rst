@@ -360,7 +360,9 @@ bank and takes the slope as their 17-bit difference, which is exactly the
 slope that release 1.1 stored, since the nodes are saturated to 16 bits before
 either is formed. The two banks hold 1,024 flops against 1,022 for release
 1.1's row and slopes, and the hint adds 16. The warp keeps its four stages,
-with the subtraction after the row pick in its first stage.
+with the subtraction after the row pick in its first stage. At placement
+that stage misses setup at SS by 124 ps (run a1), against 128 ps of slack
+without the subtraction.
 
 A new map access waits while a build starts or reads, at most 35 cycles, so a
 partition access stays within the latency that *Catshark-BCC interface*

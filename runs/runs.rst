@@ -499,3 +499,23 @@ the clean build of s12 (the placement of t10).
      - not routed
      - flyback 19.8%, 20.4%, 19.5%, 18.8% (estimates)
      - idle_power_tree.rst
+   * - a0
+     - bcc_channel (RTL of release 1.1, 62abfbc)
+     - placement
+     - -3.4
+     - -0.013
+     - not timed
+     - not routed
+     - not routed
+     - 6,031.3
+     - warp_row_ahead.rst
+   * - a1
+     - bcc_channel (warp row built ahead, 879eeaa)
+     - placement
+     - -127.9
+     - -12.0
+     - not timed
+     - not routed
+     - not routed
+     - 6,034.9
+     - warp_row_ahead.rst
