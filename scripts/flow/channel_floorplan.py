@@ -9,7 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import odb  # noqa: E402
 from flowdb import Session, fail, note  # noqa: E402
 
-UTILISATION = 0.52
+DIE_WIDTH = 111.456           # outline fixed at RTL freeze
+DIE_HEIGHT = 216.000
 ASPECT = 1.95                 # height over width, 1.5 to 2 allowed, with room for snapping
 DIE_MARGIN_X = 0.864          # 16 sites
 DIE_MARGIN_Y = 1.080          # 4 rows
@@ -45,10 +46,6 @@ PIN_LAYERS = ("M4", "M6")
 # bars an even multiple of M6's minimum (M6.W.3), and a top wire that meets a
 # wider M4 pin bends the layer (M4.AUX.3).
 PIN_SIZES = {"M4": (0.192, 0.024), "M6": (0.192, 0.032)}
-
-
-def snap_up(value, grid):
-    return math.ceil(value / grid - 1e-9) * grid
 
 
 def snap_down(value, grid):
@@ -111,12 +108,12 @@ line_w, line_h = um(line_master.getWidth()), um(line_master.getHeight())
 map_w, map_h = um(map_master.getWidth()), um(map_master.getHeight())
 stack_h = LINE_SLOTS * line_h + (LINE_SLOTS - 1) * MACRO_GAP_Y
 
-core_area = (macro_area + cell_area) / UTILISATION
-core_h = math.sqrt(core_area * ASPECT)
-core_h = max(core_h, stack_h + 2 * HALO_Y)
-core_w = core_area / core_h
-die_w = snap_up(core_w + 2 * DIE_MARGIN_X, WIDTH_GRID)
-die_h = snap_up(core_h + 2 * DIE_MARGIN_Y, HEIGHT_GRID)
+# The outline is fixed since RTL freeze, so a change of the RTL moves the
+# starting utilisation, which the floorplan check holds to its band.
+die_w = DIE_WIDTH
+die_h = DIE_HEIGHT
+if stack_h + 2 * HALO_Y > die_h - 2 * DIE_MARGIN_Y:
+    fail(f"the macro stack of {stack_h:.3f} um does not fit the fixed outline")
 core = (DIE_MARGIN_X, DIE_MARGIN_Y, die_w - DIE_MARGIN_X, die_h - DIE_MARGIN_Y)
 aspect = (core[3] - core[1]) / (core[2] - core[0])
 if not 1.5 <= aspect <= 2.0 + 1e-6:
