@@ -1,7 +1,7 @@
 // Mesh-warp offset and source point
-// The cell and fraction of x pick an entry of the warp row and the difference to the next entry, interpolated over
-// two stages, and the offset then moves the position to its source point within the reach of the ring. The last
-// stage turns the source point into the two rows, the word window, the tap offsets and the filter phases.
+// The cell and fraction of x pick two neighbouring entries of the warp row, whose difference is the slope, and
+// the offset, interpolated over two stages, then moves the position to its source point within the reach of the ring. The last stage turns the
+// source point into the two rows, the word window, the tap offsets and the filter phases.
 module bcc_warp
   import bcc_pkg::*;
 (
@@ -39,17 +39,45 @@ module bcc_warp
   assign cell_s1 = (x_s1[15:12] == 4'hf) ? 4'd14 : x_s1[15:12];
   assign frac_s1 = {x_s1[15:12] == 4'hf, x_s1[11:0]};
 
-  // Slope of each cell
-  // The row changes only between lines, so every cell's slope is formed from the held row and the cell then
-  // picks one, which keeps the subtraction off the select's path. The 17-bit difference of two 16-bit nodes
-  // never overflows.
-  logic [MAP_NODES-2:0][16:0] slope_dx;
-  logic [MAP_NODES-2:0][16:0] slope_dy;
+  // Slope of the cell
+  // The right node is picked from a view of the row shifted by one entry, so both picks share one select and
+  // no incrementer sits on it. The 17-bit difference of two 16-bit nodes never overflows.
+  logic [MAP_NODES-2:0][15:0] right_dx;
+  logic [MAP_NODES-2:0][15:0] right_dy;
+  logic signed [15:0]         left_dx_s1;
+  logic signed [15:0]         left_dy_s1;
+  logic signed [15:0]         right_dx_s1;
+  logic signed [15:0]         right_dy_s1;
+  logic [16:0]                slope_dx_s1;
+  logic [16:0]                slope_dy_s1;
 
-  for (genvar node = 0; node < MAP_NODES - 1; node++) begin : g_slope
-    assign slope_dx[node] = 17'($signed(row_dx[node + 1])) - 17'($signed(row_dx[node]));
-    assign slope_dy[node] = 17'($signed(row_dy[node + 1])) - 17'($signed(row_dy[node]));
+  for (genvar node = 0; node < MAP_NODES - 1; node++) begin : g_right
+    assign right_dx[node] = row_dx[node + 1];
+    assign right_dy[node] = row_dy[node + 1];
   end
+
+  assign left_dx_s1 = row_dx[cell_s1];
+  assign left_dy_s1 = row_dy[cell_s1];
+  assign right_dx_s1 = right_dx[cell_s1];
+  assign right_dy_s1 = right_dy[cell_s1];
+
+  bcc_prefix_add #(
+    .WIDTH (17)
+  ) u_slope_dx (
+    .a        (17'(right_dx_s1)),
+    .b        (~17'(left_dx_s1)),
+    .carry_in (1'b1),
+    .sum      (slope_dx_s1)
+  );
+
+  bcc_prefix_add #(
+    .WIDTH (17)
+  ) u_slope_dy (
+    .a        (17'(right_dy_s1)),
+    .b        (~17'(left_dy_s1)),
+    .carry_in (1'b1),
+    .sum      (slope_dy_s1)
+  );
 
   logic signed [15:0] base_dx_s2;
   logic signed [15:0] base_dy_s2;
@@ -62,10 +90,10 @@ module bcc_warp
 
   always_ff @(posedge clk) begin
     if (stage_valid[1]) begin
-      base_dx_s2 <= row_dx[cell_s1];
-      base_dy_s2 <= row_dy[cell_s1];
-      slope_dx_s2 <= slope_dx[cell_s1];
-      slope_dy_s2 <= slope_dy[cell_s1];
+      base_dx_s2 <= left_dx_s1;
+      base_dy_s2 <= left_dy_s1;
+      slope_dx_s2 <= slope_dx_s1;
+      slope_dy_s2 <= slope_dy_s1;
       x_s2 <= x_s1;
       y_s2 <= y_s1;
     end
