@@ -101,7 +101,7 @@ TOP_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(TOP) LEVEL_MACROS= HOLD_MARGIN_PS
 
 # Partition: clock tree and repair, then shift hold
 CHANNEL_CTS_IN := $(CHANNEL_BUILD)/3_place.odb $(BACKEND_COMMON) $(BACKEND_DIR)/cts.tcl \
-  $(BACKEND_DIR)/hold_shift.tcl $(CHANNEL_SDC) constraints/$(CHANNEL).shift.sdc
+  $(BACKEND_DIR)/clock_tree.tcl $(BACKEND_DIR)/hold_shift.tcl $(CHANNEL_SDC) constraints/$(CHANNEL).shift.sdc
 
 $(CHANNEL_BUILD)/stamps/cts: $(CHANNEL_BUILD)/3_place.odb FORCE
 	$(call stamp,$(CHANNEL_CTS_IN),cts)
