@@ -877,15 +877,15 @@ count as checked only in the development runs made with ``--assert``, which
 are not part of the repository.
 
 Mutants (``signoff run ... --only mutants``) are caught in every draw but
-one mutant at the partition and three at the top. Each survivor was applied
-by hand to a scratch copy of the RTL and run through the whole bench with a
-trace of every port in every cycle. None breaks a rule that the
-specification states, so they stay listed:
+one mutant at the partition and four at the top. Each survivor but the last
+below was applied by hand to a scratch copy of the RTL and run through the
+whole bench with a trace of every port in every cycle. None breaks a rule
+that the specification states, so they stay listed:
 
 - ``cfg_rdata`` of a partition held wrong outside its acknowledge cycle. The
   top's bridge samples it only with ``cfg_ack``, so no top-level port shows
   it, and the partition has no bench of its own.
-- bit 7 of the tap alignment's select index inverted (mutant 11 at the top).
+- bit 7 of the tap alignment's select index inverted (mutant 10 at the top).
   The index is then out of range, which the language leaves unknown, and
   Verilator keeps only the seven bits that address the word, so it returns
   the same sample. The port trace matched the unmutated design in every
@@ -894,9 +894,15 @@ specification states, so they stay listed:
   only when ``feed_ready`` rises and falls. A scratch case that cuts a frame
   short while the writer is held shows one extra beat taken early and two
   cycles of ``feed_ready`` low later, with every driver output unchanged.
-- ``~main_valid`` stuck at 0 in a feed station's free flag (mutant 106). A
+- ``~main_valid`` stuck at 0 in a feed station's free flag (mutant 107). A
   stalled, empty station then holds one beat instead of two, so
   ``feed_ready`` changes by a cycle and the driver outputs stay the same.
+- ``lead_count != 0`` stuck at 1 in a partition (mutant 106 at the top). The
+  lead count then wraps and runs on, so with no line the gates near the root
+  open for one cycle in 64. Each line token still reloads the count, so the
+  gates open before every first position as before, and only power changes.
+  This one was not run by hand, and the proof of equivalence does not finish
+  at the top's size.
 
 The specification lets ``feed_ready`` fall in any cycle and does not give the
 depth of the feed stations, so a check on how many beats a stalled lane takes
