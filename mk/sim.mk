@@ -1,4 +1,5 @@
-# Own simulations: scan shift through every chain, four-state reset of the top
+# Own simulations: scan shift through every chain, four-state reset of the top,
+# the warp row bench on its own and on a bad row swap
 
 PYTHON ?= python3
 SIM_BUILD := build/sim
@@ -7,7 +8,8 @@ SCAN_ODB ?=
 SCAN_CHANNEL_ODB ?=
 
 .PHONY: scan-sim scan-sim-final scan-sim-channel-final scan-sim-top-final xstate-sim \
-        sim-faults sim-faults-final fault-scan-sim fault-scan-sim-final fault-xstate-sim
+        sim-faults sim-faults-final fault-scan-sim fault-scan-sim-final fault-xstate-sim \
+        warp-row-sim fault-warp-row
 
 # $(1) level, $(2) its database, $(3) the partition's database for the top;
 # an empty database is the level's latest stitched stage
@@ -32,8 +34,8 @@ xstate-sim:
 	$(PYTHON) scripts/sim/xstate_sim.py --out $(SIM_BUILD)/xstate
 
 # Each seen to fail on a bad input
-sim-faults: fault-scan-sim fault-xstate-sim
-sim-faults-final: fault-scan-sim-final fault-xstate-sim
+sim-faults: fault-scan-sim fault-xstate-sim fault-warp-row
+sim-faults-final: fault-scan-sim-final fault-xstate-sim fault-warp-row
 
 # Two flops of the partition swapped in its netlist; $(1) is the database
 define scan_fault
@@ -65,3 +67,19 @@ fault-xstate-sim:
 	@grep 'unknown cycles [1-9]' $(SIM_BUILD)/faults/xstate_sim.log \
 	  || { cat $(SIM_BUILD)/faults/xstate_sim.log; echo "xstate-sim failed for another reason"; exit 1; }
 	@echo "xstate-sim: failed as expected without the reset of aw_held"
+
+# Warp row bench, also run by sign-off's coverage and mutants
+warp-row-sim:
+	$(PYTHON) scripts/sim/extra_bench.py --top bcc_warp_row_tb --out $(SIM_BUILD)/warp_row
+
+# A token that swaps in the back bank on its y alone, built or not
+fault-warp-row:
+	@mkdir -p $(SIM_BUILD)/faults
+	$(PYTHON) tests/faults/swap_unbuilt.py . $(SIM_BUILD)/faults/swap_unbuilt_rtl
+	@if $(PYTHON) scripts/sim/extra_bench.py --top bcc_warp_row_tb --rtl-root $(SIM_BUILD)/faults/swap_unbuilt_rtl \
+	  --out $(SIM_BUILD)/faults/warp_row > $(SIM_BUILD)/faults/warp_row.log 2>&1; then \
+	  cat $(SIM_BUILD)/faults/warp_row.log; echo "warp-row bench passed a swap that ignores the built flag"; exit 1; fi
+	@grep -q 'BENCH FAIL' $(SIM_BUILD)/faults/warp_row.log && grep -q 'MISMATCH' $(SIM_BUILD)/faults/warp_row/*.log \
+	  || { cat $(SIM_BUILD)/faults/warp_row.log; echo "warp-row bench failed for another reason"; exit 1; }
+	@grep 'BENCH FAIL' $(SIM_BUILD)/faults/warp_row.log
+	@echo "warp-row bench: failed as expected on a swap that ignores the built flag"
