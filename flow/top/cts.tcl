@@ -169,6 +169,27 @@ foreach iterm $sinks {
 }
 puts "cts: sinks a tap, south to north: [lmap tap [lsort -integer [dict keys $tap_loads]] {dict get $tap_loads $tap}]"
 
+# Divider gate off the early trunk
+# The registers behind the AXI gate came 76 to 95 ps after the clk registers
+# (runs t7 and t10), since the gate hung on a tap like any other sink. It
+# takes its clock behind the port buffer instead, earlier than a tap by more
+# than its own and its subtree's delay, and its branch is padded to the clk
+# registers once the partitions are aligned.
+set axi_gate ""
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[string match *u_axi_gate* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    set axi_gate $inst
+  }
+}
+if {$axi_gate eq ""} {
+  fail "no AXI clock gate on the port's net"
+}
+set axi_clock [$axi_gate findITerm CLK]
+$axi_clock disconnect
+$axi_clock connect $source_net
+set axi_net [[$axi_gate findITerm GCLK] getNet]
+
 # Partition chains, one a pair, each pin with a buffer beside it
 # The chains start at a root of their own in the die's middle, so that the
 # south and the north pair get the same buffers and the same length of wire.
@@ -343,7 +364,7 @@ set branch_report [open $report_dir/4_1_branch_balance.txt w]
 for {set round 0} {$round < 3} {incr round} {
   set branch_arrivals [dict create]
   set domains [dict create]
-  foreach entry [branch_registers $root_net clk] {
+  foreach entry [concat [branch_registers $root_net clk] [branch_registers $axi_net axi]] {
     lassign $entry iterm domain
     set arrival [pin_arrival $iterm]
     dict set branch_arrivals $iterm $arrival
@@ -361,6 +382,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {$round < 2} {
     set branch_fill [expr {$round == 0 ? 0.0 : 0.5}]
     set padded [balance_branch $root_net clk 0.0]
+    incr padded [balance_branch $axi_net axi 0.0]
   }
   append line " $padded pads"
   puts "cts: $line"
@@ -569,6 +591,31 @@ close $report
 
 report_clock_latency -clocks [all_clocks] > $report_dir/4_1_tree.latency.rpt
 timing_summary 4_1_tree $corners
+
+# AXI branch to the clk registers
+# Pads go right behind the AXI gate, so that they stop with it, until the
+# latest AXI register is within half a pad of the latest clk register.
+proc late_arrival {net domain} {
+  tcl::mathfunc::max {*}[lmap entry [branch_registers $net $domain] {
+    lassign $entry iterm
+    pin_arrival $iterm
+  }]
+}
+set axi_pads 0
+for {set round 0} {$round < 3} {incr round} {
+  set clk_late [late_arrival $root_net clk]
+  set axi_late [late_arrival $axi_net axi]
+  set count [expr {int(round(($clk_late - $axi_late) / $pad_delay))}]
+  puts [format "cts: AXI round %d, clk registers to %.1f ps, AXI registers to %.1f ps, %d pads" $round \
+    $clk_late $axi_late [expr {max(0, $count)}]]
+  if {$count <= 0} {
+    break
+  }
+  pad_net $axi_net $count
+  incr axi_pads $count
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Timing repair at both corners
 # Case analysis doesn't reach through the buffers and gates edited above
