@@ -33,6 +33,12 @@ proc swap_flavour {inst flavour} {
   return 1
 }
 
+# Clock skew first, so that the data swaps below see the final clock
+if {[info exists ::env(CLOCK_SKEW_BAND_PS)]} {
+  source $::env(FLOW_DIR)/backend/clock_skew.tcl
+  reread_constraints $::env(MODE_SDC)
+}
+
 # Drivers of nets over a slew or capacitance limit go SLVT
 set slew_swaps 0
 foreach line [split [read_file $report_dir/5_3_before.electrical.rpt] \n] {

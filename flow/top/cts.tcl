@@ -172,9 +172,12 @@ puts "cts: sinks a tap, south to north: [lmap tap [lsort -integer [dict keys $ta
 # Divider gate off the early trunk
 # The registers behind the AXI gate came 76 to 95 ps after the clk registers
 # (runs t7 and t10), since the gate hung on a tap like any other sink. It
-# takes its clock behind the port buffer instead, earlier than a tap by more
-# than its own and its subtree's delay, and its branch is padded to the clk
-# registers once the partitions are aligned.
+# takes its clock from a buffer of its own beside the spine's last buffer
+# instead, earlier than a tap by more than its own and its subtree's delay,
+# and its branch is padded to the clk registers once the partitions are
+# aligned. Right behind the port buffer it was too early for axi_clken,
+# whose 400 ps count from the registers' mean arrival: the gate's enable
+# then missed by 126 ps (trial t11a).
 set axi_gate ""
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -187,7 +190,8 @@ if {$axi_gate eq ""} {
 }
 set axi_clock [$axi_gate findITerm CLK]
 $axi_clock disconnect
-$axi_clock connect $source_net
+set axi_source_net [trunk_buffer clkbuf_axi $middle_net $spine_x [expr {$middle_y - $chain_step}]]
+$axi_clock connect $axi_source_net
 set axi_net [[$axi_gate findITerm GCLK] getNet]
 
 # Partition chains, one a pair, each pin with a buffer beside it
