@@ -633,8 +633,10 @@ or Y_START after the frame's last line, from the registers that the
 generator read at this line's ``mirror_hsync`` edge. A frame end token
 carries no hint. A partition may build the hinted row ahead, but the row that
 a line uses always follows from the y on its own token, so a wrong hint
-changes no output. The hint releases no ring slot. A position in the partition's input port in cycle c gives its sample on
+changes no output. The hint releases no ring slot.
+
+A position in the partition's input port in cycle c gives its sample on
 ``out_*`` in cycle c + 16. The generator's output register drives the
 partition's input port directly, and the top adds two registers behind (a
-spine station and the north output register), which makes the 18 cycles. ``cfg_req`` is never raised again before ``cfg_ack`` of
-the previous request.
+spine station and the north output register), which makes the 18 cycles.
+``cfg_req`` is never raised again before ``cfg_ack`` of the previous request.

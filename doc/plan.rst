@@ -360,9 +360,13 @@ bank and takes the slope as their 17-bit difference, which is exactly the
 slope that release 1.1 stored, since the nodes are saturated to 16 bits before
 either is formed. The two banks hold 1,024 flops against 1,022 for release
 1.1's row and slopes, and the hint adds 16. The warp keeps its four stages,
-with the subtraction after the row pick in its first stage. At placement
-that stage misses setup at SS by 124 ps (run a1), against 128 ps of slack
-without the subtraction.
+with the subtraction after the row pick in its first stage. The
+subtraction costs that stage's slack, and how much shows only after
+placement: its worst path read -124 ps at SS in trial a1 and +24.7 ps on the
+fixed outline of run r6, where the tree stage's repair left the partition
+at -0.3 ps and routing closed it. Forming all 15 slopes of each component
+ahead of the pick instead took 280 um2 of ripple subtractors (53.2% starting
+utilization) and read -34.3 ps, so it was taken back.
 
 A new map access waits while a build starts or reads, at most 35 cycles, so a
 partition access stays within the latency that *Catshark-BCC interface*

@@ -16,9 +16,11 @@ from pathlib import Path
 # needs about 250 ps more for the trunk from the south edge to the far pair,
 # hence 700 ps. Skew in the partition is held to twice the 30 ps setup
 # uncertainty, and at the top, where four partitions and the gated AXI branch
-# share one tree, to 10% of the cycle.
+# share one tree, to 10% of the cycle. The 700 ps at the top leave at most
+# 330 ps inside the partition once the top takes 360 ps to its pins, so the
+# partition is held to that budget rather than to its own 450 ps.
 SKEW_LIMIT_PS = {"bcc_channel": 60.0, "bcc_top": 100.0}
-INSERTION_LIMIT_PS = {"bcc_channel": 450.0, "bcc_top": 700.0}
+INSERTION_LIMIT_PS = {"bcc_channel": 330.0, "bcc_top": 700.0}
 
 LEVEL_MACROS = {"bcc_channel": "fakeram7_128x64 fakeram7_256x32", "bcc_top": ""}
 SLEW_LINE = re.compile(r"^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s+\[all_clocks\]", re.MULTILINE)
