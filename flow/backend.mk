@@ -38,7 +38,7 @@ CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 RAM_LEFS  := $(foreach macro,fakeram7_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
 LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-.PHONY: FORCE channel-cts channel-route channel-eco channel-final channel-views channel-picture \
+.PHONY: FORCE channel-cts channel-route channel-eco channel-final channel-views channel-picture channel-clock-picture \
         top-cts top-route top-eco top-final top-picture flat-gds power-sources
 
 # Stamp of a stage: hashes of its input files, then its settings
@@ -298,6 +298,14 @@ runs/$(TOP)_layout.png: $(TOP_PICTURE_FROM)/final.gds $(CHANNEL_PICTURE_FROM)/fi
 	@$(KLAYOUT_PYTHON) $(BACKEND_DIR)/picture.py --units $(PICTURE_DIR)/$(TOP)_units.json \
 	  --partition $(PICTURE_DIR)/$(CHANNEL)_units.json --grow 1 --title '$(TOP_PICTURE_TITLE)' --out $@
 
+# Partition clock tree from its tree-stage database: trunk, taps, gates and
+# leaf buffers by depth below the clock pin
+runs/$(CHANNEL)_clock_tree.png: $(CHANNEL_BUILD)/4_cts.odb scripts/flow/clock_dump.py scripts/flow/clock_picture.py
+	@mkdir -p $(PICTURE_DIR)
+	@$(OPENROAD) -python -no_splash -exit scripts/flow/clock_dump.py --odb $< \
+	  --out $(PICTURE_DIR)/$(CHANNEL)_clock.json 2>&1 | grep -v ORD-0039
+	@$(KLAYOUT_PYTHON) scripts/flow/clock_picture.py --tree $(PICTURE_DIR)/$(CHANNEL)_clock.json --width 1000 --out $@
+
 # Partition clock arrival by branch kind, for the run record
 BREAKDOWN_FROM ?= $(CHANNEL_BUILD)
 BREAKDOWN_RUN ?= latest
@@ -321,6 +329,7 @@ channel-eco: $(CHANNEL_BUILD)/5_3_eco.odb
 channel-final: $(CHANNEL_BUILD)/final.gds
 channel-views: $(CHANNEL_VIEW_LEF)
 channel-picture: runs/$(CHANNEL)_layout.png
+channel-clock-picture: runs/$(CHANNEL)_clock_tree.png
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-eco: $(TOP_BUILD)/5_3_eco.odb

@@ -1,0 +1,146 @@
+"""Picture of a partition's clock tree from clock_dump.py: trunk, taps, gates and leaf clusters."""
+
+import argparse
+import json
+import struct
+import zlib
+
+import klayout.db as db
+import klayout.lay as lay
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--tree", required=True, help="JSON written by scripts/flow/clock_dump.py")
+parser.add_argument("--title", default="bcc_channel clock tree")
+parser.add_argument("--width", type=int, default=900)
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+with open(args.tree) as handle:
+    tree = json.load(handle)
+
+INK = 0x202020
+PAPER = 0xFFFFFF
+MACRO = 0xE4E4E4
+SINK = 0xB8B8B8
+# Depth below the clock pin: root, two halves, four nodes and the taps form
+# the trunk, then the gates near the root, the leaf gates and the leaf buffers
+LEVELS = [
+    ("trunk", range(1, 4), 0x202020, 5.0, 7),
+    ("taps", range(4, 5), 0xD62728, 3.0, 7),
+    ("gates near the root or buffers", range(5, 6), 0xFF7F0E, 1.5, 5),
+    ("leaf gates or buffers", range(6, 7), 0x1F77B4, 1.0, 4),
+    ("leaf buffers", range(7, 8), 0x2CA02C, 0.5, 3),
+]
+ADVANCE, LINE = 13.1, 21
+
+die = db.Box(*tree["die"])
+legend_chars = max(len(args.title), *(len(name) + 12 for name, *_ in LEVELS))
+legend_pixels = legend_chars * ADVANCE
+scale = (args.width - legend_pixels - 2 * ADVANCE) / die.width()
+pixel = 1.0 / scale
+
+layout = db.Layout()
+layout.dbu = 1.0 / tree["dbu"]
+top = layout.create_cell("clock_tree")
+styles = []
+
+
+def new_layer(fill=None, frame=INK, width=1):
+    number = len(styles) + 1
+    props = lay.LayerProperties()
+    props.source = f"{number}/0"
+    props.frame_color = frame
+    props.fill_color = fill if fill is not None else frame
+    props.dither_pattern = 0 if fill is not None else 1
+    props.width = width
+    styles.append(props)
+    return top.shapes(layout.layer(number, 0))
+
+
+def square(point, pixels):
+    half = int(pixels * pixel / 2)
+    return db.Box(point[0] - half, point[1] - half, point[0] + half, point[1] + half)
+
+
+def wire(start, end, pixels):
+    bend = [end[0], start[1]]
+    return db.Path([db.Point(*start), db.Point(*bend), db.Point(*end)], max(1, int(pixels * pixel)))
+
+
+macro_shapes = new_layer(fill=MACRO, frame=0x909090)
+sink_shapes = new_layer(fill=SINK, frame=SINK)
+wire_shapes = [new_layer(fill=colour, frame=colour) for _, _, colour, _, _ in reversed(LEVELS)]
+cell_shapes = [new_layer(fill=colour, frame=colour) for _, _, colour, _, _ in reversed(LEVELS)]
+die_shapes = new_layer()
+text_shapes = new_layer(fill=PAPER, frame=PAPER)
+wire_shapes.reverse()
+cell_shapes.reverse()
+
+die_shapes.insert(die)
+for macro in tree["macros"]:
+    macro_shapes.insert(db.Box(*macro))
+for sink in tree["sinks"]:
+    sink_shapes.insert(square(sink["at"], 1.5))
+counts = [0] * len(LEVELS)
+for cell in tree["cells"]:
+    for index, (_, depths, _, width, size) in enumerate(LEVELS):
+        if cell["depth"] in depths:
+            wire_shapes[index].insert(wire(cell["from"], cell["at"], width))
+            cell_shapes[index].insert(square(cell["at"], size))
+            counts[index] += 1
+
+
+def text(string, x, y):
+    label = db.Text(string, int(x), int(y))
+    label.font = 0
+    label.halign = db.HAlign.HAlignLeft
+    label.valign = db.VAlign.VAlignCenter
+    text_shapes.insert(label)
+
+
+# Legend
+x = die.right + 2 * ADVANCE * pixel
+y = die.top - 0.5 * LINE * pixel
+text(args.title, x, y)
+y -= 1.5 * LINE * pixel
+swatch = 2.5 * ADVANCE * pixel
+rows = [(cell_shapes[index], f"{name} ({counts[index]})") for index, (name, *_) in enumerate(LEVELS)]
+rows += [(sink_shapes, f"clock pins ({len(tree['sinks'])})"), (macro_shapes, "SRAM macros")]
+for shapes, name in rows:
+    shapes.insert(db.Box(int(x), int(y - 0.3 * LINE * pixel), int(x + swatch), int(y + 0.3 * LINE * pixel)))
+    text(name, x + swatch + ADVANCE * pixel, y)
+    y -= LINE * pixel
+y -= 0.5 * LINE * pixel
+bar = 20 * tree["dbu"]
+sink_shapes.insert(db.Box(int(x), int(y - 0.15 * LINE * pixel), int(x + bar), int(y + 0.15 * LINE * pixel)))
+text("20 um", x + bar + ADVANCE * pixel, y)
+
+# Render
+view = lay.LayoutView()
+view.set_config("background-color", f"#{PAPER:06x}")
+view.set_config("grid-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.set_config("default-font-size", "3")
+view.set_config("text-color", f"#{INK:06x}")
+view.show_layout(layout, False)
+view.clear_layers()
+for props in styles:
+    view.insert_layer(view.end_layers(), props)
+view.max_hier()
+margin = ADVANCE * pixel
+bounds = db.Box(int(die.left - margin), int(die.bottom - margin),
+                int(die.right + (legend_pixels + ADVANCE) * pixel), int(die.top + margin))
+height = int(args.width * bounds.height() / bounds.width())
+view.zoom_box(bounds.to_dtype(layout.dbu))
+view.save_image_with_options(args.out, args.width, height, 0, 3, 0)
+
+# Generated-by note in a tEXt chunk ahead of the image end
+with open(args.out, "rb") as handle:
+    data = handle.read()
+note = f"Comment\0Generated by scripts/flow/clock_dump.py and scripts/flow/clock_picture.py from {tree['database']}"
+note = note.encode()
+chunk = struct.pack(">I", len(note)) + b"tEXt" + note + struct.pack(">I", zlib.crc32(b"tEXt" + note) & 0xFFFFFFFF)
+end = data.rfind(b"IEND") - 4
+with open(args.out, "wb") as handle:
+    handle.write(data[:end] + chunk + data[end:])
+print(f"wrote {args.out} ({args.width} x {height})")
