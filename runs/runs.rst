@@ -519,3 +519,13 @@ the clean build of s12 (the placement of t10).
      - not routed
      - 6,034.9
      - warp_row_ahead.rst
+   * - f0, f1
+     - bcc_channel (placement of r5 from the clean build)
+     - tree only; the fixed-depth tree of ``flow/backend/clock_tree.tcl``, f0 its first version
+     - -0.3, -0.6
+     - -0.0003, -0.0012
+     - +34.3, +27.0
+     - not routed
+     - not routed
+     - clock skew 56.0 and 41.7 ps at SS, flyback 24.5% and 23.4% (estimates)
+     - channel_tree.rst
