@@ -39,8 +39,11 @@ stages before it from the clean build of s11 and s12, commit 82be2b8) and
 run ``make channel-cts BACKEND_THREADS=4``. The stamps of every stage up to
 placement matched, so only the tree stage ran. f0 is the first version
 (40 ps edges, BUFx16f taps, LVT sizes only, small gates split at tap
-borders) and f1 is the committed one. w0 is r5's own tree stage, from the
-same placement, estimated again with the same scripts.
+borders), which is the one in the flow and in run r6 (runs/channel_r6.rst),
+since r6 was placed and routed while f1 was being tried. f1 (60 ps edges,
+equal BUFx12f trunk and taps, RVT and SLVT ends of the size ladders, small
+gates whole at one tap) was not carried into the flow. w0 is r5's own tree
+stage, from the same placement, estimated again with the same scripts.
 
 ::
 
@@ -168,16 +171,17 @@ balance passes with both corners loaded.
 Not run
 -------
 
-* No routing, extraction or sign-off run of either tree. All figures are
-  estimates on placement parasitics at the tree stage.
-* The netlists with the new gates near the root and the changed warp row
-  were not available, so the script has run only on release 1.1's.
-* Equivalence of the netlist with gate copies was not run. The workload
+* Neither f0 nor f1 on this placement was routed or signed off. All
+  figures above are estimates on placement parasitics at the tree stage.
+  f0's tree on the new RTL was routed and signed off as run r6
+  (runs/channel_r6.rst), and f1 has run only here.
+* Equivalence of f1's netlist with gate copies was not run. The workload
   test of the bench passed on f1's netlist (``BENCH PASS``) inside the
-  idle-power run, at one seed and without delays.
+  idle-power run, at one seed and without delays. r6's netlist with f0's
+  copies passed sign-off's ``equiv`` check.
 * The clock-tree check's shift mode and typical corner.
 * Clock gate sizing by the old 80 ps rule is folded into the drive step
   (60 ps for every cell below the taps).
 
-The picture ``runs/bcc_channel_clock_tree.png`` is drawn from f1's
-``4_cts.odb`` by ``make channel-clock-picture``.
+The picture ``runs/bcc_channel_clock_tree.png`` is drawn from r6's
+``4_cts.odb`` (f0's tree on the new RTL) by ``make channel-clock-picture``.

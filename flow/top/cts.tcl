@@ -630,8 +630,11 @@ reread_constraints $sdc
 set hold_margin 10
 # Feed nets of 150 to 160 um from a BUFx12f came out of detailed routing
 # with 327 to 374 ps edges against the 320 ps limit (run t9), so no wire
-# runs longer than 100 um without a repeater.
-repair_design -max_wire_length 100
+# runs longer than 100 um without a repeater. A feed station's skid select
+# (121 loads on one BUFx10) came out at 352 ps in trial t11b, after the
+# global route's repair with its 15% margin had passed it, so the tree
+# stage repairs to 30% below the limit.
+repair_design -max_wire_length 100 -slew_margin 30
 repair_timing -setup -repair_tns 100 -max_iterations 600 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 

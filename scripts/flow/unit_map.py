@@ -82,6 +82,20 @@ for net in block.getNets():
             unit_of.setdefault(ident, unit)
 
 
+# A unit of clock gates with no register (a gate near the root and the
+# driver of its enable net) is part of the tree
+members = collections.defaultdict(list)
+for inst in cells:
+    if inst.getId() in unit_of:
+        members[unit_of[inst.getId()]].append(inst)
+for unit, insts in members.items():
+    gates = sum(inst.getMaster().getName().startswith("ICG") for inst in insts)
+    if unit not in seeds and gates > len(insts) - gates:
+        for inst in insts:
+            del unit_of[inst.getId()]
+        seeds.pop(unit, None)
+
+
 def output_nets(inst):
     return [term.getNet() for term in inst.getITerms() if term.isOutputSignal() and term.getNet()]
 
