@@ -2,7 +2,9 @@ Catshark-BCC design review
 ==========================
 
 The plan was reviewed before design work by working concrete cases through it,
-and the architecture changes that followed were reviewed again in the same way.
+and the architecture changes that followed were reviewed again in the same way,
+last the change that moves the warp row's build out of the flyback (rows C1 to
+C6).
 Each row gives the case that failed, its severity, the fix now in the design
 and the test or run that covers it.
 
@@ -101,11 +103,10 @@ and the test or run that covers it.
      - Write data and address reach only the pair being written. Idle is
        measured in a blanked frame and in the workload's flybacks with the
        feed running.
-     - idle power script, both windows, on the routed partition (r5):
-       blanked frame 10.4% of full load (met) and flyback 22.7% against
-       15%, open; the flyback holds the warp row's build and the ring's
-       refill, and three attempts at the tree stage reached 18.8% at best
-       (runs/idle_power_tree.rst)
+     - idle power script, both windows, on the routed partition (r6):
+       blanked frame 9.9% and flyback 14.9% of full load, both met, after
+       the warp row's build moved into the line (r5 had 22.7% in the
+       flyback, runs/channel_r6.rst)
    * - S1
      - serious
      - The first line of a frame was warped with the y of the line before it.
@@ -144,3 +145,65 @@ and the test or run that covers it.
      - The whole fixed-point y + dy is clamped, so the point stays just under
        the limit row.
      - ``release_clamp``, ``tests/test_model.py``
+   * - C1
+     - serious
+     - A token that swapped the banks on "its y equals the hint" alone took
+       the row of two lines back after a line with ACTIVE = 0, and at the
+       shortest period with ACTIVE below about 34 a half-built bank.
+     - The back bank keeps its built y and a built flag, and a token swaps
+       only a finished bank whose y equals its own. A token that finds the
+       build running stops it, and the row is built in the lead-in within
+       48 cycles.
+     - every run of the bench unchanged; ``bcc_warp_row_tb`` runs
+       ``short_lines`` (ACTIVE = 0, 1 and 33 at the shortest period) and
+       ``hint_miss``; ``fault-warp-row`` (a swap that ignores the flag fails
+       all four runs)
+   * - C2
+     - serious
+     - A map write reaching the port up to three cycles before the build
+       was written after the build had read the old node, yet counted as
+       acknowledged before the next token, so the next line used the old
+       node.
+     - A map or CH_CTRL write clears the built flag when it is written and
+       acknowledged, and the clear wins over a build that ends in the same
+       cycle.
+     - ``bcc_warp_row_tb`` runs ``map_race`` and ``ctrl_race`` (writes
+       handshaken from 15 cycles before to 82 cycles after a line's first
+       edge, each next line against the model)
+   * - C3
+     - serious
+     - 360 ps to the partitions' pins and 350 ps inside made 710 ps, and the
+       ``clk_axi`` registers came 76 to 95 ps later still, against the
+       top's 700 ps.
+     - At most 360 ps at the top and 330 ps inside the partition at SS, and
+       the AXI divider's gate is fed early from a buffer beside the spine's
+       last buffer.
+     - own clock-tree check of the partition, now at 330 ps (run r6: 283.0
+       ps, skew 46.5 ps at SS); arrival by branch kind at the tree stage
+       (runs/channel_tree.rst); the top's check on t11
+   * - C4
+     - serious
+     - A second bank of nodes and slopes (about 1,020 flops) raised the
+       fixed outline's starting utilization from 51.8% to about 54.0%, over
+       the floorplan check's 53.5%.
+     - Each bank holds the 16 nodes only, and the warp forms the slope from
+       the two nodes that it picks.
+     - floorplan check in CI (52.0% in r6); the warp's first stage at
+       placement (+24.7 ps at SS in r6)
+   * - C5
+     - minor
+     - The power table counted the warp row's share of the root gates'
+       saving twice.
+     - The plan's table gives 1.2 to 1.4 mW, 10 to 12% of about 12.0 mW.
+     - idle-power check on the routed partition, both windows (r6: blank
+       9.9%, flyback 14.9% of 11.457 mW), breakdown by unit in
+       runs/channel_r6.rst
+   * - C6
+     - minor
+     - The position bus has four codes, all in use, so a hint in a cycle of
+       its own needed a new strobe or an idle cycle that could not be told
+       apart.
+     - The line token carries the hint on ``pos_x``, which a token does not
+       use.
+     - every run of the bench unchanged; the hint's rule in the interface's
+       partition ports

@@ -236,23 +236,33 @@ module bcc_channel
   assign token_end[2] = token_end_s2;
   assign token_row[2] = token_row_s2;
 
+  // Later stages in registers of their own, since Icarus takes no vector
+  // with both continuous and procedural bits
+  logic [TOKEN_STAGES:3]      token_line_late;
+  logic [TOKEN_STAGES:3]      token_end_late;
+  logic [TOKEN_STAGES:3][9:0] token_row_late;
+
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      token_line[TOKEN_STAGES:3] <= '0;
-      token_end[TOKEN_STAGES:3] <= '0;
+      token_line_late <= '0;
+      token_end_late <= '0;
     end else begin
-      token_line[TOKEN_STAGES:3] <= token_line[TOKEN_STAGES-1:2];
-      token_end[TOKEN_STAGES:3] <= token_end[TOKEN_STAGES-1:2];
+      token_line_late <= token_line[TOKEN_STAGES-1:2];
+      token_end_late <= token_end[TOKEN_STAGES-1:2];
     end
   end
 
   always_ff @(posedge control_clk) begin
     for (int stage = 2; stage < TOKEN_STAGES; stage++) begin
       if (token_line[stage] || token_end[stage]) begin
-        token_row[stage+1] <= token_row[stage];
+        token_row_late[stage+1] <= token_row[stage];
       end
     end
   end
+
+  assign token_line[TOKEN_STAGES:3] = token_line_late;
+  assign token_end[TOKEN_STAGES:3] = token_end_late;
+  assign token_row[TOKEN_STAGES:3] = token_row_late;
 
   logic [9:0] release_row;
 
