@@ -98,7 +98,13 @@ CHANNEL_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(CHANNEL) LEVEL_MACROS="fakera
 # wider margin.
 TOP_HOLD_MARGIN_PS := 25
 
+# Setup margin of the top's global-route repair. Detailed routing took a
+# feed input into a station's clock gate from +0.8 ps to -26.7 ps at SS
+# (trial t11d), where it ran 122 ps through one resistive wire.
+TOP_SETUP_MARGIN_PS := 40
+
 TOP_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(TOP) LEVEL_MACROS= HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
+  SETUP_MARGIN_PS=$(TOP_SETUP_MARGIN_PS) \
   FLOW_THREADS=$(BACKEND_THREADS) BUILD_DIR=$(TOP_BUILD) ROUTE_TOP=M7 \
   MODE_SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
   EXTRA_LIBS_SLOW=$(CHANNEL_VIEW_DIR)/$(CHANNEL)_slow.lib \
@@ -201,7 +207,7 @@ TOP_GLOBAL_ROUTE_IN := $(TOP_BUILD)/4_cts.odb $(BACKEND_COMMON) $(BACKEND_DIR)/r
   $(CHANNEL_VIEW_LIBS)
 
 $(TOP_BUILD)/stamps/global_route: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(TOP_GLOBAL_ROUTE_IN),global_route hold $(TOP_HOLD_MARGIN_PS))
+	$(call stamp,$(TOP_GLOBAL_ROUTE_IN),global_route hold $(TOP_HOLD_MARGIN_PS) setup $(TOP_SETUP_MARGIN_PS))
 
 $(TOP_BUILD)/5_1_global.odb: $(TOP_BUILD)/stamps/global_route
 	$(call backend_session,$(TOP),$(TOP_BUILD),5_1_global,$(BACKEND_DIR)/route_global.tcl,$(TOP_BACKEND_ENV))

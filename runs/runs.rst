@@ -529,3 +529,43 @@ the clean build of s12 (the placement of t10).
      - not routed
      - clock skew 56.0 and 41.7 ps at SS, flyback 24.5% and 23.4% (estimates)
      - channel_tree.rst
+   * - a2
+     - bcc_channel (every cell's slope formed ahead of the pick, 514b800)
+     - placement on the fixed outline; taken back
+     - -137.5
+     - -10.6
+     - not timed
+     - not routed
+     - not routed
+     - 6,356.6 (53.2% starting utilization); slope_d*_s2 at -34.3
+     - channel_r6.rst
+   * - r6
+     - bcc_channel (row built ahead, write data to the written line, gates near the root; tree f0)
+     - routed, ECO with clock swaps, GDS and views; sign-off run without record
+     - +13.4 (placement -61.3, tree stage -0.3)
+     - 0
+     - +6.2 at FF
+     - 0
+     - 0 router violations
+     - 6,076.7 (52.0%); clock skew 46.5 ps, insertion 283.0 ps at SS; flyback 14.9%, blank 9.9%
+     - channel_r6.rst
+   * - t11a
+     - bcc_top (r6's views)
+     - tree stage; the AXI gate right behind the port buffer
+     - -126.0 on the AXI gate's enable
+     - -0.13
+     - +9.9 at FF
+     - not routed
+     - not routed
+     - AXI registers 312 ps before pads
+     - channel_r6.rst
+   * - t11b
+     - bcc_top (r6's views)
+     - routed and ECO; stopped
+     - -3.7 before the ECO
+     - -0.004
+     - +6.6 at FF
+     - 0
+     - 42 slew misses up to 352 ps against 320 ps on a feed station's skid select
+     - skew 49.3 ps at the tree stage
+     - channel_r6.rst

@@ -147,7 +147,9 @@ global_route -end_incremental
 # own, where a recovered stop does not read as the stage's error.
 for {set attempt 1} {1} {incr attempt} {
   set route_log $report_dir/5_4_route_$attempt.log
-  set status [catch {tee -file $route_log -quiet {detailed_route -output_drc $report_dir/5_4_route_drc.rpt -verbose 1}} message]
+  # tee splits its command into words without substitution, so it gets a list
+  set status [catch {tee -file $route_log -quiet [list detailed_route -output_drc $report_dir/5_4_route_drc.rpt \
+                       -verbose 1]} message]
   set text [read_file $route_log]
   set stuck [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
   regsub -all -line {^\[ERROR } $text {[router stop } text

@@ -32,7 +32,8 @@ foreach {layer adjustment} $adjustments {
 # Global route
 set congestion_report $report_dir/5_1_congestion.rpt
 pin_access
-tee -variable route_log -quiet {global_route -congestion_report_file $congestion_report -allow_congestion -verbose}
+# tee splits its command into words without substitution, so it gets a list
+tee -variable route_log -quiet [list global_route -congestion_report_file $congestion_report -allow_congestion -verbose]
 puts $route_log
 set overflow_global [route_overflow $route_log]
 estimate_parasitics -global_routing
@@ -49,21 +50,23 @@ estimate_parasitics -global_routing
 # multiply stages and take a change of the RTL.
 set repair_iterations [expr {[info exists ::env(REPAIR_ITERATIONS)] ? $::env(REPAIR_ITERATIONS) : 600}]
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN_PS)] ? $::env(HOLD_MARGIN_PS) : 10}]
-repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations -verbose
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN_PS)] ? $::env(SETUP_MARGIN_PS) : 0}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -max_iterations $repair_iterations -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 # A full route of the repaired layout gives the guides and the final overflow
-tee -variable route_log -quiet {global_route -congestion_report_file $report_dir/5_1_congestion_final.rpt -allow_congestion -verbose}
+tee -variable route_log -quiet [list global_route -congestion_report_file $report_dir/5_1_congestion_final.rpt \
+  -allow_congestion -verbose]
 puts $route_log
 set overflow_repaired [route_overflow $route_log]
 estimate_parasitics -global_routing
 
 # The full route gives clock nets new paths, which moved fast-corner hold by
 # up to 25 ps and setup by 50, so both are repaired once more on its wires.
-repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -max_iterations $repair_iterations -verbose
 global_route -start_incremental
 detailed_placement

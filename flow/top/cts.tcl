@@ -631,10 +631,13 @@ set hold_margin 10
 # Feed nets of 150 to 160 um from a BUFx12f came out of detailed routing
 # with 327 to 374 ps edges against the 320 ps limit (run t9), so no wire
 # runs longer than 100 um without a repeater. A feed station's skid select
-# (121 loads on one BUFx10) came out at 352 ps in trial t11b, after the
-# global route's repair with its 15% margin had passed it, so the tree
-# stage repairs to 30% below the limit.
-repair_design -max_wire_length 100 -slew_margin 30
+# (122 loads within 24 um on one BUFx10) came out at 352 ps in trial t11b
+# and, with a slew margin of 30% here, at 379 ps in t11c: detailed routing
+# put its 86 um on M1 and M2, whose resistance global routing's estimate
+# does not see. Nets are held to 32 loads, so that each group of loads gets
+# a buffer of its own.
+set_max_fanout 32 [current_design]
+repair_design -max_wire_length 100
 repair_timing -setup -repair_tns 100 -max_iterations 600 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
