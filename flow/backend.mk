@@ -98,13 +98,13 @@ CHANNEL_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(CHANNEL) LEVEL_MACROS="fakera
 # wider margin.
 TOP_HOLD_MARGIN_PS := 25
 
-# Setup margin of the top's global-route repair. Detailed routing took a
-# feed input into a station's clock gate from +0.8 ps to -26.7 ps at SS
-# (trial t11d), where it ran 122 ps through one resistive wire.
-TOP_SETUP_MARGIN_PS := 40
+# The top's hold buffers after routing only mend misses. In trial t11d four
+# buffers for endpoints within 8 ps left 304 router violations after their
+# reroute, where the endpoints had +5.8 ps at FF.
+TOP_ECO_BUFFER_MARGIN_PS := 0
 
 TOP_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(TOP) LEVEL_MACROS= HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
-  SETUP_MARGIN_PS=$(TOP_SETUP_MARGIN_PS) \
+  ECO_BUFFER_MARGIN_PS=$(TOP_ECO_BUFFER_MARGIN_PS) \
   FLOW_THREADS=$(BACKEND_THREADS) BUILD_DIR=$(TOP_BUILD) ROUTE_TOP=M7 \
   MODE_SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
   EXTRA_LIBS_SLOW=$(CHANNEL_VIEW_DIR)/$(CHANNEL)_slow.lib \
@@ -207,7 +207,7 @@ TOP_GLOBAL_ROUTE_IN := $(TOP_BUILD)/4_cts.odb $(BACKEND_COMMON) $(BACKEND_DIR)/r
   $(CHANNEL_VIEW_LIBS)
 
 $(TOP_BUILD)/stamps/global_route: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(TOP_GLOBAL_ROUTE_IN),global_route hold $(TOP_HOLD_MARGIN_PS) setup $(TOP_SETUP_MARGIN_PS))
+	$(call stamp,$(TOP_GLOBAL_ROUTE_IN),global_route hold $(TOP_HOLD_MARGIN_PS))
 
 $(TOP_BUILD)/5_1_global.odb: $(TOP_BUILD)/stamps/global_route
 	$(call backend_session,$(TOP),$(TOP_BUILD),5_1_global,$(BACKEND_DIR)/route_global.tcl,$(TOP_BACKEND_ENV))
@@ -235,7 +235,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco
 TOP_HOLD_IN := $(TOP_BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco_hold.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/stamps/eco_hold: $(TOP_BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$(TOP_HOLD_IN),eco_hold)
+	$(call stamp,$(TOP_HOLD_IN),eco_hold margin=$(TOP_ECO_BUFFER_MARGIN_PS))
 
 $(TOP_BUILD)/5_4_hold.odb: $(TOP_BUILD)/stamps/eco_hold
 	$(call backend_session,$(TOP),$(TOP_BUILD),5_4_hold,$(BACKEND_DIR)/eco_hold.tcl,$(TOP_BACKEND_ENV))

@@ -50,8 +50,7 @@ estimate_parasitics -global_routing
 # multiply stages and take a change of the RTL.
 set repair_iterations [expr {[info exists ::env(REPAIR_ITERATIONS)] ? $::env(REPAIR_ITERATIONS) : 600}]
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN_PS)] ? $::env(HOLD_MARGIN_PS) : 10}]
-set setup_margin [expr {[info exists ::env(SETUP_MARGIN_PS)] ? $::env(SETUP_MARGIN_PS) : 0}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
+repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -max_iterations $repair_iterations -verbose
 global_route -start_incremental
 detailed_placement
@@ -66,7 +65,7 @@ estimate_parasitics -global_routing
 
 # The full route gives clock nets new paths, which moved fast-corner hold by
 # up to 25 ps and setup by 50, so both are repaired once more on its wires.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
+repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -max_iterations $repair_iterations -verbose
 global_route -start_incremental
 detailed_placement

@@ -629,15 +629,17 @@ reread_constraints $sdc
 # buffers (RSZ-0060), so the tree keeps 10 ps.
 set hold_margin 10
 # Feed nets of 150 to 160 um from a BUFx12f came out of detailed routing
-# with 327 to 374 ps edges against the 320 ps limit (run t9), so no wire
-# runs longer than 100 um without a repeater. A feed station's skid select
-# (122 loads within 24 um on one BUFx10) came out at 352 ps in trial t11b
-# and, with a slew margin of 30% here, at 379 ps in t11c: detailed routing
-# put its 86 um on M1 and M2, whose resistance global routing's estimate
-# does not see. Nets are held to 32 loads, so that each group of loads gets
-# a buffer of its own.
+# with 327 to 374 ps edges against the 320 ps limit (run t9), and a feed
+# input ran 122 ps through one wire of about 100 um into a station's clock
+# gate, which missed setup by 26.7 ps (trial t11d), so no wire runs longer
+# than 60 um without a repeater. A feed station's skid select (122 loads
+# within 24 um on one BUFx10) came out at 352 ps in trial t11b and, with a
+# slew margin of 30% here, at 379 ps in t11c: detailed routing put its
+# 86 um on M1 and M2, whose resistance global routing's estimate does not
+# see. Nets are held to 32 loads, so that each group of loads gets a buffer
+# of its own.
 set_max_fanout 32 [current_design]
-repair_design -max_wire_length 100
+repair_design -max_wire_length 60
 repair_timing -setup -repair_tns 100 -max_iterations 600 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
