@@ -172,12 +172,13 @@ puts "cts: sinks a tap, south to north: [lmap tap [lsort -integer [dict keys $ta
 # Divider gate off the early trunk
 # The registers behind the AXI gate came 76 to 95 ps after the clk registers
 # (runs t7 and t10), since the gate hung on a tap like any other sink. It
-# takes its clock from a buffer of its own beside the spine's last buffer
-# instead, earlier than a tap by more than its own and its subtree's delay,
-# and its branch is padded to the clk registers once the partitions are
-# aligned. Right behind the port buffer it was too early for axi_clken,
-# whose 400 ps count from the registers' mean arrival: the gate's enable
-# then missed by 126 ps (trial t11a).
+# takes its clock from a chain of its own that starts beside the spine's
+# last buffer instead, earlier than a tap by more than its own and its
+# subtree's delay, and its branch is padded to the clk registers once the
+# partitions are aligned. Right behind the port buffer it was too early for
+# axi_clken, whose 400 ps count from the registers' mean arrival: the gate's
+# enable then missed by 126 ps (trial t11a). One buffer driving the whole
+# way from the spine's middle gave the gate a 154 ps edge (trial t11f).
 set axi_gate ""
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -190,7 +191,11 @@ if {$axi_gate eq ""} {
 }
 set axi_clock [$axi_gate findITerm CLK]
 $axi_clock disconnect
-set axi_source_net [trunk_buffer clkbuf_axi $middle_net $spine_x [expr {$middle_y - $chain_step}]]
+lassign [$axi_gate getLocation] gate_x gate_y
+set gate_x [expr {$gate_x / double($dbu)}]
+set gate_y [expr {$gate_y / double($dbu)}]
+set axi_source_net [trunk_chain clkbuf_axi $middle_net $spine_x [expr {$middle_y - $chain_step}] $gate_y $chain_step]
+set axi_source_net [trunk_buffer clkbuf_axi_gate $axi_source_net $gate_x $gate_y]
 $axi_clock connect $axi_source_net
 set axi_net [[$axi_gate findITerm GCLK] getNet]
 
