@@ -722,11 +722,32 @@ pair's, then the top's trunk ahead of the middle up to the partitions. Port
 budgets count from the mean clock arrival at the registers, so both sides of
 every boundary port then see the same clock.
 
-Inside a partition the tree builder builds the tree from the clock pin. The
-SRAM clock gates are taken off the tree before it is built and hung on it
-afterwards at the registers' mean arrival, each with a BUFx12f in front of
-its SRAM's clock pin, because the builder put clock gates on a separate tree
-behind strings of delay buffers.
+The AXI divider's gate does not hang on a tap. It takes its clock from a
+chain of its own that starts beside the spine's last buffer and runs down to
+the gate, so that the ``clk_axi`` registers, which sit about 270 ps below
+the gate, can be padded behind the gate to meet the latest ``clk`` register
+instead of coming 76 to 95 ps after it as in runs t7 and t10. The gate's
+clock must not come much earlier than that: ``axi_clken`` has 400 ps from
+the registers' mean arrival, and with the gate right behind the port buffer
+its enable missed by 126 ps (trial t11a). The top's tree stage also holds
+every net to 32 loads and every wire to 60 um, because detailed routing put
+short dense nets and long feed wires on M1 to M3, whose resistance the
+global route's estimate does not see (runs/top_t11.rst).
+
+Inside a partition the tree has a fixed depth by construction
+(``flow/backend/clock_tree.tcl``, runs/channel_tree.rst). An H-tree of equal
+BUFx12f buffers runs from the clock pin to 16 taps over the logic area, and
+below its tap every clock pin passes the same three cells: a gate near the
+root or a buffer in its place, a leaf gate or a buffer in its place, and a
+leaf buffer, each driving at most eight pins. A gate whose sinks lie in
+several clusters is copied per cluster on the same enable. The SRAM gates
+hang at the leaf gates' depth with a BUFx12f in front of their SRAM's clock
+pin. The tree has no delay buffers. Its cells are sized to sharp edges and
+then moved a size at a time toward the mean arrival. Routing spreads the
+arrivals again (run r6: 216.6 to 290.4 ps at SS), so the post-route ECO
+swaps clock cells one flavour faster or slower until every leaf lies within
+22 ps of the registers' mean, which keeps every footprint and wire
+(``flow/backend/clock_skew.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -748,7 +769,8 @@ behind strings of delay buffers.
      - 60 ps / 100 ps
      - ``check_clock_tree.py``
    * - insertion delay, partition / top
-     - 450 ps / 700 ps
+     - 330 ps / 700 ps (the partition's own 450 ps, held to its share of the
+       top's 700 ps)
      - ``check_clock_tree.py``
 
 Each pipeline stage group and each macro is behind an ICG on its valid or

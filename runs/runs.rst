@@ -558,7 +558,7 @@ the clean build of s12 (the placement of t10).
      - not routed
      - not routed
      - AXI registers 312 ps before pads
-     - channel_r6.rst
+     - top_t11.rst
    * - t11b
      - bcc_top (r6's views)
      - routed and ECO; stopped
@@ -568,4 +568,24 @@ the clean build of s12 (the placement of t10).
      - 0
      - 42 slew misses up to 352 ps against 320 ps on a feed station's skid select
      - skew 49.3 ps at the tree stage
-     - channel_r6.rst
+     - top_t11.rst
+   * - t11c, t11d, t11e
+     - bcc_top (r6's views)
+     - routed; t11c and t11d stopped in the hold stage, t11e in detailed routing
+     - t11d -26.7 before the ECO, -14.3 after it
+     - -0.027, -0.014
+     - +5.8 at FF before the hold stage (t11d)
+     - 0
+     - t11c 50 slew misses up to 379 ps; t11d none, 304 router violations after four hold buffers
+     - t11e +2.3 after the global route's repair with a 40 ps margin
+     - top_t11.rst
+   * - t11f
+     - bcc_top (r6's views; nets to 32 loads, wires to 60 um, hold buffers only for misses)
+     - routed, ECO, GDS and flat GDS; sign-off run without record
+     - +3.6
+     - 0
+     - +0.5 at FF
+     - 0
+     - 0 router violations, no electrical miss after the ECO
+     - clk insertion 690.3 ps, clk_axi 687.4 ps, skew 67.0 ps at SS; 154.2 ps edge at the AXI gate
+     - top_t11.rst

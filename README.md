@@ -13,7 +13,8 @@ partition `bcc_channel`, with 68 SRAM macros in all.
 The routed top of run t10: the four partitions around the spine with their
 SRAM macros outlined, the feed and AXI entering at the south edge, the
 spine's feed stations marked, and the driver lanes leaving at the north
-edge. runs/bcc_channel_layout.png shows the partition of run r5 by unit.
+edge. runs/bcc_channel_layout.png shows the partition of run r6 by unit,
+and runs/bcc_channel_clock_tree.png its clock tree.
 
 The ports, registers and behaviour are specified in doc/interface.rst, the
 plan with its floorplan, clocking and power grid in doc/plan.rst, and what
@@ -21,106 +22,97 @@ chip integration needs in doc/integration.rst.
 
 ## Status
 
-**Both levels are signed off.** One `make -j3 signoff SIGNOFF_JOBS=4` from a
-clean checkout of commit 82be2b8 rebuilt both levels to GDS on an empty
-build folder and gave SIGNOFF PASS at `bcc_channel` (run s11, partition
-layout r5) and at `bcc_top` (run s12, top layout t10 on r5's views), whose
-`levels` check passed on s11 (runs/signoff_clean.rst). `signoff run
---release` on that build passes at both levels. **Release 1.1** goes out
-from commit 82be2b8 (runs r5 and t10) with those verdicts, as described in
-doc/release.rst. It replaces release 1.0 (commit f9e8039), which was not
-signed off.
+**Release 1.1 (commit 82be2b8, runs r5 and t10) is the signed-off release.**
+One `make -j3 signoff SIGNOFF_JOBS=4` from a clean checkout of that commit
+gave SIGNOFF PASS at both levels (runs s11 and s12), and `signoff run
+--release` passes at both levels (doc/release.rst). It draws 22.7% of full
+load in the line flyback against the specification's 15%.
 
-Three of the project's own checks stay open, each after the attempts
-recorded in runs/ and each listed in signoff/pending with its figure and
-cause: the partition's clock tree, the top's clock insertion and the idle
-power in the line flyback, where the block draws 22.7% of full load against
-the specification's 15% (see Open below). The design therefore does not yet
-meet every target of the specification.
+**Since release 1.1 the design has changed to meet the flyback limit**, and
+the RTL, flow and checks on main are those of the coming release 1.2:
 
-Every figure below comes from the build of commit 82be2b8 (runs r5, t10,
-s11 and s12).
+- the warp row is built during the line before, into a second bank, from a
+  hint that each line token carries on `pos_x` (doc/plan.rst, Warp row),
+- the ring's write data reach only the line register being written,
+- four gates near the root stop the warp, the ring's read side, the sample
+  path and the pipeline's control between lines,
+- the partition's clock tree has a fixed depth by construction, with a
+  scripted trunk and no delay buffers, and the post-route ECO swaps clock
+  cells toward the registers' mean arrival (runs/channel_tree.rst),
+- the top's AXI divider gate is fed early from its own chain, and the top's
+  tree stage holds nets to 32 loads and wires to 60 um (runs/top_t11.rst).
+
+The partition built from this design (run r6, runs/channel_r6.rst) passed a
+whole `signoff` run in every check but `record`, which compares figures with
+release 1.1's recorded run (its cell area fell from 7,038.6 to 6,795.8 um2).
+Its own checks pass: idle power 9.9% in the blanked frame and 14.9% in the
+flyback of 11.457 mW, clock skew 46.5 ps and insertion 283.0 ps at SS, and
+the scan shift simulation. The top on r6's views (trial t11f) routed with
+setup +3.6 ps at SS and hold +0.5 ps at FF, clock insertion 690.3 ps
+(`clk`) and 687.4 ps (`clk_axi`) and skew 67.0 ps at SS; its clock-tree
+check missed only on a 154.2 ps edge at the AXI gate's clock pin, which the
+chain of trial t11g addresses. Neither r6 nor t11f is a release build, and
+figures in the tables below that name them are from those working runs.
+
+**Release 1.2 is not yet stated.** It needs one `make signoff` from a clean
+checkout of the release commit with SIGNOFF PASS at both levels and then
+`signoff run --release` at both levels. The build of commit 83bb016 was
+started for it in this session; its outcome is recorded in doc/release.rst
+once it has ended.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty | partition +15.3 ps; top +27.9 ps; flat +18.9 ps, at every mode and corner | s11, s12, flat on t10 with r5 |
-| hold at every corner | 8 ps uncertainty | partition +1.6 ps at FF; top +18.4 ps at FF; flat +6.6 ps at FF | s11, s12, flat on t10 with r5 |
-| AXI4-Lite clock, divided from the core clock | 500 MHz | met at sign-off in func mode | s12 |
-| position-to-pin latency | at most 21 cycles | 18 cycles | s11, s12 (bench) |
-| skew between the four channels | 0 cycles | 0 cycles | s11, s12 (bench) |
-| throughput | 4,000 samples per 1,000 active cycles | 4,000 | s11, s12 (bench) |
-| SLVT share, each level | at most 28% of cells | partition 6.5% of 53,006, top 0.5% of 10,044 | r5, t10 |
-| idle standard-cell power, blanked frame and flybacks | at most 15% of full load | blanked frame 10.4% (met), flyback 22.7% of 12.4 mW (open) | r5 |
-| static IR drop | 1.0% partition and 2.0% top | partition VDD 0.59%, VSS 0.54%; top VDD 0.96%, VSS 1.78% | s11, s12 |
-| partition outline | aspect 1:1.5 to 1:2, 52% starting utilization | die 111.456 x 216.000 um, core aspect 1.95 | r5 |
-| channels between partitions | at most 10 um | 8.64 um | t10 |
-| routing layers | partition M1 to M6, top M1 to M7 | 0 router violations at both levels; the top's M8 and M9 carry supply only | s11, s12 |
-| clock slew at register clock pins | 60 ps at TT | partition 58.1 ps, top 38.2 ps | s11, s12 |
-| port skew | 50 ps from the mean | partition 30.7 ps, top 25.3 ps (`clk`) and 15.6 ps (`clk_axi`) | s11, s12 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty | partition +13.4 ps; top +3.6 ps (flow) | r6 sign-off run, t11f |
+| hold at every corner | 8 ps uncertainty | partition +6.2 ps at FF; top +0.5 ps at FF (flow) | r6 sign-off run, t11f |
+| position-to-pin latency | at most 21 cycles | 18 cycles | bench on main |
+| skew between the four channels | 0 cycles | 0 cycles | bench on main |
+| throughput | 4,000 samples per 1,000 active cycles | 4,000 | bench on main |
+| SLVT share, partition | at most 28% of cells | 6.4% of 52,177 | r6 |
+| idle standard-cell power, blanked frame and flybacks | at most 15% of full load | blanked frame 9.9%, flyback 14.9% of 11.457 mW (met) | r6 |
+| partition outline | aspect 1:1.5 to 1:2, 52% starting utilization | die 111.456 x 216.000 um as fixed, 52.0% | r6 |
 
-Own checks of the targets that `signoff` does not measure, all run by the
-same `make signoff`, each also on a bad input where it failed as expected:
+Own checks of the targets that `signoff` does not measure:
 
 | check | limit | measured | run |
 |---|---|---|---|
-| partition clock tree | skew 60 ps, insertion 450 ps at SS | skew 137.4 ps, insertion 569.7 ps (open) | r5 |
-| top clock tree | skew 100 ps, insertion 700 ps at SS | skew 86.0 ps (met), insertion 841.6 ps `clk` and 937.0 ps `clk_axi` (open) | t10 |
-| flat timing, both levels | met at every corner and mode | pass, setup +18.9 ps at SS, hold +6.6 ps at FF (runs/flat_timing.rst) | t10 with r5 |
-| bus plan | every spine bus routed and timed | pass, worst setup 38.0 ps, worst hold 19.2 ps (runs/bus_plan.rst) | t10 |
-| idle power | 15% of full load | see the targets above | r5 |
-| scan shift, both levels' final netlists | every chain flushes | pass, 2 chains of 5,641 flops in the partition, 10 chains of 24,267 at the top | r5, t10 |
-| channels, floorplan, SLVT share | as specified | pass | r5, t10 |
-| four-state reset simulation | no control output unknown | pass | RTL of the freeze |
-
-### Closed in the last runs
-
-- The top on r5's views and the top's `levels` check. Hold buffers for the
-  crossing from the spine into the partitions now reach the port inputs,
-  sit 12 um into the spine and keep a setup guard, so that global routing's
-  repair converges (runs/top_t9.rst).
-- The top's slew on long feed nets (14 pins in the preview so_t9): no wire
-  of the tree stage runs over 100 um without a repeater (run t10).
-- Flat timing across both levels, now met at every corner and mode.
-- `make signoff` from a clean checkout, which now builds and signs off both
-  levels in 3 h 50 min (runs/signoff_clean.rst).
-- Before these: the partition's hold (runs/channel_r5.rst), its port skew
-  (runs/channel_r4.rst), and the top's hold, skew, `scan_en` slew and VSS
-  drop (runs/top_t7.rst).
+| partition clock tree | skew 60 ps at SS, insertion 330 ps (the partition's share of the top's 700 ps) | skew 46.5 ps, insertion 283.0 ps (met) | r6 |
+| top clock tree | skew 100 ps, insertion 700 ps, clock edges 100 ps at SS | insertion 690.3 ps `clk` and 687.4 ps `clk_axi`, skew 67.0 ps (met); 154.2 ps edge at the AXI gate (open) | t11f |
+| idle power | 15% of full load | see the targets above (met) | r6 |
+| scan shift, partition's final netlist | every chain flushes | pass, 2 chains of 5,684 flops | r6 |
+| floorplan, SLVT share | as specified | pass | r6 |
+| four-state reset simulation | no control output unknown | pass | RTL on main |
+| warp row bench against the model (review C1, C2) | every sample | pass, and fails on a swap that ignores the built flag | RTL on main |
 
 ### Open
 
-Each item stands in signoff/pending with its figure and cause.
+Each item stands in signoff/pending with its figure and cause, or below.
 
-- Partition clock tree, skew 137.4 ps and insertion 569.7 ps against the own
-  60 and 450 ps, after three attempts (branch balance, the builder's
-  options, an LVT tree); top clock insertion 841.6 ps (`clk`) and 937.0 ps
-  (`clk_axi`) against 700 ps, most of which is the partition's own
-  insertion behind its clock pin (up to 494 ps, so the top would have to
-  reach the pins within 206 ps, where every top tree so far took 287 ps or
-  more). A later trial at the tree stage that makes
-  the builder's delay buffers BUFx4 narrows the partition's skew to
-  121.7 ps at SS once routed (run w3 in runs/idle_power_tree.rst, not signed
-  off, with 17 `scan_en` slew misses left by the ECO); it is not in the
-  flow, since the signed-off layouts would have to be rebuilt.
-- Idle power in the flyback, 22.7% against 15%, after three attempts, all
-  estimates at the tree stage: unit gates near the root (19.8%), a narrow
-  serial multiply-add for the warp row (taken back on setup), and a lighter
-  clock tree, whose best form with the gated RTL reached 18.8%
-  (runs/idle_power_gates.rst, runs/idle_power_tree.rst). None was adopted.
-  The flyback holds the warp row's build, which the plan puts there (6.3% of
-  full load on its own), the ring's refill and the tree's trunk.
-- Mutants: one survives at the partition (`map_done` stuck at 1 in the load
-  of `cfg_rdata`) and three in the top's draw (a constant bit of the tap
-  alignment's select index, `head_load_tail` stuck at 0 in the line writer,
-  `~main_valid` stuck at 0 in a feed station's free flag). Each was run by
-  hand through the whole bench with a port trace, and none changes a
-  behaviour that the specification states (doc/plan.rst, Verification).
-- DRC ran on the windows that sign-off drew (53 of 264 in the partition, 264
-  of 1,316 at the top), and the flat GDS had no DRC or LVS run of its own.
+- Release 1.2 itself, as above.
+- The top's clock-tree check at the AXI gate's clock pin (t11f), whose fix
+  is in the flow since commit 5c5a859 and was tried in trial t11g
+  (runs/top_t11.rst).
+- The partitions' clock pins see the edge 354 to 410 ps after the top's
+  port at SS, against the plan's 360 ps, because the partitions are padded
+  to the top's own latest register at 662 ps (runs/top_t11.rst). Insertion
+  stays under 700 ps for both clocks.
+- The flyback share passes by 0.07 points (14.93% against 15%), and the
+  check's note holds that a zero-delay run errs high. Any later change of
+  the partition must measure it again.
+- Mutants: the partition's run keeps its survivor (`map_done` stuck at 1 in
+  the load of `cfg_rdata`). The top's draw keeps three known survivors and
+  two new ones: `!map_done` inverted in the warp row's `access_waiting`,
+  which changes only whether a map write still waiting at a line token is
+  used by that line, which the interface leaves free, and the lead count's
+  guard stuck at 1, which opens the gates near the root once every 64
+  cycles with no line and changes power only (doc/plan.rst, Verification).
+- DRC ran on the windows that sign-off drew, and the flat GDS had no DRC or
+  LVS run of its own.
 
 No item is held open for a fault of the `signoff` command.
 
-RTL freeze is declared at commit 4356c02, and the outlines are fixed since:
+RTL freeze was declared at commit 4356c02. The RTL changed after it for
+the flyback power, each change named by its commit, and the outlines are
+fixed since:
 
 | level | die, width x height | area |
 |---|---|---|
