@@ -26,11 +26,12 @@ lef = "$channel_views/bcc_channel.lef"
 gds = "build/bcc_channel/final.gds"
 lib = { slow = "$channel_views/bcc_channel_slow.lib", typical = "$channel_views/bcc_channel_typical.lib", fast = "$channel_views/bcc_channel_fast.lib" }
 
-# Own bench of the warp row: short lines, rows asked for another y, partition writes against line tokens
+# Own bench of the warp row: short lines, rows asked for another y, partition writes against line tokens,
+# map reads timed against line tokens
 [[extra_bench]]
 top = "bcc_warp_row_tb"
 files = ["tb/bcc_ref_pkg.sv", "tests/bcc_warp_row_tb.sv"]
-plusargs = ["+test=short_lines", "+test=hint_miss", "+test=map_race", "+test=ctrl_race"]
+plusargs = ["+test=short_lines", "+test=hint_miss", "+test=map_race", "+test=ctrl_race", "+test=map_latency"]
 
 # Port budgets of the team's own choice: the AXI clock phase, the scan ports,
 # and in shift the specification's functional budgets again

@@ -1,4 +1,4 @@
-// Warp row testbench of bcc_top: short lines, rows for another y, and partition writes against line tokens
+// Warp row testbench of bcc_top: short lines, rows for another y, partition writes against line tokens, and map read latency
 `timescale 1ns/1ps
 
 module bcc_warp_row_tb;
@@ -55,6 +55,13 @@ module bcc_warp_row_tb;
   localparam int RACE_FIRST = -16;
   localparam int RACE_LAST = 80;
   localparam int RACE_ACTIVE = 96;
+  localparam int LATENCY_ACTIVE = 200;
+  localparam int LATENCY_PERIOD = 300;
+  localparam int LATENCY_MAP_ROWS = 8;
+  localparam int READ_FIRST = -6;
+  localparam int READ_LAST = 34;
+  localparam int READ_INTO_BUILD = 4;
+  localparam int NO_READ = -1000;
 
   // Run control
   string  test_name;
@@ -1086,6 +1093,175 @@ module bcc_warp_row_tb;
     if (race_new < 2 || race_old < 2) bench_error("too few writes on the decided sides of a line token");
   endtask
 
+  // Map read timed by its AR handshake, with the cycles from the handshake edge to the edge that
+  // first sees rvalid
+  task automatic timed_map_read(int lane, int node, output longint hs, output int latency);
+    int resp;
+    logic [31:0] data;
+    hs = NEVER;
+    latency = -1;
+    resp = -1;
+    data = 0;
+    axi_edge();
+    s_axi_araddr <= ch_addr(lane, 'h400 + 4 * node);
+    s_axi_arvalid <= 1'b1;
+    s_axi_rready <= 1'b1;
+    for (int n = 0; n < 2000 && hs == NEVER; n++) begin
+      axi_edge();
+      if (snap_arready) hs = snap_cyc;
+    end
+    s_axi_arvalid <= 1'b0;
+    for (int n = 0; n < 2000 && hs != NEVER; n++) begin
+      if (snap_rvalid) begin
+        resp = int'(snap_rresp);
+        data = snap_rdata;
+        latency = int'(snap_cyc - hs);
+        break;
+      end
+      axi_edge();
+    end
+    s_axi_rready <= 1'b0;
+    if (resp != 0) mismatch($sformatf("lane %0d map read of node %0d answered %0d", lane, node, resp));
+    else if (data !== latest_node(lane, node)) begin
+      mismatch($sformatf("lane %0d map node %0d read 0x%08h, expected 0x%08h", lane, node, data, latest_node(lane, node)));
+    end
+  endtask
+
+  // One line of the latency run at a period of LATENCY_PERIOD, with an optional map read whose
+  // handshake is aimed at E0 + read_at, an optional read late in the line after the build ahead
+  // has ended, and ACTIVE for the next line written from E0 + 13 when it changes
+  task automatic latency_line(int phase, int read_at, int token_lane, bit read_in_line, int line_lane,
+                              int next_active, output longint token_hs,
+                              output int token_latency, output longint line_hs, output int line_latency);
+    longint n;
+    longint e0;
+    n = snap_cyc + 24;
+    if ((n + 1) % 2 != phase) n++;
+    e0 = n + 1;
+    token_hs = NEVER;
+    token_latency = -1;
+    line_hs = NEVER;
+    line_latency = -1;
+    fork
+      begin
+        wait_edge(n);
+        hsync_pulse();
+      end
+      begin
+        if (read_at != NO_READ) begin
+          wait_edge(e0 + read_at - 2);
+          timed_map_read(token_lane, random_range(0, 16 * LATENCY_MAP_ROWS - 1), token_hs, token_latency);
+          token_hs -= e0;
+        end
+        if (next_active != g_active) begin
+          wait_edge(e0 + 13);
+          global_write(16'h018, next_active);
+        end
+        if (read_in_line) begin
+          wait_edge(e0 + 67 + LATENCY_ACTIVE - 60);
+          timed_map_read(line_lane, random_range(0, 16 * LATENCY_MAP_ROWS - 1), line_hs, line_latency);
+          line_hs -= e0;
+        end
+      end
+    join
+    wait_edge(e0 + LATENCY_PERIOD - 25);
+  endtask
+
+  // Map reads against line tokens in steady state, where every line swaps in the row built
+  // during the line before. Such a read takes 14 cycles from handshake to rvalid on this RTL,
+  // and we allow 20 for the AXI clock's rounding. A read that meets a lead-in build waits for up
+  // to 35 cycles of map reads, so most of the lead-in is well over the bound.
+  localparam int READ_BOUND = 20;
+
+  int read_hs_low;
+  int read_hs_high;
+  int read_fast_low;
+  int read_fast_high;
+  int read_line_high;
+  int read_build_low;
+  int reads_checked;
+  int reads_slow;
+
+  function automatic void check_fast_read(string what, longint hs, int latency);
+    reads_checked++;
+    if (latency < 0) return;
+    if (latency > READ_BOUND) begin
+      reads_slow++;
+      mismatch($sformatf("%s read with its handshake at E0 + (%0d) took %0d cycles, more than %0d", what, hs, latency,
+                         READ_BOUND));
+    end
+    if (latency < read_fast_low) read_fast_low = latency;
+    if (latency > read_fast_high) read_fast_high = latency;
+  endfunction
+
+  task automatic test_map_latency();
+    int shifts [4];
+    longint hs;
+    longint line_hs;
+    int token_latency;
+    int line_latency;
+    shifts = '{0, 1, 0, 1};
+    setup(3 * 64 + 20, 2, shifts, LATENCY_MAP_ROWS);
+    global_write(16'h024, 1024);
+    global_write(16'h018, LATENCY_ACTIVE);
+    global_write(16'h010, random_range(0, 20 * 64));
+    global_write(16'h014, 1000 * 64 / LATENCY_ACTIVE);
+    wait_fill(0);
+    wait_cycles(12);
+    fork
+      vsync_pulse();
+    join_none
+    wait_cycles(30);
+    read_hs_low = 1000;
+    read_hs_high = -1000;
+    read_fast_low = 1000;
+    read_fast_high = -1;
+    read_line_high = -1;
+    read_build_low = 1000;
+    reads_checked = 0;
+    reads_slow = 0;
+
+    // First line after the reset, built in the lead-in
+    latency_line(0, READ_INTO_BUILD, 0, 0, 0, LATENCY_ACTIVE, hs, token_latency, line_hs, line_latency);
+    if (token_latency < read_build_low) read_build_low = token_latency;
+
+    // Reads stepped across the token on both AXI clock phases
+    for (int k = 0; k < 2 * (READ_LAST - READ_FIRST + 1); k++) begin
+      latency_line(k / (READ_LAST - READ_FIRST + 1), READ_FIRST + k % (READ_LAST - READ_FIRST + 1), k % 4, 0, 0,
+                   LATENCY_ACTIVE,
+                   hs, token_latency, line_hs, line_latency);
+      check_fast_read("token", hs, token_latency);
+      if (hs < read_hs_low) read_hs_low = int'(hs);
+      if (hs > read_hs_high) read_hs_high = int'(hs);
+    end
+
+    // A read late in every line must not cost the next line its built row on that lane
+    for (int k = 0; k < 16; k++) begin
+      latency_line(k % 2, 2 + k % 12, k % 4, 1, (k + 1) % 4, LATENCY_ACTIVE, hs, token_latency, line_hs, line_latency);
+      check_fast_read("token", hs, token_latency);
+      check_fast_read("in-line", line_hs, line_latency);
+      if (line_latency > read_line_high) read_line_high = line_latency;
+    end
+
+    // Lines after a line without positions are built in the lead-in, and a read into that build
+    // must wait for it, or the reads above were not aimed into the lead-in
+    for (int k = 0; k < 2; k++) begin
+      latency_line(k, NO_READ, 0, 0, 0, 0, hs, token_latency, line_hs, line_latency);
+      latency_line(k, NO_READ, 0, 0, 0, LATENCY_ACTIVE, hs, token_latency, line_hs, line_latency);
+      latency_line(k, READ_INTO_BUILD, 2 * k + 1, 0, 0, LATENCY_ACTIVE, hs, token_latency, line_hs, line_latency);
+      if (token_latency < read_build_low) read_build_low = token_latency;
+    end
+    latency_line(0, NO_READ, 0, 0, 0, LATENCY_ACTIVE, hs, token_latency, line_hs, line_latency);
+    wait_cycles(120);
+
+    $display("map reads in steady state: %0d, handshakes from E0 + (%0d) to E0 + (%0d), %0d to %0d cycles, %0d over %0d",
+             reads_checked, read_hs_low, read_hs_high, read_fast_low, read_fast_high, reads_slow, READ_BOUND);
+    $display("map reads late in a line: up to %0d cycles; reads into a lead-in build: from %0d cycles", read_line_high,
+             read_build_low);
+    if (read_hs_low > 0 || read_hs_high < 30) bench_error("read handshakes do not span the token and the lead-in");
+    if (read_build_low <= READ_BOUND) bench_error("a read into a lead-in build answered within the bound");
+  endtask
+
   // Watchdog
   initial begin
     int limit;
@@ -1180,6 +1356,7 @@ module bcc_warp_row_tb;
       "hint_miss": test_hint_miss();
       "map_race": test_race(0);
       "ctrl_race": test_race(1);
+      "map_latency": test_map_latency();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(50);
