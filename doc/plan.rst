@@ -997,10 +997,28 @@ partition's port from E0 + 3 and the first position from E0 + 67.
        must use every write
    * - ``ctrl_race``
      - the same with CH_CTRL writes that change Y_SHIFT
+   * - ``map_latency``
+     - map reads in steady state (Y_START and Y_STEP fixed, ACTIVE = 200, a
+       period of 300 cycles, no map or CH_CTRL write), one per line with its
+       AR handshake stepped from 5 cycles before E0 to 36 after it on both
+       ``axi_clken`` phases, then a read late in each line ahead of a read on
+       the same lane after the next token. Every read must answer within 20
+       cycles of its handshake
 
 Each race run fails unless the handshakes cover every cycle from before the
 token to past the first position, the next line is decided for every write,
 and at least two writes fall on each decided side of a line's own token.
+
+``map_latency`` looks at the warp row through the configuration port, since
+a row rebuilt in the lead-in without need changes no sample. In steady state
+every token finds a matching built bank, so no build runs while a read is
+served, and a read takes 14 cycles from its AR handshake to ``s_axi_rvalid``.
+A read that meets a lead-in build waits behind its map reads, for up to 48
+cycles in the faults below. The bound of 20 cycles keeps a margin of three AXI clock cycles over
+the normal case. The run also aims reads into the lead-in builds of the first
+line after the reset and of two lines after a line with ACTIVE = 0, and it
+fails if any of those answers within the bound, so reads that miss the
+lead-in cannot pass unnoticed.
 
 The bench was run on scratch copies of the RTL, each with one fault patched
 into ``bcc_channel.sv`` or ``bcc_config.sv``, and fails on each of them. Each
@@ -1042,6 +1060,27 @@ run.
 The build ahead in the line does not exist in this release, so a
 map write that meets it cannot be planted yet. ``map_race`` and ``ctrl_race``
 already judge the next line for every write near a first position.
+
+Two faults of the build ahead change no sample and are caught only by
+``map_latency``. ``tests/faults/warp_row_rebuild.py`` patches each into
+``bcc_warp_row.sv`` of a scratch copy, and the other four runs pass on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - ``map_latency``
+   * - every token builds in the lead-in, even with a matching built bank
+       (``every_token``)
+     - 72 of 114 reads over 20 cycles, up to 48
+   * - a map read clears the built flag as a write does (``read_clears``)
+     - 15 of 114 reads over 20 cycles, every read after a token that
+       follows a read late in the line, up to 46
+
+A build ahead that is stopped by a token but lets its interpolation pipeline
+run on is not covered. It has made its map reads already and the lead-in
+build writes every node again, so we found no port at which it shows, other
+than as power in the flyback.
 
 The RTL carries assertions: the slot being written is never read, the warp
 row is not written while a position uses it, and at most one of the position
