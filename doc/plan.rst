@@ -1079,9 +1079,11 @@ run.
      - 1,233
      - none
 
-The build ahead in the line does not exist in this release, so a
-map write that meets it cannot be planted yet. ``map_race`` and ``ctrl_race``
-already judge the next line for every write near a first position.
+These faults were planted in release 1.1's RTL, which built every row in
+the lead-in. On the RTL with the build ahead, ``make fault-warp-row`` plants
+a token that swaps in the back bank on its y alone, built or not, and all
+four runs fail on it. ``map_race`` and ``ctrl_race`` judge the next line for
+every write near a first position.
 
 Two faults of the build ahead change no sample and are caught only by
 ``map_latency``. ``tests/faults/warp_row_rebuild.py`` patches each into
