@@ -1081,8 +1081,8 @@ run.
 
 These faults were planted in release 1.1's RTL, which built every row in
 the lead-in. On the RTL with the build ahead, ``make fault-warp-row`` plants
-a token that swaps in the back bank on its y alone, built or not, and all
-four runs fail on it. ``map_race`` and ``ctrl_race`` judge the next line for
+a token that swaps in the back bank on its y alone, built or not, and
+``short_lines``, ``hint_miss``, ``map_race`` and ``ctrl_race`` all fail on it. ``map_race`` and ``ctrl_race`` judge the next line for
 every write near a first position.
 
 Two faults of the build ahead change no sample and are caught only by
