@@ -589,3 +589,13 @@ the clean build of s12 (the placement of t10).
      - 0 router violations, no electrical miss after the ECO
      - clk insertion 690.3 ps, clk_axi 687.4 ps, skew 67.0 ps at SS; 154.2 ps edge at the AXI gate
      - top_t11.rst
+   * - t11g
+     - bcc_top (r6's views; t11f with the AXI gate fed by a chain)
+     - routed; stopped in the hold stage's reroute
+     - +25.1
+     - 0
+     - -3.8 at FF on one endpoint before its hold buffer
+     - 0
+     - the hold buffer's reroute stopped on DRT-1231 and was retried
+     - AXI registers padded to 659.3 ps against the clk registers' 669.5 ps at the tree stage
+     - top_t11.rst

@@ -60,8 +60,12 @@ t11f  wires cut at 60 um at the tree stage, hold       routed, ECO and GDS: setu
       buffers after routing only for misses            +0.5 ps at FF, no electrical miss; the own
                                                        clock-tree check failed on a 154.2 ps edge at
                                                        the AXI gate's clock pin
-t11g  the AXI gate fed by a chain from the spine's     see below
-      middle instead of one buffer
+t11g  the AXI gate fed by a chain from the spine's     tree stage +1.8 ps, AXI registers padded to
+      middle instead of one buffer                     659.3 ps against 669.5 ps; routed setup
+                                                       +25.1 ps; one endpoint -3.8 ps of hold at FF,
+                                                       whose hold buffer's reroute stopped on
+                                                       DRT-1231 and was retried; stopped before its
+                                                       GDS, so the clock-tree check did not run
 ===== ================================================ ============================================
 
 t11f's own clock-tree check at SS: ``clk`` insertion 690.3 ps with skew
