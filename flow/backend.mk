@@ -86,10 +86,13 @@ CHANNEL_ECO_BUFFER_MARGIN_PS := 5
 # at SS: 22 ps either way leaves room under the 60 ps skew limit for the
 # spread inside a leaf.
 CHANNEL_CLOCK_SKEW_BAND_PS := 22
+# Clock edge that a swap may leave at SS: 62 ps there kept r6's register
+# clock pins under sign-off's 60 ps at TT.
+CHANNEL_CLOCK_SLEW_GUARD_PS := 62
 
 CHANNEL_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(CHANNEL) LEVEL_MACROS="fakeram7_128x64 fakeram7_256x32" \
   ECO_HOLD_BUFFERS=$(CHANNEL_ECO_HOLD_BUFFERS) ECO_BUFFER_MARGIN_PS=$(CHANNEL_ECO_BUFFER_MARGIN_PS) \
-  CLOCK_SKEW_BAND_PS=$(CHANNEL_CLOCK_SKEW_BAND_PS) \
+  CLOCK_SKEW_BAND_PS=$(CHANNEL_CLOCK_SKEW_BAND_PS) CLOCK_SLEW_GUARD_PS=$(CHANNEL_CLOCK_SLEW_GUARD_PS) \
   FLOW_THREADS=$(BACKEND_THREADS) BUILD_DIR=$(CHANNEL_BUILD) ROUTE_TOP=M6 \
   MODE_SDC=$(CHANNEL_SDC) SHIFT_SDC=constraints/$(CHANNEL).shift.sdc TMPDIR=/tmp $(ROUTE_LIMIT_ENV)
 
@@ -146,7 +149,7 @@ CHANNEL_ECO_IN := $(CHANNEL_BUILD)/5_2_route.odb $(BACKEND_COMMON) $(BACKEND_DIR
   $(BACKEND_DIR)/clock_skew.tcl $(CHANNEL_SDC)
 
 $(CHANNEL_BUILD)/stamps/eco: $(CHANNEL_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(CHANNEL_ECO_IN),eco skew band $(CHANNEL_CLOCK_SKEW_BAND_PS))
+	$(call stamp,$(CHANNEL_ECO_IN),eco skew band $(CHANNEL_CLOCK_SKEW_BAND_PS) guard $(CHANNEL_CLOCK_SLEW_GUARD_PS))
 
 $(CHANNEL_BUILD)/5_3_eco.odb: $(CHANNEL_BUILD)/stamps/eco
 	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),5_3_extract,$(BACKEND_DIR)/eco_extract.tcl,$(CHANNEL_BACKEND_ENV))

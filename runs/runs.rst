@@ -9,12 +9,13 @@ scan flops counted at their scan size, beside 6,129.6 um2 of macros in each
 partition.
 
 The pictures here are generated: ``bcc_channel_place.png`` by
-``scripts/flow/layout_image.py`` (run p0), ``bcc_top_place.png`` by
-``flow/top/detail_place.tcl`` (run t2), and ``bcc_channel_layout.png`` (run
-r5) and ``bcc_top_layout.png`` (run t10) by ``flow/backend/picture.py`` with
-``scripts/flow/unit_map.py``, which colours the cells by unit. The placement
-pictures are rewritten by each placement run, last by r3 and by the top of
-the clean build of s12 (the placement of t10).
+``scripts/flow/layout_image.py`` and ``bcc_top_place.png`` by
+``flow/top/detail_place.tcl``, rewritten by each placement run and last by
+the clean build of s13 (runs r7 and t12); ``bcc_channel_layout.png`` (run
+r6) and ``bcc_top_layout.png`` (run t12) by ``flow/backend/picture.py`` with
+``scripts/flow/unit_map.py``, which colours the cells by unit; and
+``bcc_channel_clock_tree.png`` (run r6's tree stage) by
+``scripts/flow/clock_picture.py``.
 
 .. list-table::
    :header-rows: 1
@@ -599,3 +600,23 @@ the clean build of s12 (the placement of t10).
      - the hold buffer's reroute stopped on DRT-1231 and was retried
      - AXI registers padded to 659.3 ps against the clk registers' 669.5 ps at the tree stage
      - top_t11.rst
+   * - r7, s13
+     - bcc_channel (clean build of 83bb016)
+     - routed, ECO, GDS and views; whole sign-off with record, SIGNOFF FAIL on clocks
+     - +16.5
+     - 0
+     - +7.8 at FF
+     - 0
+     - 0 router violations; clock slew 73.8 ps at TT on two registers against 60 ps
+     - 6,788.4 at sign-off; skew 44.7 ps, insertion 286.1 ps; flyback 14.9%, blank 9.9%
+     - signoff_c1.rst
+   * - t12
+     - bcc_top (clean build of 83bb016, r7's views)
+     - routed, ECO, GDS and flat GDS; sign-off not run
+     - +25.8 (flat +24.0)
+     - 0
+     - +3.0 at FF (flat +3.0)
+     - 0
+     - 0 router violations, no electrical miss
+     - clk insertion 662.8 ps, skew 66.1 ps; 118.7 ps edge at the AXI gate
+     - signoff_c1.rst

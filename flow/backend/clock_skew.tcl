@@ -10,6 +10,27 @@ set skew_band [expr {$::env(CLOCK_SKEW_BAND_PS)}]
 set clock_faster {R L L SL}
 set clock_slower {SL L L R}
 
+# A slower flavour also softens the cell's edge. The clean build's r7 took a
+# leaf to 81.5 ps at SS and 73.8 ps at TT on two registers, against
+# sign-off's 60 ps at TT, so a swap that leaves any pin it drives above the
+# guard at SS is taken back and the cell above is tried instead.
+set slew_guard [expr {$::env(CLOCK_SLEW_GUARD_PS)}]
+
+proc worst_load_slew {inst} {
+  set worst 0.0
+  set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
 proc clock_sinks {} {
   set sinks {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -54,7 +75,22 @@ proc leaf_groups {sinks} {
 }
 
 set sinks [clock_sinks]
+
+# Soft edges first
+# A leaf whose routed wire came out long can miss the edge before any swap
+# (r7: clock_leaf_325, 81.5 ps at SS on seven registers), so each leaf driver
+# over the guard goes SLVT, and the balance below then counts it as it is.
+set edge_swaps 0
+foreach iterm $sinks {
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  if {[worst_load_slew $driver] > $slew_guard && [swap_flavour $driver SL]} {
+    incr edge_swaps
+  }
+}
+puts "eco: $edge_swaps clock leaf drivers swapped to SLVT for their edge"
+
 set skew_swaps 0
+set slew_refusals 0
 set swapped_cells [dict create]
 for {set round 0} {$round < 4} {incr round} {
   lassign [leaf_groups $sinks] groups mean
@@ -105,11 +141,18 @@ for {set round 0} {$round < 4} {incr round} {
     while {$cell ne "NULL" && [dict exists $lean $cell] && [dict get $lean $cell] ne "mixed"} {
       set direction [dict get $lean $cell]
       set table [expr {$direction eq "faster" ? $clock_faster : $clock_slower}]
-      if {![dict exists $swapped_cells $cell] && [regexp {_ASAP7_75t_(R|L|SL)$} [[$cell getMaster] getName] -> flavour]
+      set before [[$cell getMaster] getName]
+      if {![dict exists $swapped_cells $cell] && [regexp {_ASAP7_75t_(R|L|SL)$} $before -> flavour]
           && [dict exists $table $flavour] && [swap_flavour $cell [dict get $table $flavour]]} {
-        dict set swapped_cells $cell $direction
-        incr swapped
-        break
+        if {[worst_load_slew $cell] > $slew_guard} {
+          $cell swapMaster [[ord::get_db] findMaster $before]
+          dict set swapped_cells $cell refused
+          incr slew_refusals
+        } else {
+          dict set swapped_cells $cell $direction
+          incr swapped
+          break
+        }
       }
       set input [clock_input_of $cell]
       if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
@@ -126,5 +169,5 @@ for {set round 0} {$round < 4} {incr round} {
 }
 lassign [leaf_groups $sinks] groups mean
 set arrivals [concat {*}[dict values $groups]]
-puts [format "eco: %d clock cells swapped for skew, registers now %.1f to %.1f ps, mean %.1f ps" $skew_swaps \
-  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+puts [format "eco: %d clock cells swapped for skew, %d taken back for slew, registers now %.1f to %.1f ps, mean %.1f ps" \
+  $skew_swaps $slew_refusals [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]

@@ -8,9 +8,9 @@ converged and keystone-free on the windshield. It is built on ASAP7 at 1.0 GHz
 as a top level, `bcc_top`, around four mirrored copies of the hardened
 partition `bcc_channel`, with 68 SRAM macros in all.
 
-<img src="runs/bcc_top_layout.png" alt="bcc_top, run t10" width="520">
+<img src="runs/bcc_top_layout.png" alt="bcc_top, run t12" width="520">
 
-The routed top of run t10: the four partitions around the spine with their
+The routed top of run t12: the four partitions around the spine with their
 SRAM macros outlined, the feed and AXI entering at the south edge, the
 spine's feed stations marked, and the driver lanes leaving at the north
 edge. runs/bcc_channel_layout.png shows the partition of run r6 by unit,
@@ -56,9 +56,13 @@ figures in the tables below that name them are from those working runs.
 
 **Release 1.2 is not yet stated.** It needs one `make signoff` from a clean
 checkout of the release commit with SIGNOFF PASS at both levels and then
-`signoff run --release` at both levels. The build of commit 83bb016 was
-started for it in this session; its outcome is recorded in doc/release.rst
-once it has ended.
+`signoff run --release` at both levels. The clean build of commit 83bb016
+(runs r7, t12 and s13, runs/signoff_c1.rst) met
+every own check but the top's clock tree, and the partition's sign-off
+failed only on clock slew: two registers of the ring see 73.8 ps at TT
+against 60 ps behind one leaf buffer whose routed wire came out long. make
+stopped there, so the top's sign-off did not run. Both causes and what the
+flow now does about them are in runs/signoff_c1.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -76,7 +80,9 @@ Own checks of the targets that `signoff` does not measure:
 | check | limit | measured | run |
 |---|---|---|---|
 | partition clock tree | skew 60 ps at SS, insertion 330 ps (the partition's share of the top's 700 ps) | skew 46.5 ps, insertion 283.0 ps (met) | r6 |
-| top clock tree | skew 100 ps, insertion 700 ps, clock edges 100 ps at SS | insertion 690.3 ps `clk` and 687.4 ps `clk_axi`, skew 67.0 ps (met); 154.2 ps edge at the AXI gate (open) | t11f |
+| top clock tree | skew 100 ps, insertion 700 ps, clock edges 100 ps at SS | insertion 662.8 ps `clk` and 630.9 ps `clk_axi`, skew 66.1 ps (met); 118.7 ps edge at the AXI gate (open) | t12 |
+| flat timing, both levels | met at every corner and mode | pass, setup +24.0 ps at SS, hold +3.0 ps at FF | t12 with r7 |
+| bus plan | every spine bus routed and timed | pass, worst setup 28.2 ps, worst hold 3.0 ps (runs/bus_plan.rst) | t12 |
 | idle power | 15% of full load | see the targets above (met) | r6 |
 | scan shift, partition's final netlist | every chain flushes | pass, 2 chains of 5,684 flops | r6 |
 | floorplan, SLVT share | as specified | pass | r6 |
@@ -88,7 +94,9 @@ Own checks of the targets that `signoff` does not measure:
 Each item stands in signoff/pending with its figure and cause, or below.
 
 - Release 1.2 itself, as above.
-- The top's clock-tree check at the AXI gate's clock pin (t11f), whose fix
+- The partition's clock slew at TT on two registers in the clean build (run
+  s13), listed in signoff/pending with its cause (runs/signoff_c1.rst).
+- The top's clock-tree check at the AXI gate's clock pin (t11f, t12), whose fix
   is in the flow since commit 5c5a859 and was tried in trial t11g
   (runs/top_t11.rst).
 - The partitions' clock pins see the edge 354 to 410 ps after the top's
