@@ -55,3 +55,14 @@ would put it in front of the products, which have only 47 ps there in a0.
 Subtracting before the pick would need 15 subtractors per component on the
 front bank, which changes only at a swap, at about 285 um2 (est.) or 1.2% of
 utilization. Neither has been tried.
+
+Later runs
+----------
+
+Subtracting before the pick was tried as a2 on the outline fixed at RTL
+freeze: the 30 subtractors mapped to ripple chains of 280 um2 (53.2%
+starting utilization) and the first stage read -34.3 ps, so it was taken
+back. With the subtraction after the pick, the same stage has +24.7 ps at
+placement in run r6 on the fixed outline, and r6 and r7 close setup after
+the tree stage's repair (runs/channel_r6.rst, runs/signoff_c1.rst). a1's
+-124 ps was its own placement's, not the stage's structure.
