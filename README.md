@@ -106,13 +106,21 @@ Each item stands in signoff/pending with its figure and cause, or below.
 - The flyback share passes by 0.07 points (14.93% against 15%), and the
   check's note holds that a zero-delay run errs high. Any later change of
   the partition must measure it again.
-- Mutants: the partition's run keeps its survivor (`map_done` stuck at 1 in
-  the load of `cfg_rdata`). The top's draw keeps three known survivors and
+- Mutants pass their bars at both levels (CI on commit 54c1b95), with
+  survivors. The partition's draw keeps `map_done` stuck at 1 in the load of
+  `cfg_rdata` (as in release 1.1) and three in the warp row: every token
+  building in the lead-in (`!token_match` stuck at 1), a map read clearing
+  the built flag (`map_write` stuck at 1 in `map_written`), and a stopped
+  build's node pipeline running on (`!rst_n || stop` stuck at 0). None of
+  the three changes a sample. The warp row bench's `map_latency` run fails
+  on the first two (doc/plan.rst, Verification), but it is an extra bench of
+  the top's configuration and does not run in the partition's draw yet, and
+  no port shows the third. The top's draw keeps three known survivors and
   two new ones: `!map_done` inverted in the warp row's `access_waiting`,
   which changes only whether a map write still waiting at a line token is
   used by that line, which the interface leaves free, and the lead count's
   guard stuck at 1, which opens the gates near the root once every 64
-  cycles with no line and changes power only (doc/plan.rst, Verification).
+  cycles with no line and changes power only.
 - DRC ran on the windows that sign-off drew, and the flat GDS had no DRC or
   LVS run of its own.
 
@@ -131,10 +139,10 @@ fixed since:
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the CI run, see Tests | 14 minutes (823 s, commit be94b85) |
+| `make ci` | the CI run, see Tests | 9 minutes (507 s through `.ci/run`, commit 54c1b95) |
 | `make channel-views` | the partition from RTL to GDS, its post-route ECO and its timing views | about 2 hours |
 | `make top-final flat-gds power-sources` | the top on the partition's views to GDS, the flat GDS with four partitions, and sign-off's power sources | about 30 minutes |
-| `make -j3 signoff SIGNOFF_JOBS=4` | both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | 3 h 50 min (s11 and s12) |
+| `make -j3 signoff SIGNOFF_JOBS=4` | both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | 3 h 50 min for s11 and s12; the build of 83bb016 stopped after 1 h 19 min at s13's failure |
 | `make handoff CHANNEL_RUN=r5 TOP_RUN=t10` | the hand-off views of both levels under build/handoff with a manifest | about 9 minutes |
 | `make flat-timing-excerpts CHANNEL_RUN=r5 TOP_RUN=t10` | runs/flat_timing.rst | about 20 minutes |
 | `make clock-breakdown BREAKDOWN_RUN=r4` | the partition's clock arrival by branch kind | about 5 minutes |
