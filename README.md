@@ -164,11 +164,12 @@ files are read where they lie.
 
     make ci
 
-This runs the reference model's unit tests, the testbench, coverage,
-mutants and the design checks of `signoff` at both levels, the partition's
-flow through placement, the early constraint checks at both levels, and the
-project's own checks of the floorplan, scan chains and SLVT share, and the
-four-state reset simulation, each of which is also run once on a bad input
-from tests/faults/. CI runs the same command through `.ci/run`, under
+This runs the reference model's unit tests, the testbench and the warp row
+bench (an extra bench of the top's configuration), coverage, mutants and the
+design checks of `signoff` at both levels, the partition's flow through
+placement, the early constraint checks at both levels, and the project's own
+checks of the floorplan, scan chains and SLVT share, and the four-state reset
+simulation, each of which is also run once on a bad input from tests/faults/
+(the warp row bench on a swap that ignores the built flag). CI runs the same command through `.ci/run`, under
 `make -j6` with the two levels' function runs side by side and the top on
 the placed partition's abstract.
