@@ -6,6 +6,12 @@ synth = "build/bcc_channel/synth.v"
 odb = "build/bcc_channel/final.odb"
 gds = "build/bcc_channel/final.gds"
 
+# Warp row bench, where the partition stands in the top as in the main bench
+[[extra_bench]]
+top = "bcc_warp_row_tb"
+files = ["rtl/top/*.sv", "rtl/bcc_top.sv", "tb/bcc_ref_pkg.sv", "tests/bcc_warp_row_tb.sv"]
+plusargs = ["+test=short_lines", "+test=hint_miss", "+test=map_race", "+test=ctrl_race", "+test=map_latency"]
+
 # Memories
 [[macro]]
 name = "fakeram7_128x64"

@@ -106,16 +106,14 @@ Each item stands in signoff/pending with its figure and cause, or below.
 - The flyback share passes by 0.07 points (14.93% against 15%), and the
   check's note holds that a zero-delay run errs high. Any later change of
   the partition must measure it again.
-- Mutants pass their bars at both levels (CI on commit 54c1b95), with
-  survivors. The partition's draw keeps `map_done` stuck at 1 in the load of
-  `cfg_rdata` (as in release 1.1) and three in the warp row: every token
-  building in the lead-in (`!token_match` stuck at 1), a map read clearing
-  the built flag (`map_write` stuck at 1 in `map_written`), and a stopped
-  build's node pipeline running on (`!rst_n || stop` stuck at 0). None of
-  the three changes a sample. The warp row bench's `map_latency` run fails
-  on the first two (doc/plan.rst, Verification), but it is an extra bench of
-  the top's configuration and does not run in the partition's draw yet, and
-  no port shows the third. The top's draw keeps three known survivors and
+- Mutants pass their bars at both levels, with survivors. The partition's
+  draw keeps `map_done` stuck at 1 in the load of `cfg_rdata` (as in release
+  1.1) and a stopped warp row build's node pipeline running on (`!rst_n ||
+  stop` stuck at 0), which no port shows, since the lead-in build writes
+  every node again. Two more of the warp row (every token building in the
+  lead-in, a map read clearing the built flag) change no sample and are now
+  caught by the warp row bench's `map_latency` run, which also runs in the
+  partition's configuration. The top's draw keeps three known survivors and
   two new ones: `!map_done` inverted in the warp row's `access_waiting`,
   which changes only whether a map write still waiting at a line token is
   used by that line, which the interface leaves free, and the lead count's
