@@ -1114,10 +1114,12 @@ count as checked only in the development runs made with ``--assert``, which
 are not part of the repository.
 
 Mutants (``signoff run ... --only mutants``) are caught in every draw but
-one mutant at the partition and four at the top. Each survivor but the last
-below was applied by hand to a scratch copy of the RTL and run through the
-whole bench with a trace of every port in every cycle. None breaks a rule
-that the specification states, so they stay listed:
+two mutants at the partition and five at the top. The first four survivors
+below were applied by hand to a scratch copy of the RTL of release 1.1 and
+run through the whole bench with a trace of every port in every cycle; the
+last three, in the RTL that builds the warp row ahead, were reasoned out and
+not run by hand. None breaks a rule that the specification states, so they
+stay listed:
 
 - ``cfg_rdata`` of a partition held wrong outside its acknowledge cycle. The
   top's bridge samples it only with ``cfg_ack``, so no top-level port shows
@@ -1138,8 +1140,19 @@ that the specification states, so they stay listed:
   lead count then wraps and runs on, so with no line the gates near the root
   open for one cycle in 64. Each line token still reloads the count, so the
   gates open before every first position as before, and only power changes.
-  This one was not run by hand, and the proof of equivalence does not finish
-  at the top's size.
+  The proof of equivalence does not finish at the top's size.
+- ``!map_done`` inverted in the warp row's ``access_waiting`` (mutant 22 at
+  the top). A map access that waits at a line token is then served after
+  the lead-in build instead of before it, which changes only whether its
+  write is used by that line, and the interface leaves that case free.
+- ``!rst_n || stop`` stuck at 0 in the warp row's ``node_valid`` (mutant 103
+  at the partition). A build that a token stops keeps its node pipeline
+  running for a few cycles, but the lead-in build that follows writes every
+  node again before the first position, so no sample changes.
+
+Two more of the warp row change no sample and are caught by the warp row
+bench's ``map_latency`` run, which runs in both configurations: every token
+building in the lead-in, and a map read clearing the built flag.
 
 The specification lets ``feed_ready`` fall in any cycle and does not give the
 depth of the feed stations, so a check on how many beats a stalled lane takes
