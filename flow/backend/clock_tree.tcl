@@ -1,6 +1,9 @@
 # Partition clock tree of a fixed depth, and the scan_en buffer tree
 
 set fanout_limit 8
+# Leaf cluster span, half perimeter in DBU
+# Run s13 routed a leaf of seven registers over 149 um to 73.8 ps at TT.
+set leaf_span 60000
 # Clock cells are LVT. With RVT the same tree reached 376 ps and 72 ps of
 # skew at the slow corner on placement parasitics, over the partition's
 # 330 ps.
@@ -42,22 +45,24 @@ proc centroid {items} {
 }
 
 # Items {object x y} in groups of at most capacity, by halving along the
-# longer side, so that the groups are as few and as compact as possible
-proc split_clusters {items capacity} {
+# longer side, so that the groups are as few and as compact as possible. A
+# group whose box spans more than span (half perimeter, 0 for no limit) is
+# halved too.
+proc split_clusters {items capacity {span 0}} {
   set count [llength $items]
-  if {$count <= $capacity} {
-    return [list $items]
-  }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $capacity && ($span == 0 || $count == 1 || $width + $height <= $span)} {
+    return [list $items]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $items]
-  set groups [expr {($count + $capacity - 1) / $capacity}]
+  set groups [expr {max(2, ($count + $capacity - 1) / $capacity)}]
   set first [expr {round(double($count) * ($groups / 2) / $groups)}]
-  return [concat [split_clusters [lrange $sorted 0 [expr {$first - 1}]] $capacity] \
-    [split_clusters [lrange $sorted $first end] $capacity]]
+  return [concat [split_clusters [lrange $sorted 0 [expr {$first - 1}]] $capacity $span] \
+    [split_clusters [lrange $sorted $first end] $capacity $span]]
 }
 
 # A cell at x y whose output drives a new net, named by a running count
@@ -235,7 +240,7 @@ set tap_leaves [dict create]
 set leaf_total 0
 dict for {key members} $leaf_groups {
   set capacity [expr {[lindex $key 2] eq "macro" ? 1 : $fanout_limit}]
-  foreach cluster [split_clusters $members $capacity] {
+  foreach cluster [split_clusters $members $capacity $leaf_span] {
     lassign [centroid $cluster] x y
     set best 0
     set best_distance 1e18
@@ -450,14 +455,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Drive and balance
-# Every cell below the taps is sized up until its output edge is 40 ps or
-# less at the slow corner, so that each level's delay depends little on its
-# load. The levels are then sized a step at a time, from the gates near the
-# root down to the leaf buffers, towards the mean arrival of all clock pins at
-# the slow corner, each cell by the mean of the pins below it. Leaf buffers
-# only shrink, since a larger leaf buffer loads its gate and makes its
-# neighbours late. Pin loads only count once the parasitics are estimated
-# again, so that is done before every pass.
+# Every cell below the taps is sized up until the edge at its output and at
+# the pins it drives is 40 ps or less at the slow corner, so that each
+# level's delay depends little on its load. The levels are then sized a step
+# at a time, from the gates near the root down to the leaf buffers, towards
+# the mean arrival of all clock pins at the slow corner, each cell by the
+# mean of the pins below it. Leaf buffers only shrink, since a larger leaf
+# buffer loads its gate and makes its neighbours late. Pin loads only count
+# once the parasitics are estimated again, so that is done before every pass.
 set drive_slew_limit 40.0
 set tolerance 3.0
 set size_ladders {
@@ -486,8 +491,16 @@ proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# Worst edge at the output and at the pins it drives
 proc output_slew {inst} {
-  return [get_property [sta_pin [output_pin $inst]] slew_max]
+  set output [output_pin $inst]
+  set worst [get_property [sta_pin $output] slew_max]
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+  }
+  return $worst
 }
 
 # Clock pins below each cell
