@@ -9,18 +9,18 @@ bcc_channel,bench_full_end_ns,25855
 bcc_channel,bench_full_start_ns,24813
 bcc_channel,bench_latency_cycles,18
 bcc_channel,bench_samples_per_kcycle,4000
-bcc_channel,cell_area_um2,6788.38
+bcc_channel,cell_area_um2,6798.48
 bcc_channel,core_area_um2,23464.2
 bcc_channel,die_area_um2,24074.5
 bcc_channel,excepted_endpoints,0
 bcc_channel,exceptions,2
-bcc_channel,hold_slack_ns,0.007837
+bcc_channel,hold_slack_ns,0.005456
 bcc_channel,period_ns,1
-bcc_channel,power_mw,56.325
-bcc_channel,setup_slack_ns,0.016462
+bcc_channel,power_mw,56.3241
+bcc_channel,setup_slack_ns,0.003877
 bcc_channel,synth_cells,44271
-bcc_channel,timed_endpoints,26288
-bcc_channel,wire_length_um,325192
+bcc_channel,timed_endpoints,26290
+bcc_channel,wire_length_um,325388
 bcc_top,bench_blank_end_ns,23591
 bcc_top,bench_blank_start_ns,19057
 bcc_top,bench_channel_skew_cycles,0
