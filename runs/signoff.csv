@@ -31,16 +31,16 @@ bcc_top,bench_full_end_ns,25855
 bcc_top,bench_full_start_ns,24813
 bcc_top,bench_latency_cycles,18
 bcc_top,bench_samples_per_kcycle,4000
-bcc_top,cell_area_um2,1424.99
+bcc_top,cell_area_um2,1473.05
 bcc_top,core_area_um2,122671
 bcc_top,die_area_um2,127288
 bcc_top,excepted_endpoints,16
 bcc_top,exceptions,6
-bcc_top,hold_slack_ns,0.018375
+bcc_top,hold_slack_ns,0.009331
 bcc_top,max_delays_ns,1
 bcc_top,period_ns,1
-bcc_top,power_mw,231.536
-bcc_top,setup_slack_ns,0.027943
-bcc_top,synth_cells,5585
-bcc_top,timed_endpoints,8370
-bcc_top,wire_length_um,170265
+bcc_top,power_mw,228.218
+bcc_top,setup_slack_ns,0.030848
+bcc_top,synth_cells,5670
+bcc_top,timed_endpoints,8398
+bcc_top,wire_length_um,168087
