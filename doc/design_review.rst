@@ -176,11 +176,14 @@ and the test or run that covers it.
        ``clk_axi`` registers came 76 to 95 ps later still, against the
        top's 700 ps.
      - At most 360 ps at the top and 330 ps inside the partition at SS, and
-       the AXI divider's gate is fed early from a buffer beside the spine's
-       last buffer.
-     - own clock-tree check of the partition, now at 330 ps (run r6: 283.0
-       ps, skew 46.5 ps at SS); arrival by branch kind at the tree stage
-       (runs/channel_tree.rst); the top's check on t11
+       the AXI divider's gate is fed early from a chain of its own from the
+       spine's middle.
+     - own clock-tree check of the partition, now at 330 ps (run r8: 283.6
+       ps, skew 47.9 ps at SS); arrival by branch kind (runs/channel_tree.rst,
+       runs/signoff_c2.rst); the top's check on t13 (``clk`` 663.4 ps,
+       ``clk_axi`` 652.5 ps, 9.4 ps edge at the AXI gate). The partitions'
+       pins see the edge 342 to 395 ps after the port at SS, over the 360
+       ps, and stay open in the release notes
    * - C4
      - serious
      - A second bank of nodes and slopes (about 1,020 flops) raised the
@@ -188,16 +191,16 @@ and the test or run that covers it.
        the floorplan check's 53.5%.
      - Each bank holds the 16 nodes only, and the warp forms the slope from
        the two nodes that it picks.
-     - floorplan check in CI (52.0% in r6); the warp's first stage at
+     - floorplan check in CI (52.0% in r6 and r8); the warp's first stage at
        placement (+24.7 ps at SS in r6)
    * - C5
      - minor
      - The power table counted the warp row's share of the root gates'
        saving twice.
      - The plan's table gives 1.2 to 1.4 mW, 10 to 12% of about 12.0 mW.
-     - idle-power check on the routed partition, both windows (r6: blank
-       9.9%, flyback 14.9% of 11.457 mW), breakdown by unit in
-       runs/channel_r6.rst
+     - idle-power check on the routed partition, both windows (r8: blank
+       9.9%, flyback 14.97% of 11.473 mW), breakdown by unit in
+       runs/channel_r6.rst and runs/signoff_c2.rst
    * - C6
      - minor
      - The position bus has four codes, all in use, so a hint in a cycle of

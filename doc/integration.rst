@@ -87,27 +87,31 @@ registers see ``clk`` late by the tree's insertion delay.
      - FF 0.77 V 0 C
      - run
    * - ``clk``, registers of the top
-     - 734
-     - 535
-     - 418
-     - s12
+     - 599
+     - 441
+     - 348
+     - s16
    * - ``clk_axi``, registers of the AXI block
-     - 864
-     - 625
-     - 486
-     - s12
+     - 592
+     - 430
+     - 335
+     - s16
    * - ``clk`` inside a partition, after its own ``clk`` pin
-     - 467
-     - 325
-     - 244
-     - s11
+     - 241
+     - 179
+     - 145
+     - s15
 
 The port budgets below count from this mean arrival. At chip level the
 neighbours' registers must therefore see ``clk`` about as late as the
 block's own, or the block's ``clk`` pin must be fed that much earlier. The
 latest register of the block, counting those inside the partitions through
-their timing views, sees ``clk`` 841.6 ps after the pin at SS. It sits inside
-``u_ch0`` (run t10, own clock tree check).
+their timing views, sees ``clk`` 663.4 ps after the pin at SS. It is the
+top's own ``u_cfg_bridge.cfg_req[1]`` (run t13, own clock tree check). The
+partitions' ``clk`` pins see the edge 342 to 395 ps after the block's pin at
+SS, early and late. The plan gave them 360 ps, but the partitions are padded
+to meet the top's own latest register, so a shorter path to the pins would
+only add pads.
 
 ``axi_clken`` comes from a flop of the system clock controller on ``clk``.
 It must be high in every second ``clk`` cycle, in the cycle before each
@@ -271,19 +275,19 @@ is driven like a BUFx2_ASAP7_75t_R and each output sees 5 fF.
 
 Inside the block, the partition's bus ports are budgeted the same way. The
 top's side of each boundary takes 65% of the cycle (650 ps), the partition
-keeps 35%, and ``scan_en`` gets 10%. The partitions' registers sit 349 to
-494 ps behind the partition's ``clk`` pin in its slow timing view, earliest
-to latest (run r5). The top's tree shifts the partitions' ``clk`` pins
-against its own registers until the skew between the two, early against
-early and late against late, is smallest. That skew is 86.0 ps at SS (run
-t10, own clock tree check).
+keeps 35%, and ``scan_en`` gets 10%. The partitions' registers sit 196.7
+to 253.9 ps behind the partition's ``clk`` pin in its slow timing view,
+earliest to latest (run r8). The top's tree shifts the partitions' ``clk``
+pins against its own registers until the skew between the two, early
+against early and late against late, is smallest. That skew is 51.6 ps at
+SS (run t13, own clock tree check).
 
 Driver interface at the north edge
 ----------------------------------
 
 Every ``drv_*`` pin is driven from a register in the north strip, and the
 neighbour sees the pins change in the window below, taken from the ``make
-handoff`` report of run t10. Times are in ps after the ``clk`` edge at the
+handoff`` report of run t13. Times are in ps after the ``clk`` edge at the
 block's ``clk`` pin and include the 5% derates. The slacks also include the
 30 ps and 8 ps uncertainties.
 
@@ -296,27 +300,28 @@ block's ``clk`` pin and include the 5% derates. The slacks also include the
      - slack against the 400 ps budget
      - slack against the 0 ps minimum
    * - SS
-     - 1,014.3 (``drv_sample[31]``)
-     - 785.9 (``drv_sof[1]``)
-     - +343.5
-     - +94.8
+     - 861.7 (``drv_sample[31]``)
+     - 661.2 (``drv_sol[1]``)
+     - +347.4
+     - +94.2
    * - TT
-     - 716.2
-     - 566.0
-     - +427.5
-     - +59.6
+     - 614.7
+     - 481.6
+     - +425.6
+     - +61.4
    * - FF
-     - 544.9
-     - 437.3
-     - +473.3
-     - +39.1
+     - 471.6
+     - 375.6 (``drv_sol[3]``)
+     - +469.2
+     - +42.5
 
-At SS the outputs settle only after the next ``clk`` edge at the pin,
-because the output registers see ``clk`` about 765 ps late. The neighbour's
-capture registers must therefore see the edge about as late. Measured from
+At SS the outputs settle 862 ps after the ``clk`` edge at the pin, close to
+the next edge, because the output registers see ``clk`` about 620 ps late.
+The neighbour's capture registers must therefore see the edge about as
+late. Measured from
 the clock at the register that the hand-off SDC takes as its reference, the
-outputs settle 226.6 ps after the edge at SS and change no earlier than
-47.1 ps after it at FF (run t10).
+outputs settle 222.6 ps after the edge at SS and change no earlier than
+50.5 ps after it at FF (run t13).
 
 Power
 -----
@@ -361,23 +366,23 @@ partition and 2.0% at the top, since the two drops add.
      - run
    * - ``bcc_channel``, fed at the top's M7 crossings
      - 1.0%
-     - VDD 0.59% (4.1 mV) (est.), VSS 0.54% (3.7 mV) (est.)
-     - s11
+     - VDD 0.54% (3.8 mV) (est.), VSS 0.54% (3.7 mV) (est.)
+     - s15
    * - ``bcc_top``, fed from the bumps, with each partition's current
      - 2.0%
-     - VDD 0.96% (6.7 mV) (est.), VSS 1.78% (12.4 mV) (est.)
-     - s12
+     - VDD 0.94% (6.6 mV) (est.), VSS 1.75% (12.2 mV) (est.)
+     - s16
 
-Sign-off enters each partition's current, 57.2 mW at TT from the partition's
+Sign-off enters each partition's current, 56.3 mW at TT from the partition's
 own run, at one node tied to the middle of the partition's M6 supply pins.
 The top's run therefore follows the partition's run of the same build, as
 ``make signoff`` orders them. The worst VSS node lies at ``u_ch3``'s supply
-terminal in run s12. On the former M8 grid (1.6 um every 20 um) VSS
+terminal in run s16. On the former M8 grid (1.6 um every 20 um) VSS
 dropped 2.62% in run s5.
 
-At full load at TT each partition draws 57.2 mW (est., run s11), 44.8 mW of
-it in its macros, and the top's own cells 2.8 mW (est., run s12). The block
-therefore draws 231.5 mW, 179 mW of it in the macros.
+At full load at TT each partition draws 56.3 mW (est., run s15), 44.8 mW of
+it in its macros, and the top's own cells 2.9 mW (est., run s16). The block
+therefore draws 228.2 mW, 179 mW of it in the macros.
 
 Scan
 ----
@@ -399,34 +404,34 @@ because the scan flops have only an inverted output, so the pattern leaves
      - run
    * - 0, 2, 4, 6
      - chain 0 of ``u_ch0``, ``u_ch1``, ``u_ch2`` and ``u_ch3`` in turn
-     - 2,821
-     - yes
-     - r5
+     - 2,842
+     - no
+     - r8
    * - 1, 3, 5, 7
      - chain 1 of ``u_ch0``, ``u_ch1``, ``u_ch2`` and ``u_ch3`` in turn
-     - 2,820
+     - 2,842
      - no
-     - r5
+     - r8
    * - 8
      - the top's own flops
-     - 850
+     - 854
      - no
-     - t10
+     - t13
    * - 9
      - the top's own flops
-     - 853
-     - yes
-     - t10
+     - 856
+     - no
+     - t13
 
-Chains 0 to 7 cross the top unregistered. The longest chain takes 28.2 us to
+Chains 0 to 7 cross the top unregistered. The longest chain takes 28.4 us to
 load at 100 MHz. The scan shift simulation passes on the final netlists of
-both levels, with 24,267 flops in all (run t10 with r5, in the clean
+both levels, with 24,446 flops in all (run t13 with r8, in the clean
 checkout's ``make signoff``).
 
 Hand-off views
 --------------
 
-``make handoff CHANNEL_RUN=r5 TOP_RUN=t10`` writes the views under
+``make handoff CHANNEL_RUN=r8 TOP_RUN=t13`` writes the views under
 ``build/handoff/`` from the finished builds in ``build/bcc_channel`` and
 ``build/bcc_top``. ``HANDOFF_CHANNEL_DIR`` and ``HANDOFF_TOP_DIR`` point it
 at other builds, and the run names must name the builds given. The target
@@ -434,8 +439,8 @@ builds nothing. It stops without a manifest when a file is missing, when the
 partition's views were not written from its GDS, when the top was finished
 on another partition GDS or Liberty than the one handed off (both read from
 the stages' stamps), or when a file is older than its level's database.
-For runs r5 and t10 it took about eight minutes on two threads, beside other
-runs.
+For runs r8 and t13 it took about twelve minutes on two threads, beside
+other runs.
 
 .. list-table::
    :header-rows: 1
@@ -492,21 +497,21 @@ The shift SDC files differ from their source in one point. OpenSTA passes no
 rising edge through a clock gate whose test enable is held at 1, so in shift
 it would leave the registers behind every gate unclocked and ``clk_axi``
 without its source latency. The session therefore holds those enables at 0
-(378 gates in the partition and 38 in the top for runs r5 and t10), as the
+(512 gates in the partition and 38 in the top for runs r8 and t13), as the
 flat timing check does, and each gate then follows its functional enable,
 which the timer treats as open. The constraints are read again after that,
 so that the budgets count from the mean over every register.
 
 Flat timing across both levels is run by ``make flat-timing-excerpts
-TOP_RUN=t10 CHANNEL_RUN=r5``, which reads the top's netlist with the
+TOP_RUN=t13 CHANNEL_RUN=r8``, which reads the top's netlist with the
 partition's netlist and parasitics in each of the four instances. It writes
 the worst setup and hold path of each corner and mode to
-``runs/flat_timing.rst``, with the commands that made them. For run t10 with
-r5 in every copy, setup is met at every corner with +18.9 ps at SS and hold
-with +6.6 ps at FF, in both modes (``make check-flat-timing`` in the clean
+``runs/flat_timing.rst``, with the commands that made them. For run t13 with
+r8 in every copy, setup is met at every corner with +24.0 ps at SS and hold
+with +5.5 ps at FF, in both modes (``make check-flat-timing`` in the clean
 checkout's ``make signoff``). The bus plan with its routed slack is in
-``runs/bus_plan.rst`` (``make check-bus-plan``). On run t10 every bus meets
-timing, with 38.0 ps of setup and 19.2 ps of hold at the worst.
+``runs/bus_plan.rst`` (``make check-bus-plan``). On run t13 every bus meets
+timing, with 32.5 ps of setup and 9.3 ps of hold at the worst.
 
 Estimates
 ---------
@@ -525,12 +530,12 @@ the derate at every corner, and are estimates to the same degree.
 Open at hand-off
 ----------------
 
-Both levels are signed off on runs r5 and t10 (runs s11 and s12, SIGNOFF
-PASS, and ``--release`` passes at both levels). The top's own paths meet
-setup with +27.9 ps and hold with +18.4 ps, and every slew limit, in both
-modes, and flat timing across both levels meets setup with +18.9 ps and
-hold with +6.6 ps. These own limits stand open with their figures, and a
-chip that integrates the block from runs r5 and t10 inherits them.
+Both levels are signed off on runs r8 and t13 (runs s15 and s16, SIGNOFF
+PASS, and ``--release`` passes at both levels, runs s17 and s18). The top's
+own paths meet setup with +30.8 ps and hold with +9.3 ps, and every
+slew limit, in both modes, and flat timing across both levels meets setup
+with +24.0 ps and hold with +5.5 ps. Every own limit of the clock trees and
+of idle power is met:
 
 .. list-table::
    :header-rows: 1
@@ -539,21 +544,20 @@ chip that integrates the block from runs r5 and t10 inherits them.
      - figure
      - run
    * - clock tree of the partition, own limits
-     - skew 137.4 ps at SS, 95.3 ps at TT and 70.9 ps at FF against 60 ps,
-       insertion 569.7 ps at SS against 450 ps
-     - r5
+     - skew 47.9 ps and insertion 283.6 ps at SS against 60 ps and 330 ps
+     - r8
    * - clock tree of the top, own limits
-     - insertion 841.6 ps for ``clk`` and 937.0 ps for ``clk_axi`` at SS
-       against 700 ps; skew 86.0 ps, within the 100 ps limit
-     - t10
+     - insertion 663.4 ps for ``clk`` and 652.5 ps for ``clk_axi`` at SS
+       against 700 ps; skew 51.6 ps and 26.4 ps against 100 ps
+     - t13
    * - standard-cell power of the partition in the flyback
-     - 22.7% of full load against 15%
-     - r5
+     - 14.97% of full load against 15%
+     - r8
 
-The insertion matters to the chip through the clock arrival above, which
-the port budgets and the driver window already count. The blanked frame
-meets the idle limit with 10.4% of the partition's full load of 12.4 mW at
-TT (run r5).
+The flyback meets its limit by 0.003 mW of the partition's full load of
+11.473 mW at TT, and the blanked frame draws 9.9% (run r8). The
+partitions' ``clk`` pins see the edge later than the plan's 360 ps (see
+Clocks), which the port budgets and the driver window already count.
 
 Not checked
 -----------
@@ -561,7 +565,7 @@ Not checked
 - The capture cycles of a scan test (``test_mode`` at 1, ``scan_en`` at 0)
   are timed by neither mode.
 - DRC ran on the windows that sign-off drew, 264 of the top's 1,316 (run
-  s12) and 53 of the partition's 264 (run s11). The flat GDS was not run
+  s16) and 53 of the partition's 264 (run s15). The flat GDS was not run
   through DRC or LVS on its own.
 - No Liberty or abstract of ``bcc_top`` itself is written. The chip times
   the block from its netlist, SPEF and SDC.
@@ -571,4 +575,4 @@ Not checked
   were read back in OpenSTA with the hand-off netlists and parasitics of
   runs r3 and t6 at the slow and fast corners, in both modes, where setup
   and hold came within 0.5 ps of sign-off runs s4 and s5. The read-back was
-  not repeated on the views of runs r5 and t10.
+  not repeated on the views of later runs (r5 and t10, r8 and t13).

@@ -739,8 +739,11 @@ Inside a partition the tree has a fixed depth by construction
 BUFx12f buffers runs from the clock pin to 16 taps over the logic area, and
 below its tap every clock pin passes the same three cells: a gate near the
 root or a buffer in its place, a leaf gate or a buffer in its place, and a
-leaf buffer, each driving at most eight pins. A gate whose sinks lie in
-several clusters is copied per cluster on the same enable. The SRAM gates
+leaf buffer, each driving at most eight pins. A leaf's registers lie
+within 60 um (half perimeter), since one leaf of seven registers over
+149 um routed to a 73.8 ps clock edge at TT against 60 ps (run s13). A
+gate whose sinks lie in several clusters is copied per cluster on the same
+enable. The SRAM gates
 hang at the leaf gates' depth with a BUFx12f in front of their SRAM's clock
 pin. The tree has no delay buffers. Its cells are sized to sharp edges and
 then moved a size at a time toward the mean arrival. Routing spreads the
