@@ -11,10 +11,11 @@ partition.
 The pictures here are generated: ``bcc_channel_place.png`` by
 ``scripts/flow/layout_image.py`` and ``bcc_top_place.png`` by
 ``flow/top/detail_place.tcl``, rewritten by each placement run and last by
-the clean build of s13 (runs r7 and t12); ``bcc_channel_layout.png`` (run
-r6) and ``bcc_top_layout.png`` (run t12) by ``flow/backend/picture.py`` with
+the clean build of 2c08e22 (runs r8 and t13, where the partition's picture
+came out the same as r7's); ``bcc_channel_layout.png`` (run r8) and
+``bcc_top_layout.png`` (run t13) by ``flow/backend/picture.py`` with
 ``scripts/flow/unit_map.py``, which colours the cells by unit; and
-``bcc_channel_clock_tree.png`` (run r6's tree stage) by
+``bcc_channel_clock_tree.png`` (run r8's tree stage) by
 ``scripts/flow/clock_picture.py``.
 
 .. list-table::
@@ -620,3 +621,33 @@ r6) and ``bcc_top_layout.png`` (run t12) by ``flow/backend/picture.py`` with
      - 0 router violations, no electrical miss
      - clk insertion 662.8 ps, skew 66.1 ps; 118.7 ps edge at the AXI gate
      - signoff_c1.rst
+   * - r8, s14, s15
+     - bcc_channel (clean build of 2c08e22, leaf clusters within 60 um)
+     - routed, ECO, GDS and views; s14 SIGNOFF FAIL only on the pending row it met, s15 (at fb20c3a) SIGNOFF PASS
+     - +3.9
+     - 0
+     - +5.5 at FF
+     - 0
+     - 0 router violations; clock slew 32.6 ps at TT
+     - 6,798.5 at sign-off; skew 47.9 ps, insertion 283.6 ps; flyback 15.0% (14.97%), blank 9.9%
+     - signoff_c2.rst
+   * - t13, s16
+     - bcc_top (clean build of 2c08e22, r8's views; AXI gate chain routed)
+     - routed, ECO, GDS and flat GDS; s16 SIGNOFF PASS
+     - +30.8 (flat +24.0)
+     - 0
+     - +9.3 at FF (flat +5.5)
+     - 0
+     - 0 router violations, no electrical miss
+     - clk insertion 663.4 ps, skew 51.6 ps; clk_axi 652.5 ps; 9.4 ps edge at the AXI gate
+     - signoff_c2.rst
+   * - s17, s18
+     - both levels (r8 and t13)
+     - ``signoff run --release``
+     - as s15 and s16
+     -
+     -
+     -
+     - partition SIGNOFF PASS; top SIGNOFF PASS
+     - release 1.2
+     - signoff_c2.rst
