@@ -1,8 +1,157 @@
 Catshark-BCC releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 is the four-channel beam-convergence and keystone corrector
+``bcc_top`` with its hardened partition ``bcc_channel``, as built by
+partition run r8 and top run t13 from commit 2c08e22 and signed off at
+commit fb20c3a. **Both levels are signed off**: the partition's whole
+recorded run (s15) and the top's (s16) give SIGNOFF PASS, and ``signoff
+run --release`` passes at both levels (s17 and s18). Release 1.2 meets the
+specification's idle power in the line flyback, which release 1.1 missed,
+and replaces it.
+
+The build is the clean build of commit 2c08e22 (``make -j3 signoff
+SIGNOFF_JOBS=4`` from a clean checkout with an empty build folder). That
+run stopped at the partition's first sign-off (s14), whose only failure was
+a pending row with nothing left under it. The row was removed in commit
+fb20c3a, which changes no input of the flow, and ``make signoff`` ran again
+on the same build folder, where the stamps found every stage up to date
+(runs/signoff_c2.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - source
+   * - RTL and testbench
+     - RTL of commit 2c08e22, changed after the freeze at commit 4356c02
+       for the flyback power; the testbench is release 1.1's, unchanged
+       (sign-off's ``lock`` check), with the warp row bench beside it
+   * - constraints by mode
+     - constraints/ (``func`` and ``shift`` for sign-off, ``layout`` modes for
+       the flow)
+   * - flow
+     - flow/ and scripts/flow at commit 2c08e22, under make
+   * - partition layout
+     - run r8: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF
+       at each corner, SDC for both modes
+   * - top layout
+     - run t13: GDS, flat GDS with the four partitions, netlist, SPEF at
+       each corner, SDC for both modes
+   * - hand-off views
+     - ``make handoff CHANNEL_RUN=r8 TOP_RUN=t13`` writes them under
+       build/handoff with a manifest of checksums (not committed)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+     - run
+   * - setup at SS
+     - +3.9 ps
+     - +30.8 ps
+     - s15, s16
+   * - hold at FF
+     - +5.5 ps
+     - +9.3 ps
+     - s15, s16
+   * - flat timing, both levels
+     - setup +24.0 ps at SS, hold +5.5 ps at FF
+     -
+     - t13 with r8 in every copy
+   * - port skew at SS
+     - 22.7 ps
+     - 25.8 ps (``clk``), 17.1 ps (``clk_axi``)
+     - s15, s16
+   * - clock slew at TT
+     - 32.6 ps
+     - 29.0 ps
+     - s15, s16
+   * - static IR drop
+     - VDD 0.54%, VSS 0.54% (share 1.0%)
+     - VDD 0.94%, VSS 1.75% (share 2.0%)
+     - s15, s16
+   * - DRC, LVS, routing, grid
+     - pass (DRC on 53 of 264 windows)
+     - pass (DRC on 264 of 1,316 windows)
+     - s15, s16
+   * - bench, gatesim, coverage, mutants
+     - pass (two mutants survive)
+     - pass (five survive in its draw)
+     - s15, s16
+   * - power at the workload, TT (est.)
+     - 56.3 mW a partition
+     - 228.2 mW for the block, 2.9 mW of it the top's cells
+     - s15, s16
+   * - idle power, blanked frame and flyback
+     - 9.9% and 15.0% (14.97%) of 11.473 mW, met
+     -
+     - r8
+   * - clock tree, skew and insertion at SS
+     - 47.9 ps and 283.6 ps, met
+     - 51.6 ps and 663.4 ps (``clk``), 26.4 ps and 652.5 ps (``clk_axi``),
+       met; AXI gate's clock pin 9.4 ps
+     - r8, t13
+   * - bus plan
+     -
+     - 5 buses routed, worst setup 32.5 ps, worst hold 9.3 ps
+     - t13
+
+The release runs, each with its own ``--out``, on the same build after the
+recorded runs had written runs/signoff.csv, s17 on a checkout of commit
+e3fd9a6 and s18 on f61d00e, which add only the records of s15 and s16::
+
+    signoff run signoff/bcc_channel.toml --release -j 8 --out build/release_s17/bcc_channel
+    SIGNOFF PASS bcc_channel: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    signoff run signoff/bcc_top.toml -D channel_views=build/bcc_channel/views --release -j 14 --out build/release_s18/bcc_top
+    SIGNOFF PASS bcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Known limitations and open items of release 1.2
+-----------------------------------------------
+
+* The flyback meets its limit by 0.003 mW (1.717 mW of 11.473 mW, 14.97%).
+  The check's note holds that a zero-delay run errs high. The trunk and taps
+  draw a third of it in every window.
+* The partitions' clock pins see the edge 342 to 395 ps after the top's
+  ``clk`` pin at SS (early and late), against the plan's 360 ps. The
+  partitions are padded to meet the top's own latest register at 663 ps,
+  so a shorter path to the pins would only add pads. Insertion stays under
+  700 ps for both clocks.
+* Setup at the partition is met by 3.9 ps at SS, on ``rst_n`` into a line
+  register of the ring.
+* Two mutants survive at the partition: ``map_done`` stuck at 1 in the load
+  of ``cfg_rdata`` (as in release 1.1) and a stopped warp row build's node
+  pipeline running on (``!rst_n || stop`` stuck at 0), which no port shows,
+  since the lead-in build writes every node again. The top's draw keeps
+  the three survivors of release 1.1 (a constant bit in the tap
+  alignment's window select, ``head_load_tail`` stuck at 0 in the line
+  writer, and ``~main_valid`` stuck at 0 in a feed station's free flag) and
+  two of the new RTL: ``!map_done`` inverted in the warp row's
+  ``access_waiting``, which changes only whether a map write still waiting
+  at a line token is used by that line, which the interface leaves free, and
+  the lead count's guard stuck at 1, which opens the gates near the root
+  once every 64 cycles with no line and changes power only. None changes a
+  behaviour that the specification states.
+* Figures that rest on the SRAMs' typical-only Liberty views and assumed
+  macro power are estimates: SRAM path timing at SS and FF, macro power and
+  the IR drop that follows from it.
+* DRC ran on sampled windows at the top (264 of 1,316) and the partition
+  (53 of 264), and the flat GDS had no DRC or LVS run of its own. The kit
+  has no LVS deck, so LVS traced metal and vias to the cells' pins and
+  extracted no device.
+* The sign-off build was not one uninterrupted ``make signoff`` of a single
+  commit, as stated above.
+
 Release 1.1
 -----------
+
+Its figures and limitations are kept here as they were stated.
 
 Release 1.1 is the four-channel beam-convergence and keystone corrector
 ``bcc_top`` with its hardened partition ``bcc_channel``, as built by
