@@ -3,6 +3,7 @@
 # Span is the half perimeter of the leaf net with its driver, in um.
 read_db $::env(DB)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set rows {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -23,7 +24,7 @@ foreach inst [$block getInsts] {
   }
   lappend xs $dx; lappend ys $dy
   set hp [expr {[tcl::mathfunc::max {*}$xs]-[tcl::mathfunc::min {*}$xs]+[tcl::mathfunc::max {*}$ys]-[tcl::mathfunc::min {*}$ys]}]
-  lappend rows [list $name $n [expr {$maxd/1000.0}] [expr {$hp/1000.0}]]
+  lappend rows [list $name $n [expr {double($maxd)/$dbu}] [expr {double($hp)/$dbu}]]
 }
 set rows [lsort -real -decreasing -index 3 $rows]
 puts "leaves [llength $rows]"
