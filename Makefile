@@ -6,6 +6,11 @@ SHELL := /bin/bash
 
 PYTHON ?= python3
 OPENROAD ?= openroad
+# Layout stages run with address-space randomization off. Some of the tools'
+# containers are ordered by pointer, so a session that allocates at other
+# addresses can visit nets and cells in another order and write another
+# database from the same inputs.
+FLOW_OPENROAD ?= setarch $(shell uname -m) --addr-no-randomize $(OPENROAD)
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 2
 

@@ -55,11 +55,34 @@ endif
 define backend_session
 	@mkdir -p $(2)/logs $(2)/reports
 	@echo "[$(1)] $(3)"
-	@$(5) $(OPENROAD) -no_init -no_splash -exit -threads $(BACKEND_THREADS) $(4) \
+	@$(5) $(FLOW_OPENROAD) -no_init -no_splash -exit -threads $(BACKEND_THREADS) $(4) \
 	  > $(2)/logs/$(3).log 2>&1 \
 	  || { tail -n 30 $(2)/logs/$(3).log; echo "[$(1)] $(3) failed"; exit 1; }
 	@! grep -m 10 -E '^\[ERROR|\[FLOW ERROR\]|^Error:' $(2)/logs/$(3).log || { echo "[$(1)] $(3) failed"; exit 1; }
 	@grep -h -E '_(worst|tns)_ps|^route:|^cts:|^eco:' $(2)/logs/$(3).log | sed 's/^/[$(1)]   /' || true
+endef
+
+# Detailed route of the hold buffers, when the buffer session placed any: a
+# fresh session an attempt, each from the buffer session's database, and at
+# most four. Exit code 3 of an attempt names more nets to route again.
+# $(1) level name, $(2) build folder, $(3) environment
+define hold_route
+	@if [ -f $(2)/5_4_buffered.odb ]; then \
+	  for attempt in 1 2 3 4; do \
+	    echo "[$(1)] 5_4_route attempt $$attempt"; \
+	    $(3) HOLD_ROUTE_ATTEMPT=$$attempt $(FLOW_OPENROAD) -no_init -no_splash -exit -threads $(BACKEND_THREADS) \
+	      $(BACKEND_DIR)/eco_hold_route.tcl > $(2)/logs/5_4_route_$$attempt.log 2>&1; status=$$?; \
+	    grep -h '^eco:' $(2)/logs/5_4_route_$$attempt.log | sed 's/^/[$(1)]   /'; \
+	    if [ $$status -eq 0 ]; then \
+	      ! grep -m 10 -E '^\[ERROR|\[FLOW ERROR\]|^Error:' $(2)/logs/5_4_route_$$attempt.log || exit 1; \
+	      exit 0; \
+	    fi; \
+	    if [ $$status -ne 3 ]; then \
+	      tail -n 30 $(2)/logs/5_4_route_$$attempt.log; echo "[$(1)] 5_4_route failed"; exit 1; \
+	    fi; \
+	  done; \
+	  echo "[FLOW ERROR] [$(1)] router stops or violations left after four attempts at the hold buffers"; exit 1; \
+	fi
 endef
 
 # Limits of the detailed-route gate, in ps; empty keeps the scripts' own
@@ -92,6 +115,7 @@ CHANNEL_CLOCK_SLEW_GUARD_PS := 62
 
 CHANNEL_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(CHANNEL) LEVEL_MACROS="fakeram7_128x64 fakeram7_256x32" \
   ECO_HOLD_BUFFERS=$(CHANNEL_ECO_HOLD_BUFFERS) ECO_BUFFER_MARGIN_PS=$(CHANNEL_ECO_BUFFER_MARGIN_PS) \
+  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_SWAP_MARGIN_PS) \
   CLOCK_SKEW_BAND_PS=$(CHANNEL_CLOCK_SKEW_BAND_PS) CLOCK_SLEW_GUARD_PS=$(CHANNEL_CLOCK_SLEW_GUARD_PS) \
   FLOW_THREADS=$(BACKEND_THREADS) BUILD_DIR=$(CHANNEL_BUILD) ROUTE_TOP=M6 \
   MODE_SDC=$(CHANNEL_SDC) SHIFT_SDC=constraints/$(CHANNEL).shift.sdc TMPDIR=/tmp $(ROUTE_LIMIT_ENV)
@@ -101,13 +125,26 @@ CHANNEL_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(CHANNEL) LEVEL_MACROS="fakera
 # wider margin.
 TOP_HOLD_MARGIN_PS := 25
 
+# The top's global-route repair keeps 40 ps. Detailed routing took 15.7 ps
+# of the 25 ps left there in release 1.2's build (+9.3 ps routed) and 27.0 ps
+# in a later clean build of the same commit (-2.0 ps), since the router does
+# not repeat its clock wires from run to run.
+TOP_ROUTE_HOLD_MARGIN_PS := 40
+
+# The post-route ECO swaps data cells slower on paths within 18 ps of a hold
+# miss at FF, at both levels. A slower flavour leaks less and keeps every
+# wire, so the swaps cost no idle power. Flat timing reads hold inside a
+# partition 4 to 6 ps worse than the partition alone, and the partition's
+# sign-off hold spread over 0.9 ps in three builds (+4.6 to +5.5 ps).
+ECO_HOLD_SWAP_MARGIN_PS := 18
+
 # The top's hold buffers after routing only mend misses. In trial t11d four
 # buffers for endpoints within 8 ps left 304 router violations after their
 # reroute, where the endpoints had +5.8 ps at FF.
 TOP_ECO_BUFFER_MARGIN_PS := 0
 
 TOP_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(TOP) LEVEL_MACROS= HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
-  ECO_BUFFER_MARGIN_PS=$(TOP_ECO_BUFFER_MARGIN_PS) \
+  ECO_BUFFER_MARGIN_PS=$(TOP_ECO_BUFFER_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_SWAP_MARGIN_PS) \
   FLOW_THREADS=$(BACKEND_THREADS) BUILD_DIR=$(TOP_BUILD) ROUTE_TOP=M7 \
   MODE_SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
   EXTRA_LIBS_SLOW=$(CHANNEL_VIEW_DIR)/$(CHANNEL)_slow.lib \
@@ -149,20 +186,22 @@ CHANNEL_ECO_IN := $(CHANNEL_BUILD)/5_2_route.odb $(BACKEND_COMMON) $(BACKEND_DIR
   $(BACKEND_DIR)/clock_skew.tcl $(CHANNEL_SDC)
 
 $(CHANNEL_BUILD)/stamps/eco: $(CHANNEL_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(CHANNEL_ECO_IN),eco skew band $(CHANNEL_CLOCK_SKEW_BAND_PS) guard $(CHANNEL_CLOCK_SLEW_GUARD_PS))
+	$(call stamp,$(CHANNEL_ECO_IN),eco skew band $(CHANNEL_CLOCK_SKEW_BAND_PS) guard $(CHANNEL_CLOCK_SLEW_GUARD_PS) hold $(ECO_HOLD_SWAP_MARGIN_PS))
 
 $(CHANNEL_BUILD)/5_3_eco.odb: $(CHANNEL_BUILD)/stamps/eco
 	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),5_3_extract,$(BACKEND_DIR)/eco_extract.tcl,$(CHANNEL_BACKEND_ENV))
 	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),5_3_eco,$(BACKEND_DIR)/eco.tcl,$(CHANNEL_BACKEND_ENV))
 
 # Partition: hold buffers after the ECO, with the touched nets routed again
-CHANNEL_HOLD_IN := $(CHANNEL_BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco_hold.tcl $(CHANNEL_SDC)
+CHANNEL_HOLD_IN := $(CHANNEL_BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco_hold.tcl \
+  $(BACKEND_DIR)/eco_hold_route.tcl $(CHANNEL_SDC)
 
 $(CHANNEL_BUILD)/stamps/eco_hold: $(CHANNEL_BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$(CHANNEL_HOLD_IN),eco_hold buffers=$(CHANNEL_ECO_HOLD_BUFFERS) margin=$(CHANNEL_ECO_BUFFER_MARGIN_PS))
 
 $(CHANNEL_BUILD)/5_4_hold.odb: $(CHANNEL_BUILD)/stamps/eco_hold
 	$(call backend_session,$(CHANNEL),$(CHANNEL_BUILD),5_4_hold,$(BACKEND_DIR)/eco_hold.tcl,$(CHANNEL_BACKEND_ENV))
+	$(call hold_route,$(CHANNEL),$(CHANNEL_BUILD),$(CHANNEL_BACKEND_ENV))
 
 # Partition: fill, netlist, DEF, parasitics and GDS
 CHANNEL_FINAL_IN := $(CHANNEL_BUILD)/5_4_hold.odb $(BACKEND_COMMON) $(BACKEND_DIR)/final.tcl \
@@ -210,10 +249,10 @@ TOP_GLOBAL_ROUTE_IN := $(TOP_BUILD)/4_cts.odb $(BACKEND_COMMON) $(BACKEND_DIR)/r
   $(CHANNEL_VIEW_LIBS)
 
 $(TOP_BUILD)/stamps/global_route: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(TOP_GLOBAL_ROUTE_IN),global_route hold $(TOP_HOLD_MARGIN_PS))
+	$(call stamp,$(TOP_GLOBAL_ROUTE_IN),global_route hold $(TOP_ROUTE_HOLD_MARGIN_PS))
 
 $(TOP_BUILD)/5_1_global.odb: $(TOP_BUILD)/stamps/global_route
-	$(call backend_session,$(TOP),$(TOP_BUILD),5_1_global,$(BACKEND_DIR)/route_global.tcl,$(TOP_BACKEND_ENV))
+	$(call backend_session,$(TOP),$(TOP_BUILD),5_1_global,$(BACKEND_DIR)/route_global.tcl,$(TOP_BACKEND_ENV) HOLD_MARGIN_PS=$(TOP_ROUTE_HOLD_MARGIN_PS))
 
 TOP_ROUTE_IN := $(TOP_BUILD)/5_1_global.odb $(BACKEND_COMMON) $(BACKEND_DIR)/route_detail.tcl
 
@@ -228,20 +267,22 @@ TOP_ECO_IN := $(TOP_BUILD)/5_2_route.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco_ex
   $(CHANNEL_VIEW_LIBS)
 
 $(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(TOP_ECO_IN),eco)
+	$(call stamp,$(TOP_ECO_IN),eco hold $(ECO_HOLD_SWAP_MARGIN_PS))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco
 	$(call backend_session,$(TOP),$(TOP_BUILD),5_3_extract,$(BACKEND_DIR)/eco_extract.tcl,$(TOP_BACKEND_ENV))
 	$(call backend_session,$(TOP),$(TOP_BUILD),5_3_eco,$(BACKEND_DIR)/eco.tcl,$(TOP_BACKEND_ENV))
 
 # Top: hold buffers after the ECO, with the touched nets routed again
-TOP_HOLD_IN := $(TOP_BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco_hold.tcl $(TOP_SDC_FILES)
+TOP_HOLD_IN := $(TOP_BUILD)/5_3_eco.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco_hold.tcl \
+  $(BACKEND_DIR)/eco_hold_route.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/stamps/eco_hold: $(TOP_BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$(TOP_HOLD_IN),eco_hold margin=$(TOP_ECO_BUFFER_MARGIN_PS))
 
 $(TOP_BUILD)/5_4_hold.odb: $(TOP_BUILD)/stamps/eco_hold
 	$(call backend_session,$(TOP),$(TOP_BUILD),5_4_hold,$(BACKEND_DIR)/eco_hold.tcl,$(TOP_BACKEND_ENV))
+	$(call hold_route,$(TOP),$(TOP_BUILD),$(TOP_BACKEND_ENV))
 
 # Top: fill, netlist, DEF, parasitics, and the GDS with the partition merged
 TOP_FINAL_IN := $(TOP_BUILD)/5_4_hold.odb $(BACKEND_COMMON) $(BACKEND_DIR)/final.tcl \

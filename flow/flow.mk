@@ -46,7 +46,7 @@ endef
 define channel_stage
 	@mkdir -p $(CHANNEL_BUILD)/logs $(CHANNEL_BUILD)/reports
 	@echo "[$(CHANNEL)] $(1)"
-	@$(CHANNEL_ENV) $(3) $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+	@$(CHANNEL_ENV) $(3) $(FLOW_OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
 	  $(2) > $(CHANNEL_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -n 30 $(CHANNEL_BUILD)/logs/$(1).log; echo "[$(CHANNEL)] $(1) failed"; exit 1; }
 	@$(PYTHON) $(FLOW_SCRIPTS)/log_check.py $(CHANNEL_BUILD)/logs/$(1).log

@@ -51,7 +51,7 @@ endif
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	@echo "[$(TOP)] $(1)"
-	@$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_THREADS) \
+	@$(TOP_ENV) $(FLOW_OPENROAD) -no_init -no_splash -exit -threads $(TOP_THREADS) \
 	  $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/logs/$(1).log; echo "[$(TOP)] $(1) failed"; exit 1; }
 	@! grep -m 5 -E '^\[ERROR|^Error:' $(TOP_BUILD)/logs/$(1).log || { echo "[$(TOP)] $(1) failed"; exit 1; }

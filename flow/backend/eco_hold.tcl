@@ -55,12 +55,17 @@ if {[info exists ::env(ECO_HOLD_BUFFERS)] && !$::env(ECO_HOLD_BUFFERS) && [lleng
   set plan {}
 }
 
+file delete -force $build_dir/5_4_hold.odb $build_dir/5_4_buffered.odb $report_dir/5_4_buffers.txt $report_dir/5_4_stuck_nets.txt
 if {[llength $plan] == 0} {
   write_stage 5_4_hold.odb
   exit
 }
 
 # Buffers, placed beside the endpoint
+# Each buffer keeps two free sites on either side. A buffer that abuts a
+# routed cell can cover the only access point of that cell's pin, and the
+# router then stops on a pin whose net it was not asked to route (DRT-1231,
+# runs r4 and r5a).
 global_route -start_incremental
 set placed {}
 foreach inst [$block getInsts] {
@@ -89,6 +94,11 @@ foreach entry $plan {
     lappend buffers [[[$end_iterm getNet] getFirstOutput] getInst]
   }
 }
+set buffer_names {}
+foreach buffer $buffers {
+  lappend buffer_names [$buffer getName]
+}
+set_placement_padding -instances [get_cells $buffer_names] -left 2 -right 2
 detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED
@@ -97,11 +107,9 @@ check_placement -verbose
 global_connect
 
 # Nets to route again
-# The touched nets, and every net on a cell beside a new buffer: a new cell
-# can take the access points of its neighbours' pins, and the router then
-# stops on a net that it did not reroute (DRT-1231, run r4). Neighbours are
-# the cells within 1 um in the buffer's row and the two rows it abuts.
-set reach [ord::microns_to_dbu 1.0]
+# The touched nets, and every net on a cell beside a new buffer, within 1 um
+# of its padded box in its row and the two rows it abuts.
+set reach [ord::microns_to_dbu 1.2]
 set reroute [lsort -unique $touched]
 foreach buffer $buffers {
   set box [$buffer getBBox]
@@ -123,59 +131,26 @@ foreach buffer $buffers {
   }
 }
 set reroute [lsort -unique $reroute]
-
-proc destroy_wires {names} {
-  set block [ord::get_db_block]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      fail "no net $name after the hold buffers"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    fail "no net $name after the hold buffers"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-destroy_wires $reroute
 puts "eco: [llength $reroute] nets routed again, [llength [lsort -unique $touched]] of them touched by the buffers"
 global_route -end_incremental
 
-# Detailed route, again on a pin without access point
-# A stop on DRT-1231 names the pin. Its net loses its wires as well, and the
-# router starts again, at most four times. Its log goes to a file of its
-# own, where a recovered stop does not read as the stage's error.
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $report_dir/5_4_route_$attempt.log
-  # tee splits its command into words without substitution, so it gets a list
-  set status [catch {tee -file $route_log -quiet [list detailed_route -output_drc $report_dir/5_4_route_drc.rpt \
-                       -verbose 1]} message]
-  set text [read_file $route_log]
-  set stuck [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
-  regsub -all -line {^\[ERROR } $text {[router stop } text
-  puts $text
-  if {!$status} {
-    break
-  }
-  if {$message ne "DRT-1231" || [llength $stuck] == 0 || $attempt == 4} {
-    fail "detailed route of the hold buffers stopped: $message"
-  }
-  set names {}
-  foreach {line pin} $stuck {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      fail "no instance for the pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    lappend names [$net getName]
-  }
-  puts "eco: route attempt $attempt stopped on [llength $names] pins without access point, their nets lose their wires too"
-  destroy_wires [lsort -unique $names]
+# The detailed route runs in sessions of its own (eco_hold_route.tcl), since a
+# router that stopped once keeps its state: in the same session, the second
+# attempt after a stop on DRT-1231 ended with 317 violations.
+set fh [open $report_dir/5_4_buffers.txt w]
+puts $fh "buffers $added endpoints [llength $plan] rerouted [llength $reroute]"
+foreach name $buffer_names {
+  puts $fh $name
 }
-set drc_count [llength [regexp -all -inline -line {^violation type} [read_file $report_dir/5_4_route_drc.rpt]]]
-puts "eco: $added hold buffers at [llength $plan] endpoints, $drc_count router violations after the reroute"
-if {$drc_count > 0} {
-  fail "$drc_count router violations after the hold buffers"
-}
-write_stage 5_4_hold.odb
+close $fh
+write_stage 5_4_buffered.odb
