@@ -373,6 +373,13 @@ clock-breakdown:
 	  slow=$(BREAKDOWN_DIR)/slow.tsv fast=$(BREAKDOWN_DIR)/fast.tsv > $(BREAKDOWN_DIR)/table.rst
 	@cat $(BREAKDOWN_DIR)/table.rst
 
+# Checksums of every stage database of both levels, to compare two builds
+CHECKSUM_FROM ?= build
+CHECKSUM_OUT ?= build/stage_checksums.txt
+.PHONY: stage-checksums
+stage-checksums:
+	$(PYTHON) scripts/flow/stage_checksums.py --build $(CHECKSUM_FROM) --out $(CHECKSUM_OUT)
+
 channel-cts: $(CHANNEL_BUILD)/4_cts.odb
 channel-route: $(CHANNEL_BUILD)/5_2_route.odb
 channel-eco: $(CHANNEL_BUILD)/5_3_eco.odb
