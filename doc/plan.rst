@@ -903,6 +903,78 @@ buffers of the release lie on the last leg, which moves only with the
 written line's register. The routed figures of this RTL come with its next
 build.
 
+Repeatable builds
+-----------------
+
+A clean build must give the same layout every time, so that an ECO or a
+hand-off starts from a database that make can rebuild. Two clean builds of
+release 1.2 (commit d152f81) repeated every database through placement, but
+their tree-stage and global-route databases differed although their figures
+were equal, and from detailed routing on every figure moved. The partition's
+first routing iteration ended with 1,606 and 1,640 violations, its sign-off
+setup at SS with +11.3 and +9.6 ps, and the top's hold at FF before its
+post-route hold stage came to +9.3 ps in release 1.2 and -2.0 ps in the
+second build.
+
+Several of the tools' containers are ordered by memory address, so a session
+that is given other addresses visits the same nets and cells in another order
+and can write another database from the same inputs. Every OpenROAD stage of
+both levels therefore runs under ``setarch --addr-no-randomize``, at the
+thread counts that the makefiles pin (4 before the clock tree, 8 after). With
+that, two clean builds of commit 96ee9a1 gave equal checksums for every stage
+database of both levels, detailed routing included, but for the top's
+global-route database, whose DEF, guides and figures were equal while its file
+was 32 bytes longer in one build (runs/signoff_c3.rst). Their GDS files
+differ only in the times written into them, and their SPEF files only in the
+date line. ``make stage-checksums`` lists a build's checksums, and
+runs/stage_checksums_1.2.1.txt holds those of release 1.2.1.
+
+The post-route hold stage routes its buffers in sessions of its own. In the
+second build of release 1.2, the top's stage put 2 hold buffers in, stopped
+once on DRT-1231 (a pin with no access point), unrouted that pin's net and
+routed again in the same session, which ended with 317 violations. A router
+that has stopped keeps its state, so every attempt now starts in a fresh
+session from the database that the buffer session wrote, with the nets of
+stopped pins and of any violation unrouted as well, up to four attempts. A
+new buffer also keeps two free sites on either side, so that it cannot take
+the last access point of a neighbour's pin. The stage still fails when
+violations remain after the last attempt.
+
+Hold margins of the repairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The margins before detailed routing cover what detailed routing takes from
+hold at FF, since the clock nets get new paths there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - global route, after repair
+     - detailed route
+     - taken by routing
+     - builds
+   * - partition
+     - +15.0 ps
+     - +4.9 ps
+     - 10.1 ps
+     - r8, r9, r10
+   * - top
+     - +25.0 ps
+     - +9.3 ps and -2.0 ps
+     - 15.7 to 27.0 ps
+     - t13 and the second build of release 1.2
+
+The top's global-route repair keeps 40 ps instead of 25, which leaves at
+least 13 ps after the largest loss seen. Buffers after routing mend only
+misses. The partition keeps its 15 ps. Its worst hold endpoint is the write
+enable of a line-buffer macro behind RVT hold buffers, which no Vt swap can
+slow, and a wider margin would add hold buffers on the ring's write path,
+which switches in the flyback, where the idle power had 0.003 mW to spare in
+release 1.2. Flat timing reads hold inside a partition up to 6 ps worse than
+the partition alone, which the partition's +5.4 ps does not cover in every
+case, so the flat timing check on the built levels decides it.
+
 Scan
 ----
 

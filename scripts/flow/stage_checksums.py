@@ -6,16 +6,17 @@ import hashlib
 import sys
 from pathlib import Path
 
-# Stage outputs in flow order
+# Stage outputs in flow order. GDS and SPEF files carry the time they were
+# written, so they are compared by content elsewhere and left out here.
 STAGES = {
     "bcc_channel": ["synth.v", "2_1_floorplan.odb", "2_2_pdn.odb", "2_3_scan.odb", "3_1_global.odb",
                     "3_2_stitch.odb", "3_place.odb", "4_cts.odb", "5_1_global.odb", "5_1_route.guide",
                     "5_2_route.odb", "5_3_named.odb", "5_3_eco.odb", "5_4_hold.odb", "final.odb",
-                    "final.v", "final.def", "final.gds"],
+                    "final.v", "final.def"],
     "bcc_top": ["synth.v", "2_1_floorplan.odb", "2_2_pdn.odb", "2_3_scan.odb", "3_1_global.odb",
                 "3_2_stitch.odb", "3_place.odb", "4_cts.odb", "5_1_global.odb", "5_1_route.guide",
                 "5_2_route.odb", "5_3_named.odb", "5_3_eco.odb", "5_4_hold.odb", "final.odb",
-                "final.v", "final.def", "final.gds"],
+                "final.v", "final.def"],
 }
 
 
