@@ -964,16 +964,32 @@ hold at FF, since the clock nets get new paths there.
      - +9.3 ps and -2.0 ps
      - 15.7 to 27.0 ps
      - t13 and the second build of release 1.2
+   * - top, 40 ps margin
+     - +38.8 ps
+     - +24.3 ps
+     - 14.5 ps
+     - t14, t15
 
 The top's global-route repair keeps 40 ps instead of 25, which leaves at
-least 13 ps after the largest loss seen. Buffers after routing mend only
-misses. The partition keeps its 15 ps. Its worst hold endpoint is the write
-enable of a line-buffer macro behind RVT hold buffers, which no Vt swap can
-slow, and a wider margin would add hold buffers on the ring's write path,
-which switches in the flyback, where the idle power had 0.003 mW to spare in
-release 1.2. Flat timing reads hold inside a partition up to 6 ps worse than
-the partition alone, which the partition's +5.4 ps does not cover in every
-case, so the flat timing check on the built levels decides it.
+least 13 ps after the largest loss seen. In release 1.2.1 it came to +38.8 ps
+at global route and +24.3 ps routed (runs t14 and t15), and buffers after
+routing mend only misses. The cost is hold buffers: the top has 12,673 cells
+against release 1.2's 10,463.
+
+The partition keeps its 15 ps. Its worst hold endpoint is the write enable of
+a line-buffer macro (``u_ring.u_line[6].u_even.u_ram`` from
+``write_even_q``) behind RVT hold buffers that no Vt swap can slow, and a
+wider margin would add hold buffers on the ring's write path, which switches
+in the flyback, where the idle power had 0.003 mW to spare in release 1.2.
+Flat timing can read hold inside a partition a few ps worse than the
+partition alone. In release 1.2.1 it read +5.4 ps at FF, the partition's own
+figure, on the same endpoint in ``u_ch1``. The post-route Vt swaps for hold work within
+18 ps of a miss instead of 12. They slowed 202 data cells instead of 26 and
+cost no power, but they could not move that endpoint.
+
+Since the build repeats, two builds of one commit no longer spread, and these
+margins cover what detailed routing takes from hold when the inputs of a stage
+change.
 
 Scan
 ----
