@@ -651,3 +651,33 @@ came out the same as r7's); ``bcc_channel_layout.png`` (run r8) and
      - partition SIGNOFF PASS; top SIGNOFF PASS
      - release 1.2
      - signoff_c2.rst
+   * - r9, s19 (r10, s21 equal)
+     - bcc_channel (clean builds B and C of 96ee9a1, address randomization off)
+     - routed, ECO, GDS and views; SIGNOFF PASS in both builds
+     - +6.0
+     - 0
+     - +5.4 at FF
+     - 0
+     - 0 router violations; every stage database equal in B and C
+     - 6,798.5 at sign-off; skew 48.2 ps, insertion 283.1 ps; flyback 14.96%, blank 9.9%
+     - signoff_c3.rst
+   * - t14, s20 (t15, s22 equal)
+     - bcc_top (clean builds B and C of 96ee9a1, r9's and r10's views, 40 ps hold margin at global route)
+     - routed, ECO, GDS and flat GDS; SIGNOFF PASS in both builds
+     - +29.1 (flat +20.2)
+     - 0
+     - +24.3 at FF (flat +5.4)
+     - 0
+     - 0 router violations; every stage database equal but 5_1_global.odb
+     - 1,635.7 at sign-off, 12,673 cells; clk insertion 677.7 ps, skew 57.1 ps
+     - signoff_c3.rst
+   * - h1, h2
+     - both levels, hold stage on copies of r9's and t14's 5_3_eco.odb with the buffer margin at 12 and 30 ps
+     - hold buffers routed (20 and 12)
+     -
+     -
+     - not timed after the route
+     -
+     - 0 router violations; the top's first attempt stopped on DRT-1231 and the second in a fresh session routed clean
+     -
+     - signoff_c3.rst
