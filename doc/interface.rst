@@ -367,6 +367,35 @@ line and ``drv_sof`` with the first sample of line 0 of a frame. With ACTIVE
 = 0 a line gives no sample and no mark. There is no back-pressure. The
 position-to-pin latency is 18 cycles on every lane.
 
+Channel blank
+-------------
+
+Release 1.3 adds CH_CTRL.BLANK, which turns one laser's samples to 0 while
+the sweep and the other lasers run, so that firmware can take the photodiode
+grid scans of one laser at a time. BLANK acts on whole lines. A line is
+blanked when its line token finds BLANK set (see Access rules for when a
+write is in time). Every sample of a blanked line is 0 on the partition's
+lane. ``drv_valid``, ``drv_sol``, ``drv_sof`` and their timing, the other
+lanes, underrun detection and CH_STATUS stay as they would be with BLANK
+clear, so the four lanes stay aligned and an underrun in a blanked line
+still sets CH_STATUS.UNDERRUN.
+
+No line is ever partly blanked, whatever its ACTIVE and line period. For
+example, with ACTIVE = 1 at the shortest period of 69 cycles and BLANK
+written between every two tokens, the lines go dark and lit in turn, each by
+the value that its own token found. A line with ACTIVE = 0 takes BLANK at its
+token too, but it has no sample to blank, and the next line takes the value
+that its own token finds.
+
+A BLANK write is a CH_CTRL write, so like a Y_SHIFT write it clears the built
+flag of the warp row built ahead. A write made after a line's first position,
+when the next line's row is built or being built, therefore makes the next
+line build its row again in its lead-in, the 64 cycles after its token (see
+*Catshark-BCC design plan*, section Warp row). Its samples are the same, but
+the build draws an estimated 0.2 mW in that flyback. Note that a blanked line
+is swept and read as usual, so it is not idle in the sense of the idle power
+target, and the workload on which that target is measured writes no CH_CTRL.
+
 Registers
 ---------
 
@@ -452,7 +481,9 @@ coefficients are not reset):
      - CH_CTRL
      - RW
      - 0
-     - bits 2..0 Y_SHIFT, map row pitch 2**Y_SHIFT lines
+     - bits 2..0 Y_SHIFT, map row pitch 2**Y_SHIFT lines. Bit 4 BLANK
+       (added in release 1.3), 1 gives 0 on every sample of the lines whose
+       token finds it set (see Channel blank).
    * - 0x004
      - CH_SRC_LINES
      - RW
@@ -516,6 +547,13 @@ Access rules
      - a CH_CTRL write acknowledged before a line token enters the
        partition is used by that line's row. CH_SRC_LINES takes effect at
        once.
+   * - CH_CTRL.BLANK write (added in release 1.3)
+     - as for the row, a write acknowledged before a line token enters the
+       partition is used by that line. A write whose later handshake (AW or
+       W) is at edge E0 of a line (see Sweep position generator) or later is
+       used from the next line on. With no other AXI access in progress, a
+       write whose later handshake is at edge E0 - 1 or earlier is used by
+       that line. The line in progress keeps its value.
 
 An AXI partition access takes about 10 ``clk`` cycles, or up to 60 if it
 meets a warp row build.
@@ -640,3 +678,6 @@ A position in the partition's input port in cycle c gives its sample on
 partition's input port directly, and the top adds two registers behind (a
 spine station and the north output register), which makes the 18 cycles.
 ``cfg_req`` is never raised again before ``cfg_ack`` of the previous request.
+A BLANK write whose ``cfg_req`` comes one or more cycles before a line token's
+``pos_line`` is used by that line, and one whose ``cfg_req`` comes in the cycle
+of ``pos_line`` or later is used from the next line on (added in release 1.3).
