@@ -119,6 +119,7 @@ fixed since:
 | `make channel-views` | the partition from RTL to GDS, its post-route ECO and its timing views | about 2 hours |
 | `make top-final flat-gds power-sources` | the top on the partition's views to GDS, the flat GDS with four partitions, and sign-off's power sources | about 30 minutes |
 | `make -j3 signoff SIGNOFF_JOBS=4` | both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | 4 h 15 min for r8 to s16 in two calls (2 h 3 min to s14, 2 h 12 min for s15, s16 and the checks), beside other runs |
+| `make eco-src` | release 1.3's sources under build/eco/src: the released files with the patches of eco/ applied, remade when one of them changes | under a second |
 | `make handoff CHANNEL_RUN=r8 TOP_RUN=t13` | the hand-off views of both levels under build/handoff with a manifest | about 12 minutes |
 | `make flat-timing-excerpts CHANNEL_RUN=r8 TOP_RUN=t13` | runs/flat_timing.rst | about 30 minutes |
 | `make clock-breakdown BREAKDOWN_RUN=r8` | the partition's clock arrival by branch kind | about 5 minutes |
