@@ -32,18 +32,17 @@
    "model": "model/bcc_model.py",
 --- a/tb/bcc_tb.sv
 +++ b/tb/bcc_tb.sv
-@@ -150,9 +150,57 @@
+@@ -150,9 +150,56 @@
      sync_error_expected = 0;
    endfunction
  
-+  // CH_CTRL.BLANK writes of each lane, in the order of their later handshake, with the edge of the
-+  // B response and whether the write was the only access in flight
++  // CH_CTRL.BLANK writes of each lane in the order of their later handshake, each with the edge of its
++  // B response and whether it was the only access in flight
 +  longint blank_hs [4][$];
 +  longint blank_b [4][$];
 +  bit     blank_value [4][$];
 +  bit     blank_alone [4][$];
 +  longint blank_judged_e0;
-+  longint last_write_hs;
 +  longint blank_samples;
 +  longint lit_samples;
 +
@@ -90,7 +89,7 @@
    endfunction
  
    // Feed state per lane
-@@ -208,6 +256,9 @@
+@@ -208,6 +255,9 @@
    longint rec_row_dy [RECS][4][16];
    bit     rec_row_ok [RECS][4][16];
    longint rec_first [RECS][4];
@@ -100,16 +99,22 @@
    int     rec_count;
    int     out_rec;
  
-@@ -241,6 +292,8 @@
-   longint r_count;
-   longint writes_issued;
-   longint reads_issued;
-+  int     access_open;
-+  longint access_count;
-   bit     b_hold;
-   logic [1:0] b_hold_resp;
+@@ -246,6 +296,14 @@
    bit     r_hold;
-@@ -306,6 +359,9 @@
+   logic [31:0] r_hold_data;
+   logic [1:0]  r_hold_resp;
++  bit     write_open;
++  bit     write_alone;
++  logic [15:0] write_addr;
++  logic [31:0] write_data;
++  logic [3:0]  write_strb;
++  longint aw_edge;
++  longint w_edge;
++  longint last_ctrl_hs;
+ 
+   // Frame end tokens are judged once their release has passed. A lane whose writer
+   // has reached its bound source frame moves to the next one, otherwise it keeps
+@@ -306,6 +364,9 @@
      for (int lane = 0; lane < 4; lane++) begin
        rec_bind[r][lane] = -2;
        rec_first[r][lane] = -1;
@@ -119,7 +124,7 @@
        yshift = ch_yshift[lane];
        cy = cell_y(gen_y, yshift);
        fy = gen_y - (longint'(cy) <<< (6 + yshift));
-@@ -496,6 +552,7 @@
+@@ -496,6 +557,7 @@
      bit expect_valid;
      longint value;
      int kind;
@@ -127,7 +132,7 @@
      logic [15:0] seen;
      t = e - 1;
      while (out_rec < rec_count) begin
-@@ -562,16 +619,29 @@
+@@ -562,16 +624,29 @@
          mismatch($sformatf("lane %0d drv_sof %b at position %0d of line %0d", lane, drv_sof[lane], i, rec_index[r]));
        end
        expected_sample(r, lane, i, value, kind);
@@ -160,72 +165,47 @@
        end
      end
    endfunction
-@@ -752,6 +822,8 @@
-     w_hs = -1;
-     resp = RESP_ABORT;
-     writes_issued++;
-+    access_open++;
-+    access_count++;
-     axi_edge();
-     fork
-       begin
-@@ -812,6 +884,7 @@
-       end
-       s_axi_bready <= 1'b0;
+@@ -594,6 +669,7 @@
+       r_count = 0;
+       b_hold = 0;
+       r_hold = 0;
++      write_open = 0;
      end
-+    access_open--;
-   endtask
- 
-   task automatic axi_read(input logic [15:0] addr, output int resp, output logic [31:0] data, output longint ar_at);
-@@ -821,6 +894,8 @@
-     resp = RESP_ABORT;
-     data = 0;
-     reads_issued++;
-+    access_open++;
-+    access_count++;
-     axi_edge();
-     if (axi_mid) @(clk_tick);
-     s_axi_araddr <= addr;
-@@ -856,6 +931,7 @@
-       end
-       s_axi_rready <= 1'b0;
+     if (axi_reset && axi_edges >= axi_reset_start + 3) begin
+       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+@@ -611,6 +687,31 @@
      end
-+    access_open--;
-   endtask
- 
-   // Register model update for a write that the design took
-@@ -943,14 +1019,29 @@
-     longint aw_at;
-     longint w_at;
-     longint started;
-+    longint accesses_before;
-+    bit alone;
-+    int lane;
-     started = cyc;
-     if (addr >= 16'h4400 && addr < 16'h8000 && (addr & 'hC00) == 'h400 && ((addr & 'h3FC) >> 6) < guarded_rows) begin
-       map_write_open = 1;
-     end
-+    alone = access_open == 0;
-+    accesses_before = access_count;
-     axi_write(addr, data, strb, resp, aw_at, w_at);
-+    alone = alone && access_count == accesses_before + 1;
-+    last_write_hs = aw_at > w_at ? aw_at : w_at;
-     map_write_open = 0;
-     if (resp != 0) mismatch($sformatf("write of 0x%04h answered %0d", addr, resp));
--    else model_write(addr, data, strb, started);
-+    else begin
-+      model_write(addr, data, strb, started);
+     if (s_axi_bvalid && b_count >= min2(aw_count, w_count)) mismatch("bvalid with no write outstanding");
+     if (s_axi_rvalid && r_count >= ar_count) mismatch("rvalid with no read outstanding");
 +
-+      // BLANK is bit 4 of CH_CTRL, in byte 0
-+      if (addr >= 16'h4000 && addr < 16'h8000 && (addr & 'hFFC) == 'h000) begin
-+        lane = (addr - 16'h4000) >> 12;
-+        blank_push(lane, last_write_hs, snap_cyc, strb[0] ? data[4] : blank_latest(lane), alone);
-+      end
++    // CH_CTRL writes for the BLANK model, which is kept here rather than in reg_write: Verilator copies a
++    // task into each of its calls, and the bench calls reg_write in over a hundred places.
++    if ((s_axi_awvalid || s_axi_wvalid) && !write_open) begin
++      write_open = 1;
++      write_alone = 1;
 +    end
-   endtask
- 
-   task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
-@@ -2039,6 +2130,254 @@
++    if (write_open && (s_axi_arvalid || ar_count > r_count)) write_alone = 0;
++    if (s_axi_awvalid && s_axi_awready) begin
++      write_addr = s_axi_awaddr;
++      aw_edge = e;
++    end
++    if (s_axi_wvalid && s_axi_wready) begin
++      write_data = s_axi_wdata;
++      write_strb = s_axi_wstrb;
++      w_edge = e;
++    end
++    if (s_axi_bvalid && s_axi_bready) begin
++      if (s_axi_bresp == 0 && write_addr >= 16'h4000 && write_addr < 16'h8000 && (write_addr & 'hFFC) == 'h000) begin
++        last_ctrl_hs = aw_edge > w_edge ? aw_edge : w_edge;
++        blank_push((write_addr - 16'h4000) >> 12, last_ctrl_hs, e,
++                   write_strb[0] ? write_data[4] : blank_latest((write_addr - 16'h4000) >> 12), write_alone);
++      end
++      write_open = 0;
++    end
+     if (s_axi_awvalid && s_axi_awready) aw_count++;
+     if (s_axi_wvalid && s_axi_wready) w_count++;
+     if (s_axi_arvalid && s_axi_arready) ar_count++;
+@@ -2039,6 +2140,274 @@
    endtask
  
  
@@ -246,31 +226,30 @@
 +  int plan_period [$];
 +  int plan_mask [$];
 +
-+  task automatic blank_mask_write(int mask, bit read_back, output longint first_hs, output longint last_hs);
-+    first_hs = -1;
-+    last_hs = -1;
-+    for (int lane = 0; lane < 4; lane++) begin
-+      if (blank_latest(lane) != mask[lane]) begin
-+        reg_write(ch_addr(lane, 'h000), ctrl_value(lane, mask[lane]));
-+        if (first_hs < 0) first_hs = last_write_hs;
-+        last_hs = last_write_hs;
-+        if (read_back) reg_expect(ch_addr(lane, 'h000), ctrl_value(lane, mask[lane]), "CH_CTRL between lines");
-+      end
-+    end
++  task automatic plan_line(int active, int mask, int period = 0);
++    plan_active.push_back(active);
++    plan_period.push_back(period > 0 ? period : 68 + active);
++    plan_mask.push_back(mask);
 +  endtask
 +
-+  task automatic blank_lines(bit with_vsync, int write_at, bit read_back = 0);
++  // Lines of one ACTIVE at the shortest period, BLANK of one lane following a pattern
++  task automatic plan_toggles(int active, int lane, int others, int pattern, int count);
++    for (int k = 0; k < count; k++) plan_line(active, (others & ~(1 << lane)) | (((pattern >> k) & 1) << lane));
++  endtask
++
++  task automatic blank_lines(bit with_vsync, int write_at, bit read_back);
 +    int first;
 +    int count;
++    longint e0;
 +    longint first_hs;
 +    longint last_hs;
++    event go;
 +    count = plan_active.size();
-+    if (g_active != plan_active[0]) reg_write(16'h018, plan_active[0]);
-+    blank_mask_write(plan_mask[0], read_back, first_hs, last_hs);
-+    wait_cycles(16);
 +    first = rec_count;
 +    fork
 +      begin
++        @(go);
++        wait_cycles(16);
 +        if (with_vsync) begin
 +          fork
 +            vsync_pulse(6);
@@ -284,19 +263,30 @@
 +          wait_cycles(plan_period[k]);
 +        end
 +      end
-+      for (int k = 0; k + 1 < count; k++) begin
-+        longint e0;
-+        while (rec_count <= first + k) @(clk_tick);
-+        e0 = rec_e0[(first + k) % RECS];
-+        if (plan_active[k + 1] != g_active) begin
++
++      // Line 0's settings go before its edge, the others after the edge of the line before
++      for (int k = 0; k < count; k++) begin
++        e0 = -1;
++        if (k > 0) begin
++          while (rec_count < first + k) @(clk_tick);
++          e0 = rec_e0[(first + k - 1) % RECS];
 +          wait_edge(e0 + 12);
-+          reg_write(16'h018, plan_active[k + 1]);
 +        end
-+        wait_edge(e0 + write_at);
-+        blank_mask_write(plan_mask[k + 1], read_back, first_hs, last_hs);
-+        if (first_hs >= 0 && (first_hs < e0 || last_hs >= e0 + plan_period[k])) begin
++        if (plan_active[k] != g_active) reg_write(16'h018, plan_active[k]);
++        if (k > 0) wait_edge(e0 + write_at);
++        first_hs = -1;
++        for (int lane = 0; lane < 4; lane++) begin
++          if (blank_latest(lane) != plan_mask[k][lane]) begin
++            reg_write(ch_addr(lane, 'h000), ctrl_value(lane, plan_mask[k][lane]));
++            if (first_hs < 0) first_hs = last_ctrl_hs;
++            last_hs = last_ctrl_hs;
++            if (read_back) reg_expect(ch_addr(lane, 'h000), ctrl_value(lane, plan_mask[k][lane]), "CH_CTRL between lines");
++          end
++        end
++        if (k == 0) ->go;
++        else if (first_hs >= 0 && (first_hs < e0 || last_hs >= e0 + plan_period[k - 1])) begin
 +          bench_error($sformatf("BLANK writes for the line after E0 %0d handshaken at %0d to %0d, outside the %0d cycles between the edges",
-+                                e0, first_hs, last_hs, plan_period[k]));
++                                e0, first_hs, last_hs, plan_period[k - 1]));
 +        end
 +      end
 +    join
@@ -305,17 +295,6 @@
 +    plan_active.delete();
 +    plan_period.delete();
 +    plan_mask.delete();
-+  endtask
-+
-+  task automatic plan_line(int active, int mask, int period = 0);
-+    plan_active.push_back(active);
-+    plan_period.push_back(period > 0 ? period : 68 + active);
-+    plan_mask.push_back(mask);
-+  endtask
-+
-+  // Lines of one ACTIVE at the shortest period, BLANK of one lane following a pattern
-+  task automatic plan_toggles(int active, int lane, int others, int pattern, int count);
-+    for (int k = 0; k < count; k++) plan_line(active, (others & ~(1 << lane)) | (((pattern >> k) & 1) << lane));
 +  endtask
 +
 +  // CH_CTRL writes whose later handshake falls from 10 cycles before a line's edge E0 to 8 after it,
@@ -359,7 +338,7 @@
 +        end
 +      join
 +      if (rec_e0[(rec_count - 1) % RECS] != e0) bench_error($sformatf("line edge at %0d, %0d planned", rec_e0[(rec_count - 1) % RECS], e0));
-+      offset = last_write_hs - e0;
++      offset = last_ctrl_hs - e0;
 +      if (offset >= RACE_FIRST - 4 && offset <= RACE_LAST + 4) seen_offset[offset] = 1;
 +      if (offset < 0) own++;
 +      else later++;
@@ -381,96 +360,117 @@
 +    wait_cycles(150);
 +  endtask
 +
++  // Each step plans its lines and runs blank_lines once, so that its writes are built into the bench once
 +  task automatic test_blank();
 +    int masks [8];
 +    int actives [9];
++    logic [31:0] ctrl_data [5];
++    logic [3:0]  ctrl_strb [5];
++    logic [31:0] ctrl_read [5];
++    bit with_vsync;
++    int write_at;
++    bit read_back;
++    bit reset_in_line;
 +    masks = '{0, 2, 0, 15, 10, 5, 8, 0};
 +    actives = '{8, 0, 8, 0, 0, 8, 0, 8, 8};
++    ctrl_data = '{32'hFFFF_FFFF, 32'hFFFF_FFEF, 32'h0000_0010, 32'h0000_0010, 32'h0000_0000};
++    ctrl_strb = '{4'hF, 4'b0001, 4'b1110, 4'hF, 4'hF};
++    ctrl_read = '{32'h17, 32'h07, 32'h07, 32'h10, 32'h00};
 +    image_e = 577;
 +    setup_frame(3 * 64, 0, 1024, 0, 64 + 9, 160, 8, 0, 1, 5, 0);
 +
 +    // Read-back: BLANK is bit 4 beside Y_SHIFT, and the other bits read 0
-+    for (int lane = 0; lane < 4; lane++) begin
-+      reg_write(ch_addr(lane, 'h000), 32'hFFFF_FFFF);
-+      reg_expect(ch_addr(lane, 'h000), 32'h17, "CH_CTRL after all ones");
-+      reg_write(ch_addr(lane, 'h000), 32'hFFFF_FFEF, 4'b0001);
-+      reg_expect(ch_addr(lane, 'h000), 32'h07, "CH_CTRL after BLANK cleared by a byte write");
-+      reg_write(ch_addr(lane, 'h000), 32'h0000_0010, 4'b1110);
-+      reg_expect(ch_addr(lane, 'h000), 32'h07, "CH_CTRL after a write without byte 0");
-+      reg_write(ch_addr(lane, 'h000), 32'h0000_0010 + lane);
-+      reg_expect(ch_addr(lane, 'h000), 32'h10 + lane, "CH_CTRL with BLANK and Y_SHIFT");
-+      reg_write(ch_addr(lane, 'h000), 0);
-+      reg_expect(ch_addr(lane, 'h000), 0, "CH_CTRL cleared");
++    for (int k = 0; k < 20; k++) begin
++      reg_write(ch_addr(k / 5, 'h000), ctrl_data[k % 5] + (k % 5 == 3 ? k / 5 : 0), ctrl_strb[k % 5]);
++      reg_expect(ch_addr(k / 5, 'h000), ctrl_read[k % 5] + (k % 5 == 3 ? k / 5 : 0), "CH_CTRL read back");
 +    end
 +    wait_fill(8);
 +
-+    // Set and cleared between long lines, on one lane and on all four, written during the line before
-+    foreach (masks[k]) plan_line(160, masks[k], 300);
-+    blank_lines(1, 20, 1);
++    for (int step = 0; step < 9; step++) begin
++      with_vsync = 0;
++      write_at = 52;
++      read_back = 0;
++      reset_in_line = 0;
++      case (step)
 +
-+    // Shortest periods with BLANK toggled between every two tokens: ACTIVE = 1 and 8, lines with
-+    // ACTIVE = 0 among them, and ACTIVE = 24, whose last samples leave after the next token
-+    plan_toggles(1, 1, 8, 'b0101_1011_0101, 12);
-+    blank_lines(0, 52);
-+    plan_toggles(8, 2, 1, 'b1010_0110_1101, 12);
-+    blank_lines(0, 52);
-+    foreach (actives[k]) plan_line(actives[k], k % 2 ? 4'b1001 : 4'b0001);
-+    blank_lines(0, 52);
-+    plan_toggles(24, 0, 4, 'b0110_1001_1010, 12);
-+    blank_lines(0, 52);
++        // Set and cleared between long lines, on one lane and on all four, written during the line before
++        0: begin
++          foreach (masks[k]) plan_line(160, masks[k], 300);
++          with_vsync = 1;
++          write_at = 20;
++          read_back = 1;
++        end
 +
-+    // Writes against the line's edge
-+    blank_race(24);
-+    expect_no_underrun("blank");
-+    check_channel_status("blank");
++        // Shortest periods with BLANK toggled between every two tokens: ACTIVE = 1 and 8, lines with
++        // ACTIVE = 0 among them, and ACTIVE = 24, whose last samples leave after the next token
++        1: plan_toggles(1, 1, 8, 'b0101_1011_0101, 12);
++        2: plan_toggles(8, 2, 1, 'b1010_0110_1101, 12);
++        3: foreach (actives[k]) plan_line(actives[k], k % 2 ? 4'b1001 : 4'b0001);
++        4: plan_toggles(24, 0, 4, 'b0110_1001_1010, 12);
 +
-+    // An underrun in blanked lines: samples 0, UNDERRUN set, timing unchanged. Lane 2's feed stops at the
-+    // first beat of the source frame that the frame end token starts.
-+    for (int lane = 0; lane < 4; lane++) reg_write(ch_addr(lane, 'h000), ctrl_value(lane, lane == 2));
-+    feed_on[2] = 0;
-+    set_enable(0);
-+    set_enable(1);
-+    wait_fill(8);
-+    for (int k = 0; k < 4; k++) plan_line(40, 4, 150);
-+    blank_lines(1, 20);
-+    if (!underrun_seen[2]) bench_error("stopped feed gave no underrun");
-+    for (int lane = 0; lane < 4; lane++) begin
-+      if (lane != 2 && (underrun_seen[lane] || underrun_maybe[lane])) bench_error("underrun on a running lane");
++        // Writes against the line's edge, then an underrun in blanked lines: samples 0, UNDERRUN set,
++        // timing unchanged. Lane 2's feed stops at the first beat of the source frame that the frame end
++        // token starts.
++        5: begin
++          blank_race(24);
++          expect_no_underrun("blank");
++          check_channel_status("blank");
++          feed_on[2] = 0;
++          for (int k = 0; k < 2; k++) set_enable(k);
++          wait_fill(8);
++          for (int k = 0; k < 4; k++) plan_line(40, k < 3 ? 4 : 6, 150);
++          with_vsync = 1;
++          write_at = 20;
++        end
++
++        // axi_aresetn alone keeps CH_CTRL, here BLANK of lanes 1 and 2
++        6: begin
++          if (!underrun_seen[2]) bench_error("stopped feed gave no underrun");
++          for (int lane = 0; lane < 4; lane++) begin
++            if (lane != 2 && (underrun_seen[lane] || underrun_maybe[lane])) bench_error("underrun on a running lane");
++          end
++          check_channel_status("blank with an underrun");
++          feed_on[2] = 1;
++          reset_pulse(1);
++          wait_cycles(30);
++          for (int lane = 0; lane < 4; lane++) reg_expect(ch_addr(lane, 'h000), ctrl_value(lane, lane == 1 || lane == 2), "CH_CTRL after the AXI reset");
++          reg_write(16'h01C, 3 * 64);
++          reg_write(16'h020, 0);
++          set_enable(1);
++          wait_fill(16);
++          for (int k = 0; k < 3; k++) plan_line(40, 2, 150);
++          with_vsync = 1;
++          write_at = 20;
++        end
++
++        // rst_n alone in the middle of a blanked line clears BLANK
++        7: begin
++          expect_no_underrun("after the AXI reset");
++          plan_line(160, 9, 300);
++          plan_line(160, 9, 300);
++          write_at = 20;
++          reset_in_line = 1;
++        end
++
++        // The stations lose the beats that they held, so the writer may first drop a whole source frame
++        default: begin
++          wait_fill(16);
++          for (int k = 0; k < 3; k++) plan_line(40, 0, 150);
++          with_vsync = 1;
++          write_at = 20;
++        end
++      endcase
++      fork
++        blank_lines(with_vsync, write_at, read_back);
++        if (reset_in_line) begin
++          wait_lines(2);
++          wait_cycles(67 + 60);
++          reset_pulse(0);
++          wait_cycles(8);
++          for (int lane = 0; lane < 4; lane++) reg_expect(ch_addr(lane, 'h000), 0, "CH_CTRL after rst_n");
++        end
++      join
 +    end
-+    check_channel_status("blank with an underrun");
-+    feed_on[2] = 1;
-+
-+    // axi_aresetn alone keeps CH_CTRL
-+    reg_write(ch_addr(1, 'h000), ctrl_value(1, 1));
-+    reg_write(ch_addr(2, 'h000), ctrl_value(2, 0));
-+    reset_pulse(1);
-+    wait_cycles(30);
-+    for (int lane = 0; lane < 4; lane++) reg_expect(ch_addr(lane, 'h000), ctrl_value(lane, lane == 1), "CH_CTRL after the AXI reset");
-+    set_globals(0, 64 + 9, 160, 3 * 64, 0, 1024);
-+    set_enable(1);
-+    wait_fill(16);
-+    for (int k = 0; k < 3; k++) plan_line(40, 2, 150);
-+    blank_lines(1, 20);
-+    expect_no_underrun("after the AXI reset");
-+
-+    // rst_n alone in the middle of a blanked line clears BLANK
-+    plan_line(160, 9, 300);
-+    plan_line(160, 9, 300);
-+    fork
-+      blank_lines(0, 20);
-+      begin
-+        wait_lines(2);
-+        wait_cycles(67 + 60);
-+        reset_pulse(0);
-+        wait_cycles(8);
-+        for (int lane = 0; lane < 4; lane++) reg_expect(ch_addr(lane, 'h000), 0, "CH_CTRL after rst_n");
-+      end
-+    join
-+
-+    // The stations lose the beats that they held, so the writer may first drop a whole source frame
-+    wait_fill(16);
-+    for (int k = 0; k < 3; k++) plan_line(40, 0, 150);
-+    blank_lines(1, 20);
 +    expect_no_underrun("after rst_n");
 +    check_channel_status("blank");
 +    if (blank_samples == 0 || lit_samples == 0) bench_error("no blanked or no lit sample was checked");
@@ -480,7 +480,7 @@
    task automatic test_model_vectors();
      int fd;
      int code;
-@@ -2145,8 +2484,28 @@
+@@ -2145,8 +2514,29 @@
      $finish;
    end
  
@@ -505,23 +505,24 @@
 +
    // Main sequence
    initial begin
++    string tests [$];
 +    string next_test;
      random_state = 32'h2545_f491;
      errors = 0;
      checks_on = 0;
-@@ -2190,6 +2549,11 @@
+@@ -2190,6 +2580,11 @@
      r_count = 0;
      writes_issued = 0;
      reads_issued = 0;
-+    access_open = 0;
-+    access_count = 0;
++    write_open = 0;
++    last_ctrl_hs = -1;
 +    blank_judged_e0 = -1000;
 +    blank_samples = 0;
 +    lit_samples = 0;
      b_hold = 0;
      r_hold = 0;
      axi_mid = 0;
-@@ -2242,21 +2606,17 @@
+@@ -2242,21 +2637,21 @@
      test_mode = 0;
      scan_in = 0;
      power_up();
@@ -540,15 +541,19 @@
 -      "model_vectors": test_model_vectors();
 -      default: bench_error($sformatf("unknown test %s", test_name));
 -    endcase
-+    run_test(test_name);
 +
-+    // A second test in the same run starts from both resets, as after power-up. The AXI clock keeps
-+    // the first test's phase.
-+    if ($value$plusargs("then=%s", next_test)) begin
-+      wait_cycles(120);
-+      reset_pulse(2);
-+      wait_cycles(30);
-+      test_name = next_test;
++    // A second test in the same run (+then=NAME) starts from both resets, as after power-up, and keeps
++    // the first test's AXI clock phase. run_test has one call, because Verilator copies a task into
++    // every call and each test is large.
++    tests.push_back(test_name);
++    if ($value$plusargs("then=%s", next_test)) tests.push_back(next_test);
++    foreach (tests[k]) begin
++      if (k > 0) begin
++        wait_cycles(120);
++        reset_pulse(2);
++        wait_cycles(30);
++      end
++      test_name = tests[k];
 +      run_test(test_name);
 +    end
      wait_cycles(120);
