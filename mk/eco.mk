@@ -1,4 +1,5 @@
-# Release 1.3 ECO sources: a copy of the released sources with eco/*.patch applied
+# Release 1.3 ECO sources: a copy of the released sources with eco/*.patch applied,
+# and its design descriptions from mk/eco_designs.py
 
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
@@ -30,4 +31,6 @@ $(ECO_SRC)/.patched: $(ECO_BUILD)/inputs.sha256
 	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- \
 	    -d $(ECO_SRC) -i $(CURDIR)/$$patch_file || { echo "eco-src: $$patch_file does not apply"; exit 1; }; \
 	done
+	$(PYTHON) mk/eco_designs.py --src $(ECO_SRC) --out $(ECO_BUILD)
 	sha256sum eco/*.patch > $@
+
