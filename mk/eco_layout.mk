@@ -95,7 +95,7 @@ $(ECO_CHANNEL_BUILD)/eco_3_routed.odb: $(ECO_CHANNEL_BUILD)/stamps/route
 # Timing on extracted parasitics with the Vt swaps it asks for, then fill,
 # netlist, DEF and parasitics
 ECO_FINAL_IN = $(ECO_CHANNEL_BUILD)/eco_3_routed.odb $(ECO_COMMON) $(ECO_FLOW_DIR)/timing.tcl \
-  $(ECO_FLOW_DIR)/final.tcl $(CHANNEL_SDC)
+  $(ECO_FLOW_DIR)/final.tcl $(ECO_FLOW_DIR)/wire_changes.py $(CHANNEL_SDC)
 
 $(ECO_CHANNEL_BUILD)/stamps/final: $(ECO_CHANNEL_BUILD)/eco_3_routed.odb FORCE
 	$(call stamp,$(ECO_FINAL_IN),eco final)
@@ -103,6 +103,10 @@ $(ECO_CHANNEL_BUILD)/stamps/final: $(ECO_CHANNEL_BUILD)/eco_3_routed.odb FORCE
 $(ECO_CHANNEL_BUILD)/final.odb: $(ECO_CHANNEL_BUILD)/stamps/final
 	$(call backend_session,$(CHANNEL),$(ECO_CHANNEL_BUILD),eco_4_timing,$(ECO_FLOW_DIR)/timing.tcl,$(ECO_CHANNEL_ENV))
 	$(call backend_session,$(CHANNEL),$(ECO_CHANNEL_BUILD),eco_5_final,$(ECO_FLOW_DIR)/final.tcl,$(ECO_CHANNEL_ENV))
+	@$(OPENROAD) -python -no_splash -exit $(ECO_FLOW_DIR)/wire_changes.py --released $(RELEASE_CHANNEL_BUILD)/final.odb \
+	  --eco $@ --touched $(ECO_CHANNEL_BUILD)/reports/eco_nets.txt --out $(ECO_CHANNEL_BUILD)/reports/eco_wire_changes.txt \
+	  > $(ECO_CHANNEL_BUILD)/logs/eco_5_wires.log 2>&1 || { tail -n 20 $(ECO_CHANNEL_BUILD)/logs/eco_5_wires.log; exit 1; }
+	@grep -h '^eco:' $(ECO_CHANNEL_BUILD)/logs/eco_5_wires.log | sed 's/^/[$(CHANNEL)]   /'
 
 $(ECO_CHANNEL_BUILD)/final.gds: $(ECO_CHANNEL_BUILD)/final.odb $(BACKEND_DIR)/gds.py
 	@echo "[$(CHANNEL) eco] gds"
@@ -151,7 +155,7 @@ fault-eco-channel-scan: $(ECO_CHANNEL_BUILD)/final.gds
 	$(call scan_fault,$(ECO_CHANNEL_BUILD)/final.odb)
 
 # Layout picture with the new cells marked, redrawn on every call
-ECO_PICTURE_TITLE ?= $(CHANNEL) after the ECO
+ECO_PICTURE_TITLE ?= $(CHANNEL) after the release 1.3 ECO, run b1
 runs/$(CHANNEL)_eco.png: $(ECO_CHANNEL_BUILD)/final.gds FORCE
 	@mkdir -p $(PICTURE_DIR)
 	@$(OPENROAD) -python -no_splash -exit scripts/flow/unit_map.py --odb $(ECO_CHANNEL_BUILD)/final.odb \
