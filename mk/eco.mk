@@ -34,3 +34,31 @@ $(ECO_SRC)/.patched: $(ECO_BUILD)/inputs.sha256
 	$(PYTHON) mk/eco_designs.py --src $(ECO_SRC) --out $(ECO_BUILD)
 	sha256sum eco/*.patch > $@
 
+# Bad input of the ECO's bench: the blank run on a second copy whose blank
+# registers copy the token register just ahead of the output register. The
+# bench is compiled at -O0, because its main process alone is one C++ file of
+# over 20 MB that takes more than ten minutes at -O1, and the run needs only
+# a few seconds.
+ECO_FAULT := $(ECO_BUILD)/fault_blank_late_copy
+ECO_BENCH_JOBS ?= $(SIGNOFF_JOBS)
+
+# A run passes when its last line before Verilator's own report is BENCH PASS
+# and it printed no BENCH FAIL or error
+ECO_BLANK_RUN = $(ECO_FAULT)/obj/bench +test=blank +period_ns=1 2>&1 | awk '{ print } !/^- / { last = $$0 } \
+  /BENCH FAIL|%Error/ { failed = 1 } END { exit failed || last != "BENCH PASS" }'
+
+.PHONY: fault-eco-blank
+
+fault-eco-blank: eco-src
+	rm -rf $(ECO_FAULT)
+	mkdir -p $(ECO_FAULT)
+	cp -r $(ECO_SRC) $(ECO_FAULT)/src
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- -d $(ECO_FAULT)/src \
+	  -i $(CURDIR)/tests/faults/blank_late_copy.patch
+	cd $(ECO_FAULT)/src && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module bcc_tb -o bench --Mdir ../obj -j $(ECO_BENCH_JOBS) -Itb \
+	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O1' \
+	  tb/models/*.sv $$($(PYTHON) -c 'import json; d = json.load(open("design.json")); print(*d["files"], *d["bench"]["files"])') \
+	  > ../build.log 2>&1 || { tail -n 20 ../build.log; echo "fault-eco-blank: the bench did not build"; exit 1; }
+	$(call expect_failure,eco_blank,$(ECO_BLANK_RUN),MISMATCH run blank .* with BLANK)
+	@grep -m 1 'MISMATCH run blank' $(FAULTS_OUT)/eco_blank.log
