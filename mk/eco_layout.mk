@@ -171,6 +171,7 @@ eco-channel-picture: runs/$(CHANNEL)_eco.png
 # signoff/bcc_channel_eco.toml includes that part.
 ECO_SIGNOFF_CONFIG := $(ECO_CHANNEL_BUILD)/signoff_layout.toml
 ECO_SIGNOFF_CHECKS ?= timing,layout,frozen,goals
+ECO_SIGNOFF_OUT ?= build/signoff/$(CHANNEL)_eco.layout
 
 .PHONY: eco-channel-signoff
 eco-channel-signoff: $(ECO_VIEW_LEF)
@@ -178,4 +179,4 @@ eco-channel-signoff: $(ECO_VIEW_LEF)
 	  --include signoff/$(CHANNEL)_eco.limits.toml signoff/$(CHANNEL).power.toml signoff/$(CHANNEL)_eco.layout.toml \
 	  --name $(CHANNEL)_eco --out $(ECO_SIGNOFF_CONFIG)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(ECO_SIGNOFF_CHECKS) \
-	  --out build/signoff/$(CHANNEL)_eco.layout -j $(SIGNOFF_JOBS)
+	  --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
