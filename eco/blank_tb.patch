@@ -205,7 +205,7 @@
      if (s_axi_awvalid && s_axi_awready) aw_count++;
      if (s_axi_wvalid && s_axi_wready) w_count++;
      if (s_axi_arvalid && s_axi_arready) ar_count++;
-@@ -2039,6 +2140,274 @@
+@@ -2039,6 +2140,276 @@
    endtask
  
  
@@ -360,7 +360,7 @@
 +    wait_cycles(150);
 +  endtask
 +
-+  // Each step plans its lines and runs blank_lines once, so that its writes are built into the bench once
++  // Every step ends in the one call of blank_lines, which keeps the bench's build short (see run_test)
 +  task automatic test_blank();
 +    int masks [8];
 +    int actives [9];
@@ -416,6 +416,8 @@
 +          expect_no_underrun("blank");
 +          check_channel_status("blank");
 +          feed_on[2] = 0;
++
++          // ENABLE cleared and set again, so that a frame end token starts a new source frame
 +          for (int k = 0; k < 2; k++) set_enable(k);
 +          wait_fill(8);
 +          for (int k = 0; k < 4; k++) plan_line(40, k < 3 ? 4 : 6, 150);
@@ -480,7 +482,7 @@
    task automatic test_model_vectors();
      int fd;
      int code;
-@@ -2145,8 +2514,29 @@
+@@ -2145,8 +2516,29 @@
      $finish;
    end
  
@@ -510,7 +512,7 @@
      random_state = 32'h2545_f491;
      errors = 0;
      checks_on = 0;
-@@ -2190,6 +2580,11 @@
+@@ -2190,6 +2582,11 @@
      r_count = 0;
      writes_issued = 0;
      reads_issued = 0;
@@ -522,7 +524,7 @@
      b_hold = 0;
      r_hold = 0;
      axi_mid = 0;
-@@ -2242,21 +2637,21 @@
+@@ -2242,21 +2639,21 @@
      test_mode = 0;
      scan_in = 0;
      power_up();
