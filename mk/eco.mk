@@ -62,3 +62,24 @@ fault-eco-blank: eco-src
 	  > ../build.log 2>&1 || { tail -n 20 ../build.log; echo "fault-eco-blank: the bench did not build"; exit 1; }
 	$(call expect_failure,eco_blank,$(ECO_BLANK_RUN),MISMATCH run blank .* with BLANK)
 	@grep -m 1 'MISMATCH run blank' $(FAULTS_OUT)/eco_blank.log
+
+# ECO checks in CI: the copy's model tests, the sources and the bench on the
+# patched copy at both levels, and the bench's bad input
+ECO_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci-eco test-eco signoff-eco-function signoff-eco-function-top signoff-eco-function-channel
+
+ci-eco: signoff-eco-function fault-eco-blank test-eco
+
+test-eco: eco-src
+	cd $(ECO_SRC) && $(PYTHON) -m unittest discover -s tests -p 'test_*.py'
+
+signoff-eco-function: signoff-eco-function-top signoff-eco-function-channel
+
+signoff-eco-function-top: eco-src
+	$(SIGNOFF) run signoff/bcc_top_eco.toml --only $(ECO_FUNCTION_CHECKS) \
+	  --out build/signoff_ci/bcc_top_eco.function -j $(SIGNOFF_JOBS)
+
+signoff-eco-function-channel: eco-src
+	$(SIGNOFF) run signoff/bcc_channel_eco.toml --only $(ECO_FUNCTION_CHECKS) \
+	  --out build/signoff_ci/bcc_channel_eco.function -j $(SIGNOFF_JOBS)
