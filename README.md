@@ -119,7 +119,9 @@ fixed since:
 | `make channel-views` | the partition from RTL to GDS, its post-route ECO and its timing views | about 2 hours |
 | `make top-final flat-gds power-sources` | the top on the partition's views to GDS, the flat GDS with four partitions, and sign-off's power sources | about 30 minutes |
 | `make -j3 signoff SIGNOFF_JOBS=4` | both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | 4 h 15 min for r8 to s16 in two calls (2 h 3 min to s14, 2 h 12 min for s15, s16 and the checks), beside other runs |
-| `make eco-src` | release 1.3's sources under build/eco/src: the released files with the patches of eco/ applied, remade when one of them changes | under a second |
+| `make eco-src` | release 1.3's sources under build/eco/src: the released files with the patches of eco/ applied, remade when one of them changes, and their design descriptions under build/eco | under a second |
+| `make ci-eco` | release 1.3's part of `make ci`: the model tests of the copy, `signoff run --only lock,design,bench` of signoff/bcc_top_eco.toml and signoff/bcc_channel_eco.toml, and `make fault-eco-blank` | 9 min 40 s under `make -j2 SIGNOFF_JOBS=2` on a loaded machine, each of its three legs 4 to 6 minutes |
+| `make fault-eco-blank` | the blank run on a copy whose blank registers copy the token register just ahead of the output register, which must fail | about 4 minutes |
 | `make handoff CHANNEL_RUN=r8 TOP_RUN=t13` | the hand-off views of both levels under build/handoff with a manifest | about 12 minutes |
 | `make flat-timing-excerpts CHANNEL_RUN=r8 TOP_RUN=t13` | runs/flat_timing.rst | about 30 minutes |
 | `make clock-breakdown BREAKDOWN_RUN=r8` | the partition's clock arrival by branch kind | about 5 minutes |
@@ -150,3 +152,26 @@ simulation, each of which is also run once on a bad input from tests/faults/
 (the warp row bench on a swap that ignores the built flag). CI runs the same command through `.ci/run`, under
 `make -j6` with the two levels' function runs side by side and the top on
 the placed partition's abstract.
+
+Release 1.3's bench is a patch as well (eco/blank_tb.patch), and `make
+ci-eco` runs it on the copy at both levels. In the copy the testbench has a
+blank run (`+test=blank`), in which BLANK is set and cleared between lines on
+one lane and on all four, toggled between every two line tokens at the
+shortest period with ACTIVE of 0, 1, 8 and 24, and written with its later
+handshake from 10 cycles before a line's edge to 9 after it on both AXI
+phases. It also covers an underrun in blanked lines, the read-back of CH_CTRL
+and each reset alone. Every sample is checked against the bench's own model
+of BLANK, and an assertion holds that no line is partly blanked. To keep
+twelve runs, r4_axi_phase and r1_reach share one run (`+test=r4_axi_phase
++then=r1_reach`), the second starting from both resets. On a copy whose
+blank registers copy the token register just ahead of the output register
+(tests/faults/blank_late_copy.patch) the blank run fails on the lines with
+ACTIVE = 1.
+
+On the copy the benches cover 99.5% of the lines and 98.6% of the branches
+at the top (99.6% and 98.6% at the partition). Mutants pass with the
+survivors of release 1.2 and no others: at the top 28 of 30 and 17 of 20, at
+the partition 30 of 30 and 18 of 20. No mutant of either draw lies in the
+logic that the ECO adds. Four more draws of the partition (`--seed 1` to `4`)
+put one mutant there, the low blank register stuck at 0, which the blank run
+catches.
