@@ -15,7 +15,8 @@ model = ["build/eco/src/tb/models/fakeram7_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["build/eco/src/tb/models/fakeram7_256x32.sv"]
 
-# Hardened partition, four copies
+# Hardened partition, four copies. These are the released partition's views
+# and GDS until the ECO's partition writes its own.
 [[macro]]
 name = "bcc_channel"
 lef = "$channel_views/bcc_channel.lef"
