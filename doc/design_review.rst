@@ -3,8 +3,9 @@ Catshark-BCC design review
 
 The plan was reviewed before design work by working concrete cases through it,
 and the architecture changes that followed were reviewed again in the same way,
-last the change that moves the warp row's build out of the flyback (rows C1 to
-C6).
+the change that moves the warp row's build out of the flyback (rows C1 to
+C6), and last the channel blank of release 1.3, made as an ECO (rows E1 to
+E4), whose layout is not signed off yet.
 Each row gives the case that failed, its severity, the fix now in the design
 and the test or run that covers it.
 
@@ -210,3 +211,45 @@ and the test or run that covers it.
        use.
      - every run of the bench unchanged; the hint's rule in the interface's
        partition ports
+   * - E1
+     - serious
+     - With ACTIVE = 1 at the shortest line period, BLANK written between line
+       n's token and line n + 1's: line n's first position enters in cycle P
+       and line n + 1's token in cycle P + 5, but the position reaches the
+       output stage about 14 cycles later, so a copy of the token register
+       made there takes line n + 1's value. Every line with ACTIVE of 8 or
+       less is hit.
+     - The blank registers copy the token register when the line's first
+       position enters the partition's input register. A token of a line
+       with ACTIVE = 0 loads only the token register.
+     - ``blank`` run of the ECO's bench (ACTIVE = 1, 8 and 24 at the shortest
+       period, BLANK toggled between every two tokens, an assertion that no
+       line is partly blanked); ``make fault-eco-blank``, where the copy at
+       the output stage fails
+   * - E2
+     - minor
+     - The blank register drives 16 zeroing gates, over the fanout limit of
+       8.
+     - Two blank registers, one for each half of the output register, each
+       through a buffer to its eight gates.
+     - layout ECO run b1: no new net over 8 loads; sign-off ``electrical`` on
+       b1's database (timing and layout groups only, runs/eco_channel.rst)
+   * - E3
+     - minor
+     - The start database is filled after routing, so the first new cell can
+       only be placed by removing filler, which a freeze would count as a
+       removed cell of release 1.2.1.
+     - Filler is removed only where a new cell goes and the rows are filled
+       again. The freeze and the goals leave filler out.
+     - ``frozen`` and ``goals`` on b1 (41 cells added, none moved or
+       removed, 94 nets with new wires)
+   * - E4
+     - minor
+     - A BLANK write is a CH_CTRL write and clears the warp row's built flag,
+       so the next line builds its row in the lead-in, about 0.2 mW in that
+       flyback (est.).
+     - Kept, so that the frozen warp logic stays as it is. The interface
+       states the cost, and the idle power is measured on the workload,
+       which writes no CH_CTRL.
+     - idle-power check on b1's netlist: flyback 1.721 mW against 1.717 mW
+       for release 1.2.1 (runs/eco_channel.rst)

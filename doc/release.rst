@@ -1,6 +1,133 @@
 Catshark-BCC releases
 =====================
 
+Release 1.3 (in progress, not released)
+---------------------------------------
+
+Release 1.3 adds CH_CTRL.BLANK (*Catshark-BCC interface*, section Channel
+blank) as an ECO on release 1.2.1's routed databases, which make rebuilds
+unchanged. What stands so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - specification
+     - BLANK in the register table, the behaviour and the access rules of
+       doc/interface.rst, each marked as added in release 1.3
+   * - RTL, model and bench
+     - patches in eco/, applied to a copy by ``make eco-src``; the copy's
+       twelve bench runs pass at both levels, the ``blank`` run among them,
+       and ``make fault-eco-blank`` fails as it must on a copy made at the
+       output stage (review E1)
+   * - coverage and mutants on the copy
+     - lines 99.5% and 99.6%, branches 98.6% at both levels; mutants 28 of
+       30 and 17 of 20 at the top, 30 of 30 and 18 of 20 at the partition,
+       with release 1.2's survivors and none in the new logic
+   * - partition layout ECO
+     - run b1 (runs/eco_channel.rst): 41 cells added, none moved, removed or
+       resized, 94 nets with new wires, 0 router violations; timing, layout,
+       ``frozen``, goals and ``equiv`` pass on it; idle power flyback 14.98%
+   * - CI
+     - ``make ci-eco`` runs the copy's model tests, lock, design and bench of
+       both ECO configurations, and the bad-input run
+
+Not done yet: the ECO's whole sign-off at both levels (bench and gate
+simulation on the ECO's netlist, DRC, LVS), the top signed off on the ECO
+partition's views, flat timing and the bus plan on them, the flat GDS
+merged with the new partition, the check that make's rebuilt databases
+equal release 1.2.1's checksums before the ECO runs (runs/stage_checksums_1.2.1.txt
+holds them), the hand-off of the ECO's views, and one uninterrupted
+``make signoff`` of a release commit. signoff/bcc_channel_eco.toml does not
+yet include the layout part (signoff/bcc_channel_eco.layout.toml).
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2 built by a flow that repeats: the same RTL,
+testbench, constraints and floorplan, with every OpenROAD stage run without
+address-space randomization, the post-route hold stage's routing in fresh
+sessions, and wider hold margins at the top. It is commit 96ee9a1. **Both
+levels are signed off**, and it replaces release 1.2.
+
+Two uninterrupted ``make -j3 signoff SIGNOFF_JOBS=4`` runs from clean
+clones of commit 96ee9a1, each with an empty build folder and an empty
+HOME, ran side by side from 02:32 (runs/signoff_c3.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - partition
+     - top
+     - sign-off
+     - own checks
+   * - B
+     - r9
+     - t14
+     - s19 and s20, SIGNOFF PASS
+     - all pass, each bad input fails
+   * - C
+     - r10
+     - t15
+     - s21 and s22, SIGNOFF PASS
+     - all pass, each bad input fails
+
+Every stage database of both levels has equal checksums in the two builds,
+from synthesis through detailed routing to the final database and GDS, but
+for the top's global-route database (5_1_global.odb), whose DEF, route
+guides and figures are equal while its file differs in length by 32 bytes.
+The routed databases after it are equal again. The spread between the two
+builds is therefore zero in every figure that sign-off and the own checks
+report, run times aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+     - run
+   * - setup at SS
+     - +6.0 ps
+     - +29.1 ps
+     - s19, s20 (s21, s22 equal)
+   * - hold at FF
+     - +5.4 ps
+     - +24.3 ps
+     - s19, s20 (s21, s22 equal)
+   * - flat timing, both levels
+     - setup +20.2 ps at SS, hold +5.4 ps at FF
+     -
+     - t14 with r9 in every copy
+   * - idle power, blanked frame and flyback
+     - 9.9% and 14.96% (1.717 of 11.474 mW), met
+     -
+     - r9
+   * - clock tree, skew and insertion at SS
+     - 48.2 ps and 283.1 ps, met
+     - 57.1 ps and 677.7 ps (``clk``), 24.2 ps and 667.1 ps (``clk_axi``),
+       met
+     - r9, t14
+   * - bus plan
+     -
+     - 5 buses routed, worst setup 40.1 ps, worst hold 24.3 ps
+     - t14
+   * - SLVT share
+     - 6.7% of 52,178 cells
+     - 1.6% of 12,673 cells
+     - r9, t14
+
+The release runs ``signoff run --release`` of both levels run on build B,
+s23 for the partition and s24 for the top, each with its own ``--out``, from
+a checkout beside the locked files, so that ``lock`` is compared. Their
+verdicts are given here once they have finished.
+
+The top's 40 ps hold margin at global route added hold buffers there: the
+top has 12,673 cells against release 1.2's 10,463. The partition's flow
+added no cell, and its idle power is release 1.2's within 0.001 mW.
+
 Release 1.2
 -----------
 

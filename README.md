@@ -22,83 +22,82 @@ chip integration needs in doc/integration.rst.
 
 ## Status
 
-**Release 1.2 (runs r8 and t13) is the signed-off release.** One `make -j3
-signoff SIGNOFF_JOBS=4` from a clean checkout of commit 2c08e22 built both
-levels, and the whole recorded runs at commit fb20c3a give SIGNOFF PASS at
-both levels (runs s15 and s16), as does `signoff run --release` (runs s17
-and s18, doc/release.rst). fb20c3a only removes a pending row that had
-nothing left under it, which changes no input of the flow, so the same
-build folder was signed off there with every stage up to date
-(runs/signoff_c2.rst). Release 1.2 meets the specification's idle power in
-the line flyback, which release 1.1 (commit 82be2b8, runs r5 and t10)
-missed with 22.7% of full load.
+**Release 1.2.1 is the signed-off release, built from commit 96ee9a1.** It
+is release 1.2 with a build that repeats. Two uninterrupted `make -j3
+signoff SIGNOFF_JOBS=4` runs from clean checkouts of 96ee9a1, each with an
+empty build folder, built both levels (partition runs r9 and r10, top runs
+t14 and t15), gave SIGNOFF PASS at both levels (sign-off runs s19 and s20,
+s21 and s22) and passed every own check. Their stage databases have equal
+checksums from synthesis to the routed and finished layouts, detailed
+routing included, so the two runs' figures are equal too
+(runs/signoff_c3.rst). The release runs `signoff run --release` at both
+levels on the first build are runs s23 and s24 (doc/release.rst).
 
-Release 1.2 differs from release 1.1 in these points:
+Release 1.2.1 differs from release 1.2 in its flow only; the RTL and the
+testbench are release 1.2's.
 
-- the warp row is built during the line before, into a second bank, from a
-  hint that each line token carries on `pos_x` (doc/plan.rst, Warp row),
-- the ring's write data reach only the line register being written,
-- four gates near the root stop the warp, the ring's read side, the sample
-  path and the pipeline's control between lines,
-- the partition's clock tree has a fixed depth by construction, with a
-  scripted trunk, leaf clusters within 60 um and no delay buffers, and the
-  post-route ECO swaps clock cells toward the registers' mean arrival
-  (runs/channel_tree.rst, runs/signoff_c2.rst),
-- the top's AXI divider gate is fed early from its own chain, and the top's
-  tree stage holds nets to 32 loads and wires to 60 um (runs/top_t11.rst).
+- Every OpenROAD stage runs with address-space randomization off, which
+  made the tree stage, and from it every later stage, give another database
+  from the same inputs in each run (doc/plan.rst, Repeatable builds).
+- The post-route hold stage routes its buffers in a fresh session for each
+  attempt, with the nets of stopped pins and of violations unrouted, and
+  keeps two free sites beside each new buffer.
+- The top's global-route repair keeps 40 ps of hold instead of 25, and the
+  post-route Vt swaps work within 18 ps of a hold miss instead of 12
+  (doc/plan.rst, Hold margins of the repairs).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty | partition +3.9 ps; top +30.8 ps | s15, s16 |
-| hold at every corner | 8 ps uncertainty | partition +5.5 ps at FF; top +9.3 ps at FF | s15, s16 |
-| position-to-pin latency | at most 21 cycles | 18 cycles | s15, s16 |
-| skew between the four channels | 0 cycles | 0 cycles | s15, s16 |
-| throughput | 4,000 samples per 1,000 active cycles | 4,000 | s15, s16 |
-| SLVT share, partition | at most 28% of cells | 6.7% of 52,178 | r8 |
-| idle standard-cell power, blanked frame and flybacks | at most 15% of full load | blanked frame 9.9%, flyback 15.0% (14.97%) of 11.473 mW (met) | r8 |
-| partition outline | aspect 1:1.5 to 1:2, 52% starting utilization | die 111.456 x 216.000 um as fixed, 52.0% | r8 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty | partition +6.0 ps; top +29.1 ps | s19, s20 |
+| hold at every corner | 8 ps uncertainty | partition +5.4 ps at FF; top +24.3 ps at FF | s19, s20 |
+| position-to-pin latency | at most 21 cycles | 18 cycles | s19, s20 |
+| skew between the four channels | 0 cycles | 0 cycles | s19, s20 |
+| throughput | 4,000 samples per 1,000 active cycles | 4,000 | s19, s20 |
+| SLVT share | at most 28% of cells at each level | partition 6.7% of 52,178, top 1.6% of 12,673 | r9, t14 |
+| idle standard-cell power, blanked frame and flybacks | at most 15% of full load | blanked frame 9.9%, flyback 14.96% (1.717 of 11.474 mW, met) | r9 |
+| partition outline | aspect 1:1.5 to 1:2, 52% starting utilization | die 111.456 x 216.000 um as fixed, 52.0% | r9 |
 
-Own checks of the targets that `signoff` does not measure, all run in the
-same `make signoff` on r8 and t13, each also run once on its bad input,
-where it failed as expected:
+Own checks of the targets that `signoff` does not measure, all run in each
+`make signoff` on r9 and t14 (and again, with equal figures, on r10 and
+t15), each also run once on its bad input, where it failed as expected:
 
 | check | limit | measured | run |
 |---|---|---|---|
-| partition clock tree | skew 60 ps at SS, insertion 330 ps (the partition's share of the top's 700 ps) | skew 47.9 ps, insertion 283.6 ps (met) | r8 |
-| top clock tree | skew 100 ps, insertion 700 ps, clock edges 100 ps at SS | insertion 663.4 ps `clk` and 652.5 ps `clk_axi`, skew 51.6 ps and 26.4 ps, worst edge 54.3 ps, 9.4 ps at the AXI gate (met) | t13 |
-| flat timing, both levels | met at every corner and mode | pass, setup +24.0 ps at SS, hold +5.5 ps at FF | t13 with r8 |
-| bus plan | every spine bus routed and timed | pass, worst setup 32.5 ps, worst hold 9.3 ps (runs/bus_plan.rst) | t13 |
-| idle power | 15% of full load | see the targets above (met) | r8 |
-| scan shift, final netlists | every chain flushes | pass, 2 chains of 2,842 flops in the partition, 10 chains of 24,446 flops at the top | r8, t13 |
-| floorplan, SLVT share, channel widths | as specified | pass | r8, t13 |
-| four-state reset simulation | no control output unknown | pass | RTL of 2c08e22 |
-| warp row bench against the model (review C1, C2) | every sample | pass, and fails on a swap that ignores the built flag | RTL of 2c08e22 |
+| partition clock tree | skew 60 ps at SS, insertion 330 ps (the partition's share of the top's 700 ps) | skew 48.2 ps, insertion 283.1 ps (met) | r9 |
+| top clock tree | skew 100 ps, insertion 700 ps, clock edges 100 ps at SS | insertion 677.7 ps `clk` and 667.1 ps `clk_axi`, skew 57.1 ps and 24.2 ps, worst edge 68.8 ps (met) | t14 |
+| flat timing, both levels | met at every corner and mode | pass, setup +20.2 ps at SS, hold +5.4 ps at FF | t14 with r9 |
+| bus plan | every spine bus routed and timed | pass, worst setup 40.1 ps, worst hold 24.3 ps (runs/bus_plan.rst) | t14 |
+| idle power | 15% of full load | see the targets above (met) | r9 |
+| scan shift, final netlists | every chain flushes | pass, 2 chains of 2,842 flops in the partition, 10 chains of 24,446 flops at the top | r9, t14 |
+| floorplan, SLVT share, channel widths | as specified | pass | r9, t14 |
+| four-state reset simulation | no control output unknown | pass | RTL of 96ee9a1 |
+| warp row bench against the model (review C1, C2) | every sample | pass, and fails on a swap that ignores the built flag | RTL of 96ee9a1 |
 
 ### Open
 
 signoff/pending holds no row. The open items are these.
 
-- The flyback meets its limit by 0.003 mW (14.97% against 15%), and the
+- The flyback meets its limit by 0.004 mW (14.96% against 15%), and the
   check's note holds that a zero-delay run errs high. Any later change of
   the partition must measure it again.
-- The partitions' clock pins see the edge 342 to 395 ps after the top's
-  `clk` pin at SS, against the plan's 360 ps, because the partitions are
-  padded to the top's own latest register at 663 ps (runs/top_t11.rst,
-  runs/signoff_c2.rst). Insertion stays under 700 ps for both clocks.
-- Mutants pass their bars at both levels, with survivors. The partition's
-  draw keeps `map_done` stuck at 1 in the load of `cfg_rdata` (as in release
-  1.1) and a stopped warp row build's node pipeline running on (`!rst_n ||
-  stop` stuck at 0), which no port shows, since the lead-in build writes
-  every node again. The top's draw keeps the three
-  survivors of release 1.1 and two of the new RTL: `!map_done` inverted in
-  the warp row's `access_waiting`, which changes only whether a map write
-  still waiting at a line token is used by that line, which the interface
-  leaves free, and the lead count's guard stuck at 1, which opens the gates
-  near the root once every 64 cycles with no line and changes power only.
+- The partitions' clock pins see the edge well after the plan's 360 ps from
+  the top's `clk` pin at SS, because the partitions are padded to the top's
+  own latest register (677.7 ps in t14, runs/top_t11.rst). Insertion stays
+  under 700 ps for both clocks.
+- Mutants pass their bars at both levels, with the survivors of release 1.2
+  (doc/release.rst): two in the partition's draw and five in the top's, none
+  of them visible at the ports as the specification states them.
+- The top's global-route database differed in length between the two builds
+  while its DEF, guides and figures were equal, and the routed databases
+  after it were equal again. The cause of that difference was not traced.
 - DRC ran on the windows that sign-off drew, and the flat GDS had no DRC or
   LVS run of its own.
-- The clean build was not one uninterrupted `make signoff` of a single
-  commit, as stated above.
+- The hand-off SDC has not been read back against sign-off on these builds
+  yet.
+- Release 1.3 (CH_CTRL.BLANK as an ECO on release 1.2.1's databases) is in
+  progress and not released. Its specification, patches, bench and CI part
+  stand, and the partition's layout ECO (run b1) routes clean with 41 new
+  cells, but neither level's ECO is signed off (doc/release.rst).
 
 No item is held open for a fault of the `signoff` command.
 
@@ -118,17 +117,25 @@ fixed since:
 | `make ci` | the CI run, see Tests | 17 minutes through `.ci/run` for commit a8abd13 on an idle machine (507 s for commit 54c1b95) |
 | `make channel-views` | the partition from RTL to GDS, its post-route ECO and its timing views | about 2 hours |
 | `make top-final flat-gds power-sources` | the top on the partition's views to GDS, the flat GDS with four partitions, and sign-off's power sources | about 30 minutes |
-| `make -j3 signoff SIGNOFF_JOBS=4` | both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | 4 h 15 min for r8 to s16 in two calls (2 h 3 min to s14, 2 h 12 min for s15, s16 and the checks), beside other runs |
+| `make -j3 signoff SIGNOFF_JOBS=4` | both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | 5 h 10 min for each of builds B and C of release 1.2.1, run side by side beside other work (the partition's flow 1 h 23 min of it) |
 | `make eco-src` | release 1.3's sources under build/eco/src: the released files with the patches of eco/ applied, remade when one of them changes, and their design descriptions under build/eco | under a second |
 | `make ci-eco` | release 1.3's part of `make ci`: the model tests of the copy, `signoff run --only lock,design,bench` of signoff/bcc_top_eco.toml and signoff/bcc_channel_eco.toml, and `make fault-eco-blank` | 9 min 40 s under `make -j2 SIGNOFF_JOBS=2` on a loaded machine, each of its three legs 4 to 6 minutes |
 | `make fault-eco-blank` | the blank run on a copy whose blank registers copy the token register just ahead of the output register, which must fail | about 4 minutes |
-| `make handoff CHANNEL_RUN=r8 TOP_RUN=t13` | the hand-off views of both levels under build/handoff with a manifest | about 12 minutes |
-| `make flat-timing-excerpts CHANNEL_RUN=r8 TOP_RUN=t13` | runs/flat_timing.rst | about 30 minutes |
-| `make clock-breakdown BREAKDOWN_RUN=r8` | the partition's clock arrival by branch kind | about 5 minutes |
+| `make eco-channel-views` | release 1.3's layout ECO on the partition of release 1.2.1 (rebuilt first if needed) to its database, GDS and views under build/bcc_channel_eco | 25 minutes on 8 threads (run b1) |
+| `make stage-checksums` | the checksums of every stage database of both levels, for comparing two builds | under a minute |
+| `make handoff CHANNEL_RUN=r9 TOP_RUN=t14` | the hand-off views of both levels under build/handoff with a manifest | about 12 minutes |
+| `make flat-timing-excerpts CHANNEL_RUN=r9 TOP_RUN=t14` | runs/flat_timing.rst | about 30 minutes |
+| `make clock-breakdown BREAKDOWN_RUN=r9` | the partition's clock arrival by branch kind | about 5 minutes |
 | `make idle-power-breakdown` | the idle windows' power by unit and class | about 15 minutes |
 
-The flow repeats a database exactly only at the same thread count, which the
-makefiles pin (4 threads before the clock tree, 8 after).
+The flow repeats every stage database exactly from a clean checkout, detailed
+routing included, because every OpenROAD stage runs with address-space
+randomization off at the thread counts that the makefiles pin (4 threads
+before the clock tree, 8 after). Two clean builds of release 1.2.1 gave equal
+databases at every stage but the top's global-route file, which differed in
+length with equal content as DEF and guides (runs/signoff_c3.rst). GDS and
+SPEF files differ between builds only in the times written into them.
+`make stage-checksums` lists a build's checksums.
 
 ## Tools
 
