@@ -119,10 +119,20 @@ report, run times aside.
      - 1.6% of 12,673 cells
      - r9, t14
 
-The release runs ``signoff run --release`` of both levels run on build B,
-s23 for the partition and s24 for the top, each with its own ``--out``, from
-a checkout beside the locked files, so that ``lock`` is compared. Their
-verdicts are given here once they have finished.
+The release runs ``signoff run --release`` of both levels ran on build B,
+each with its own ``--out``, from a checkout beside the locked files, so
+that ``lock`` is compared. s23 started on a checkout of commit 96ee9a1,
+which was moved to commit a625e05 while it ran (a625e05 adds only the
+records of s19 and s20, so every file that it read is the same or a record);
+s24 ran on a625e05 from its start::
+
+    signoff run signoff/bcc_channel.toml --release -j 3 --out build/release_s23/bcc_channel
+    SIGNOFF PASS bcc_channel: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    signoff run signoff/bcc_top.toml -D channel_views=build/bcc_channel/views --release -j 10 --out build/release_s24/bcc_top
+
+The top's release run s24 had not ended when these notes were written; its
+verdict is in the closing record of this release once known.
 
 The top's 40 ps hold margin at global route added hold buffers there: the
 top has 12,673 cells against release 1.2's 10,463. The partition's flow
