@@ -9,8 +9,10 @@ TOP_RUN ?=
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS := 2
 FLAT_TIMING_OUT := $(HANDOFF_DIR)/flat_timing
+HANDOFF_SIGNOFF_DIR ?= build/signoff
+READBACK_OUT := build/handoff_readback
 
-.PHONY: handoff flat-timing-excerpts
+.PHONY: handoff flat-timing-excerpts handoff-readback fault-handoff-readback
 
 # Only finished builds are read. Nothing here depends on a flow target, and a
 # missing or mismatched input stops the script.
@@ -39,3 +41,23 @@ flat-timing-excerpts:
 	  $(PYTHON) scripts/flow/flat_timing_excerpts.py $(FLAT_TIMING_OUT) \
 	    --top-run '$(TOP_RUN)' --channel-run '$(CHANNEL_RUN)' --status $$status \
 	    --make-command '$(strip $(FLAT_TIMING_MAKE))' --check-command '$(FLAT_TIMING_CHECK)' --out runs/flat_timing.rst
+
+# Hand-off constraints read back
+# One fresh sta session for each level, mode and corner, two at a time, set
+# against the sign-off run of the same GDS. The slack itself is only reported.
+READBACK = $(PYTHON) scripts/flow/handoff_readback.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF_DIR)
+
+handoff-readback:
+	$(READBACK) --out $(READBACK_OUT)
+
+# A top SDC cut short inside a command, and one that names a port the netlist
+# lacks
+fault-handoff-readback:
+	@mkdir -p $(FAULTS_OUT)
+	$(PYTHON) tests/faults/break_sdc.py $(HANDOFF_DIR)/bcc_top/bcc_top.func.sdc $(FAULTS_OUT)/bcc_top.func.cut.sdc --cut
+	$(call expect_failure,handoff_readback_cut,$(READBACK) --levels bcc_top --modes func --corners slow \
+	  --sdc bcc_top.func=$(FAULTS_OUT)/bcc_top.func.cut.sdc --out $(FAULTS_OUT)/handoff_readback_cut,incomplete command)
+	$(PYTHON) tests/faults/break_sdc.py $(HANDOFF_DIR)/bcc_top/bcc_top.func.sdc $(FAULTS_OUT)/bcc_top.func.port.sdc \
+	  --port 'feed_valid[3]' 'feed_valid[4]'
+	$(call expect_failure,handoff_readback_port,$(READBACK) --levels bcc_top --modes func --corners slow \
+	  --sdc bcc_top.func=$(FAULTS_OUT)/bcc_top.func.port.sdc --out $(FAULTS_OUT)/handoff_readback_port,not found)
