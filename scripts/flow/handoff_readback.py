@@ -17,6 +17,7 @@ CORNER_TAGS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 SESSION_SECONDS = 1800
 ERROR_LINE = re.compile(r"^(Error|\[ERROR)")
 CASE_CONFLICT = re.compile(r"^Warning 1521: propagated logic value")
+REFERENCE = re.compile(r"-clock \[get_clocks \{(\S+?)\}\] (?:-[a-z_]+ )*-reference_pin \[get_pins \{([^}]*)\}\]")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", default="build/handoff", help="hand-off folder with MANIFEST.json")
@@ -28,6 +29,8 @@ parser.add_argument("--sdc", nargs="*", default=[], metavar="LEVEL.MODE=FILE",
                     help="constraints read in place of the hand-off file")
 parser.add_argument("--spef", nargs="*", default=[], metavar="LEVEL.CORNER=FILE",
                     help="parasitics read in place of the hand-off file")
+parser.add_argument("--signoff-reference-pins", action="store_true",
+                    help="each clock's reference pin replaced by the one that sign-off chose at that corner and mode")
 parser.add_argument("--out", default="build/handoff_readback", help="scratch folder")
 parser.add_argument("--jobs", type=int, default=2, choices=[1, 2])
 args = parser.parse_args()
@@ -118,6 +121,38 @@ for level in args.levels:
         fail(f"{report_path} was made on another {level} GDS than the hand-off's")
     signoff_figures[level] = figures
 
+# Reference pins
+# The hand-off SDC counts each clock's port budgets from the one register that
+# lies nearest the mean at all three corners, where sign-off picks the nearest
+# at its own corner. This variant takes sign-off's pin, from the constraints
+# that its run wrote, so that the two sides differ in nothing else.
+def reference_pins(text):
+    pins = {}
+    for clock, pin in REFERENCE.findall(text):
+        pins.setdefault(clock, set()).add(pin)
+    return pins
+
+
+def signoff_reference_variant(level, mode, corner, sdc):
+    effective = Path(args.signoff) / level / "timing" / mode / CORNER_TAGS[corner] / "effective.sdc"
+    if not effective.is_file():
+        fail(f"{level} {mode} {corner}: missing sign-off constraints {effective}")
+        return None
+    text = sdc.read_text()
+    handed, chosen = reference_pins(text), reference_pins(effective.read_text())
+    if handed.keys() != chosen.keys() or any(len(pins) != 1 for pins in [*handed.values(), *chosen.values()]):
+        fail(f"{level} {mode} {corner}: expected one reference pin a clock on both sides, "
+             f"found {sorted(handed.items())} and {sorted(chosen.items())}")
+        return None
+    for clock in sorted(handed):
+        old, new = handed[clock].pop(), chosen[clock].pop()
+        text = text.replace(f"-reference_pin [get_pins {{{old}}}]", f"-reference_pin [get_pins {{{new}}}]")
+        print(f"{level} {mode} {corner} {clock}: reference pin {old} replaced by {new}")
+    variant = out / f"{level}.{mode}.{corner}.reference.sdc"
+    variant.write_text(text)
+    return variant
+
+
 # Sessions
 sessions = []
 used = set()
@@ -130,6 +165,8 @@ for level in args.levels:
         for mode in args.modes:
             sdc_key = f"{level}.{mode}"
             sdc = sdc_replaced.get(sdc_key) or handoff_file(level, "sdc", None, mode)
+            if args.signoff_reference_pins and sdc is not None:
+                sdc = signoff_reference_variant(level, mode, corner, sdc)
             used |= {f"sdc {sdc_key}", f"spef {spef_key}"}
             sessions.append((level, mode, corner, netlist, spef, sdc, liberty))
 for kind, table in (("sdc", sdc_replaced), ("spef", spef_replaced)):
