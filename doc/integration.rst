@@ -513,6 +513,203 @@ checkout's ``make signoff``). The bus plan with its routed slack is in
 ``runs/bus_plan.rst`` (``make check-bus-plan``). On run t13 every bus meets
 timing, with 32.5 ps of setup and 9.3 ps of hold at the worst.
 
+Hand-off constraints read back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-readback`` times each level from its hand-off files alone, as
+chip integration would. It starts one OpenSTA session for each level, mode
+and corner, which reads the kit's Liberty of that corner where it lies under
+``$FLOW_HOME/platforms/asap7``, the SRAM views, the level's netlist, its SPEF
+of that corner and its SDC of that mode. The top is read with its own SPEF
+only, and the partitions are cells of their Liberty view. The worst setup
+and hold slack of each session are set against the sign-off run of the same
+GDS, and the unconstrained endpoints that ``check_setup`` lists are counted.
+``HANDOFF_DIR`` and ``HANDOFF_SIGNOFF_DIR`` point the target at other
+builds. It fails when a session cannot run, when an SDC line gives an error
+or names an object that the netlist lacks, when a file differs from the
+manifest, when a sign-off report was made on another GDS, or when a figure
+is missing on either side. ``make fault-handoff-readback`` shows it failing
+on a top SDC that ends inside a command and on one that names a port the
+netlist lacks. The slack itself is reported and never judged.
+
+For partition run r9 and top run t14, read against their sign-off runs in
+the clean build of commit 96ee9a1, the twelve sessions took 3 minutes with
+two threads each, two at a time. Slack is in ps, and each difference is the
+hand-off figure minus the sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - corner
+     - setup, hand-off
+     - setup, sign-off
+     - difference
+     - hold, hand-off
+     - hold, sign-off
+     - difference
+   * - ``bcc_channel``
+     - func
+     - SS
+     - 5.657
+     - 6.022
+     - -0.365
+     - 32.724
+     - 32.990
+     - -0.266
+   * - ``bcc_channel``
+     - shift
+     - SS
+     - 3155.657
+     - 3156.021
+     - -0.364
+     - 32.724
+     - 32.990
+     - -0.266
+   * - ``bcc_channel``
+     - func
+     - TT
+     - 69.015
+     - 69.127
+     - -0.112
+     - 21.651
+     - 21.651
+     - 0.000
+   * - ``bcc_channel``
+     - shift
+     - TT
+     - 3219.015
+     - 3219.127
+     - -0.112
+     - 21.651
+     - 21.651
+     - 0.000
+   * - ``bcc_channel``
+     - func
+     - FF
+     - 98.064
+     - 98.278
+     - -0.214
+     - 5.438
+     - 5.438
+     - 0.000
+   * - ``bcc_channel``
+     - shift
+     - FF
+     - 3248.064
+     - 3248.278
+     - -0.214
+     - 5.438
+     - 5.438
+     - 0.000
+   * - ``bcc_top``
+     - func
+     - SS
+     - 29.084
+     - 29.084
+     - 0.000
+     - 60.699
+     - 64.314
+     - -3.615
+   * - ``bcc_top``
+     - shift
+     - SS
+     - 940.616
+     - 940.616
+     - 0.000
+     - 60.699
+     - 64.314
+     - -3.615
+   * - ``bcc_top``
+     - func
+     - TT
+     - 166.449
+     - 167.008
+     - -0.559
+     - 42.517
+     - 42.517
+     - 0.000
+   * - ``bcc_top``
+     - shift
+     - TT
+     - 960.273
+     - 960.273
+     - 0.000
+     - 42.517
+     - 42.517
+     - 0.000
+   * - ``bcc_top``
+     - func
+     - FF
+     - 237.164
+     - 237.348
+     - -0.184
+     - 24.332
+     - 24.332
+     - 0.000
+   * - ``bcc_top``
+     - shift
+     - FF
+     - 969.405
+     - 969.405
+     - 0.000
+     - 24.332
+     - 24.332
+     - 0.000
+
+Every difference comes from the reference pin of the port budgets. The
+hand-off SDC names, for each clock, the register nearest the mean arrival
+over all three corners, while sign-off takes at each corner the register
+nearest that corner's own mean. Only paths that start or end at a port move,
+each by the difference in clock arrival between the two registers at that
+corner. The one over 1 ps is the top's hold at SS, on the path from
+``feed_valid[2]`` into ``g_feed_edge[2].u_station.ready_q``. There the
+hand-off's pin for ``clk`` (``g_feed_spine[2].u_station.skid_beat[2]``) sees
+the early edge at 561.8 ps, and sign-off's pin at SS
+(``u_clock_control.u_core_reset_sync.stage1``) at 565.4 ps, so the input's
+data is taken to arrive 3.6 ps earlier. A second set of sessions changed
+only that, with sign-off's own pin of each corner and mode put into the
+hand-off SDC (``--signoff-reference-pins`` of
+``scripts/flow/handoff_readback.py``). All twelve figures then equal
+sign-off's to 0.001 ps. The hand-off of r8 and t13, read against sign-off
+runs s15 and s16, behaved the same way, with differences of up to 2.8 ps
+(setup at the top at TT), all gone with sign-off's pins.
+
+Nothing else that the hand-off changes shows in the worst slack. The SDC
+carries the derates, port loads and driving cell as the mode constraints set
+them, and the SPEF files equal the parasitics that sign-off extracts afresh,
+line for line. The clock gate test enables held at 0 in shift, one corner
+per session, and the partition's Liberty view in place of its netlist at the
+top (as sign-off also times the top) leave every figure as sign-off has it.
+
+Integration should take the following from this:
+
+- Read each SDC only with the netlist of its own level, since its reference
+  pins are leaf pins of that netlist.
+- At any one corner the port paths of the hand-off SDC can differ from the
+  block's sign-off by the spread between its reference register and the one
+  nearest that corner's mean, up to 3.6 ps for r9 and t14.
+  Register-to-register paths are the same on both sides.
+- ``check_setup`` lists four unconstrained endpoints at the top in every
+  session. They are the first stages of the synchronisers behind ``rst_n``,
+  ``axi_aresetn``, ``mirror_hsync`` and ``mirror_vsync``, which have no input
+  delay and are bounded by ``set_max_delay`` alone (see Port budgets). With an
+  input delay of 0 ps on ``clk`` added to those four ports the count falls to
+  0. The partition has none.
+- In shift OpenSTA warns once for each held test enable, that the 1
+  propagated from ``scan_en`` differs from the 0 set on the pin (warning
+  1521, 512 in the partition and 38 at the top). These are expected. Any
+  warning on an SDC line itself means that the files do not belong together.
+- The top's figures time the partitions by their Liberty views, so the
+  partitions' own paths are in the partition's rows, and paths across the
+  boundary show only in flat timing. For t14 with r9 in every copy, the flat
+  timing check of the same build met setup with +20.2 ps at SS and hold with
+  +5.4 ps at FF.
+- ``report_parasitic_annotation`` lists 150 drivers at the top and 2 in the
+  partition without parasitics. None of them has a load (the clock tree's
+  dummy loads and the unread AXI address bits).
+
 Estimates
 ---------
 
@@ -571,8 +768,7 @@ Not checked
   the block from its netlist, SPEF and SDC.
 - The budgets assume a BUFx2 driver and a 5 fF load at every port, and the
   neighbours' real drivers and loads were not timed.
-- Sign-off reads the mode constraints, not the hand-off SDC files. Those
-  were read back in OpenSTA with the hand-off netlists and parasitics of
-  runs r3 and t6 at the slow and fast corners, in both modes, where setup
-  and hold came within 0.5 ps of sign-off runs s4 and s5. The read-back was
-  not repeated on the views of later runs (r5 and t10, r8 and t13).
+- Sign-off reads the mode constraints, not the hand-off SDC files, which
+  are only read back against it (see Hand-off constraints read back). The
+  read-back compares the worst setup and hold of each session, not every
+  path.

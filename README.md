@@ -121,6 +121,8 @@ fixed since:
 | `make -j3 signoff SIGNOFF_JOBS=4` | both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | 4 h 15 min for r8 to s16 in two calls (2 h 3 min to s14, 2 h 12 min for s15, s16 and the checks), beside other runs |
 | `make handoff CHANNEL_RUN=r8 TOP_RUN=t13` | the hand-off views of both levels under build/handoff with a manifest | about 12 minutes |
 | `make flat-timing-excerpts CHANNEL_RUN=r8 TOP_RUN=t13` | runs/flat_timing.rst | about 30 minutes |
+| `make handoff-readback` | each hand-off SDC read back with its level's hand-off netlist and SPEF in sta, at every corner and mode, against sign-off's worst setup and hold | 3 minutes for r9 and t14 |
+| `make fault-handoff-readback` | the read-back on a cut SDC and on one that names a missing port, each expected to fail | under a minute |
 | `make clock-breakdown BREAKDOWN_RUN=r8` | the partition's clock arrival by branch kind | about 5 minutes |
 | `make idle-power-breakdown` | the idle windows' power by unit and class | about 15 minutes |
 
