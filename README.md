@@ -92,8 +92,10 @@ signoff/pending holds no row. The open items are these.
   after it were equal again. The cause of that difference was not traced.
 - DRC ran on the windows that sign-off drew, and the flat GDS had no DRC or
   LVS run of its own.
-- The hand-off SDC has not been read back against sign-off on these builds
-  yet.
+- The hand-off SDC read back in sta gives sign-off's worst slack within
+  0.6 ps, but for the top's hold at SS (3.6 ps lower), because it counts
+  port budgets from one reference register for every corner
+  (doc/integration.rst, Hand-off constraints read back).
 - Release 1.3 (CH_CTRL.BLANK as an ECO on release 1.2.1's databases) is in
   progress and not released. Its specification, patches, bench and CI part
   stand, and the partition's layout ECO (run b1) routes clean with 41 new
@@ -125,6 +127,8 @@ fixed since:
 | `make stage-checksums` | the checksums of every stage database of both levels, for comparing two builds | under a minute |
 | `make handoff CHANNEL_RUN=r9 TOP_RUN=t14` | the hand-off views of both levels under build/handoff with a manifest | about 12 minutes |
 | `make flat-timing-excerpts CHANNEL_RUN=r9 TOP_RUN=t14` | runs/flat_timing.rst | about 30 minutes |
+| `make handoff-readback` | each hand-off SDC read back with its level's hand-off netlist and SPEF in sta, at every corner and mode, against sign-off's worst setup and hold | 3 minutes for r9 and t14 |
+| `make fault-handoff-readback` | the read-back on a cut SDC and on one that names a missing port, each expected to fail | under a minute |
 | `make clock-breakdown BREAKDOWN_RUN=r9` | the partition's clock arrival by branch kind | about 5 minutes |
 | `make idle-power-breakdown` | the idle windows' power by unit and class | about 15 minutes |
 
