@@ -116,7 +116,7 @@ fixed since:
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the CI run, see Tests | 17 minutes through `.ci/run` for commit a8abd13 on an idle machine (507 s for commit 54c1b95) |
+| `make ci` | the CI run, see Tests | 32 min 42 s through `.ci/run` for commit 97aacf0, beside two release sign-off runs on the same machine (17 minutes for commit a8abd13 on an idle machine, before `ci-eco`) |
 | `make channel-views` | the partition from RTL to GDS, its post-route ECO and its timing views | about 2 hours |
 | `make top-final flat-gds power-sources` | the top on the partition's views to GDS, the flat GDS with four partitions, and sign-off's power sources | about 30 minutes |
 | `make -j3 signoff SIGNOFF_JOBS=4` | both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | 5 h 10 min for each of builds B and C of release 1.2.1, run side by side beside other work (the partition's flow 1 h 23 min of it) |
@@ -160,7 +160,8 @@ design checks of `signoff` at both levels, the partition's flow through
 placement, the early constraint checks at both levels, and the project's own
 checks of the floorplan, scan chains and SLVT share, and the four-state reset
 simulation, each of which is also run once on a bad input from tests/faults/
-(the warp row bench on a swap that ignores the built flag). CI runs the same command through `.ci/run`, under
+(the warp row bench on a swap that ignores the built flag), and `make
+ci-eco` below. CI runs the same command through `.ci/run`, under
 `make -j6` with the two levels' function runs side by side and the top on
 the placed partition's abstract.
 
