@@ -130,9 +130,15 @@ s24 ran on a625e05 from its start::
     SIGNOFF PASS bcc_channel: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
     signoff run signoff/bcc_top.toml -D channel_views=build/bcc_channel/views --release -j 10 --out build/release_s24/bcc_top
+    SIGNOFF PASS bcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's release run s24 had not ended when these notes were written; its
-verdict is in the closing record of this release once known.
+``make handoff CHANNEL_RUN=r9 TOP_RUN=t14`` wrote the hand-off views of
+build B under build/handoff with their manifest (not committed), which marks
+the checkout as having local changes: the records under runs/ that the build
+itself rewrites. ``make flat-timing-excerpts CHANNEL_RUN=r9 TOP_RUN=t14``
+wrote runs/flat_timing.rst from the same build, and the build wrote
+runs/bus_plan.rst. ``make handoff-readback`` read the hand-off SDC back
+against s19 and s20 (doc/integration.rst).
 
 The top's 40 ps hold margin at global route added hold buffers there: the
 top has 12,673 cells against release 1.2's 10,463. The partition's flow

@@ -681,3 +681,13 @@ came out the same as r7's); ``bcc_channel_layout.png`` (run r8) and
      - 0 router violations; the top's first attempt stopped on DRT-1231 and the second in a fresh session routed clean
      -
      - signoff_c3.rst
+   * - s23, s24
+     - both levels (r9 and t14)
+     - ``signoff run --release``, lock compared
+     - as s19 and s20
+     -
+     -
+     -
+     - partition SIGNOFF PASS; top SIGNOFF PASS
+     - release 1.2.1
+     - signoff_c3.rst

@@ -230,3 +230,15 @@ Not run
 * Detailed routing was not repeated with address randomization on, so it
   is not known whether the router itself, given equal inputs, differed in
   release 1.2's builds, or only its inputs did.
+
+Release runs
+------------
+
+``signoff run --release`` ran at both levels on build B from a checkout
+beside the locked files, so that ``lock`` was compared (doc/release.rst has
+the commands and commits):
+
+::
+
+    SIGNOFF PASS bcc_channel: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

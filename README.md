@@ -30,8 +30,8 @@ t14 and t15), gave SIGNOFF PASS at both levels (sign-off runs s19 and s20,
 s21 and s22) and passed every own check. Their stage databases have equal
 checksums from synthesis to the routed and finished layouts, detailed
 routing included, so the two runs' figures are equal too
-(runs/signoff_c3.rst). The release runs `signoff run --release` at both
-levels on the first build are runs s23 and s24 (doc/release.rst).
+(runs/signoff_c3.rst). `signoff run --release` passes at both levels on
+the first build (runs s23 and s24, with `lock` compared, doc/release.rst).
 
 Release 1.2.1 differs from release 1.2 in its flow only; the RTL and the
 testbench are release 1.2's.
