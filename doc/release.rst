@@ -144,6 +144,22 @@ The top's 40 ps hold margin at global route added hold buffers there: the
 top has 12,673 cells against release 1.2's 10,463. The partition's flow
 added no cell, and its idle power is release 1.2's within 0.001 mW.
 
+Open items of release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The flyback meets its limit by 0.004 mW (1.717 of 11.474 mW, 14.96%), and
+  the check's note holds that a zero-delay run errs high.
+* The top's global-route database differed in length between the two
+  builds with equal DEF, guides and figures. Where in the file it differs
+  was not traced. Whether detailed routing itself, given equal inputs,
+  would differ with address randomization on was not tried.
+* The mutant survivors are release 1.2's, listed below, and the other open
+  items of release 1.2 on DRC windows, LVS and typical-only SRAM views
+  stand as they are.
+* The hand-off SDC reads the top's hold at SS 3.6 ps lower than sign-off,
+  since it counts port budgets from one reference register for every corner
+  (doc/integration.rst).
+
 Release 1.2
 -----------
 
