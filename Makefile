@@ -65,7 +65,7 @@ define expect_failure
 	@echo "$(1): failed as expected with '$(3)'"
 endef
 
-.PHONY: ci test sim signoff signoff-function signoff-function-channel signoff-function-top \
+.PHONY: ci test sim signoff signoff-1.2.1 signoff-function signoff-function-channel signoff-function-top \
         signoff-early signoff-early-channel signoff-early-top signoff-bcc_channel signoff-bcc_top own-checks \
         check-floorplan check-slvt check-slvt-final check-channels check-idle-power check-clock-tree \
         check-bus-plan check-flat-timing faults faults-ci fault-floorplan fault-slvt fault-channels \
@@ -122,9 +122,13 @@ signoff-bcc_channel: channel-views power-sources
 signoff-bcc_top: signoff-bcc_channel top-final power-sources
 	$(SIGNOFF) run signoff/bcc_top.toml -D channel_views=build/bcc_channel/views --record -j $(SIGNOFF_JOBS)
 
-# Whole sign-off from a clean checkout. Under make -j3 or more, the partition's
-# run and own checks go on while the top is built.
-signoff: signoff-bcc_channel signoff-bcc_top flat-gds own-checks faults \
+# Whole sign-off from a clean checkout: release 1.3, with release 1.2.1
+# rebuilt under it (mk/eco_signoff.mk). Under make -j3 or more, the partition's
+# runs and own checks go on while the top is built.
+signoff: signoff-1.3
+
+# Release 1.2.1 alone, recorded
+signoff-1.2.1: signoff-bcc_channel signoff-bcc_top flat-gds own-checks faults \
          scan-sim-final xstate-sim sim-faults-final
 
 own-checks: check-floorplan check-slvt-final check-channels check-idle-power check-clock-tree \

@@ -108,7 +108,13 @@ $(ECO_CHANNEL_BUILD)/final.odb: $(ECO_CHANNEL_BUILD)/stamps/final
 	  > $(ECO_CHANNEL_BUILD)/logs/eco_5_wires.log 2>&1 || { tail -n 20 $(ECO_CHANNEL_BUILD)/logs/eco_5_wires.log; exit 1; }
 	@grep -h '^eco:' $(ECO_CHANNEL_BUILD)/logs/eco_5_wires.log | sed 's/^/[$(CHANNEL)]   /'
 
-$(ECO_CHANNEL_BUILD)/final.gds: $(ECO_CHANNEL_BUILD)/final.odb $(BACKEND_DIR)/gds.py
+# Stamped like the stages before it, so that a fresh checkout redoes nothing
+ECO_GDS_IN = $(ECO_CHANNEL_BUILD)/final.odb $(ECO_CHANNEL_BUILD)/final.def $(BACKEND_DIR)/gds.py
+
+$(ECO_CHANNEL_BUILD)/stamps/gds: $(ECO_CHANNEL_BUILD)/final.odb FORCE
+	$(call stamp,$(ECO_GDS_IN),eco gds)
+
+$(ECO_CHANNEL_BUILD)/final.gds: $(ECO_CHANNEL_BUILD)/stamps/gds
 	@echo "[$(CHANNEL) eco] gds"
 	@$(KLAYOUT_PYTHON) $(BACKEND_DIR)/gds.py --def $(ECO_CHANNEL_BUILD)/final.def --top $(CHANNEL) \
 	  --tech $(LAYOUT_TECH) --lef $(CELL_LEFS) $(RAM_LEFS) --gds $(CELL_GDS) --empty 'fakeram7_.*' \
@@ -119,7 +125,9 @@ $(ECO_CHANNEL_BUILD)/final.gds: $(ECO_CHANNEL_BUILD)/final.odb $(BACKEND_DIR)/gd
 # outline held to the release's
 ECO_VIEW_DIR := $(ECO_CHANNEL_BUILD)/views
 ECO_VIEW_LEF := $(ECO_VIEW_DIR)/$(CHANNEL).lef
-ECO_VIEWS_IN = $(ECO_CHANNEL_BUILD)/final.gds $(BACKEND_COMMON) $(BACKEND_DIR)/views.tcl $(CHANNEL_SDC) \
+ECO_VIEWS_IN = $(ECO_CHANNEL_BUILD)/final.gds $(ECO_CHANNEL_BUILD)/final.odb \
+  $(addprefix $(ECO_CHANNEL_BUILD)/parasitics/,slow.spef typical.spef fast.spef) \
+  $(BACKEND_COMMON) $(BACKEND_DIR)/views.tcl $(CHANNEL_SDC) \
   scripts/flow/abstract_pins.py $(ECO_FLOW_DIR)/compare_lef.py $(CHANNEL_VIEW_LEF)
 
 $(ECO_CHANNEL_BUILD)/stamps/views: $(ECO_CHANNEL_BUILD)/final.gds $(CHANNEL_VIEW_LEF) FORCE
@@ -166,17 +174,11 @@ runs/$(CHANNEL)_eco.png: $(ECO_CHANNEL_BUILD)/final.gds FORCE
 
 eco-channel-picture: runs/$(CHANNEL)_eco.png
 
-# Timing, layout, freeze and goals of the ECO's partition. The configuration
-# is the released one with the ECO's limits and layout part, until
-# signoff/bcc_channel_eco.toml includes that part.
-ECO_SIGNOFF_CONFIG := $(ECO_CHANNEL_BUILD)/signoff_layout.toml
+# Timing, layout, freeze and goals of the ECO's partition alone, while working
 ECO_SIGNOFF_CHECKS ?= timing,layout,frozen,goals
 ECO_SIGNOFF_OUT ?= build/signoff/$(CHANNEL)_eco.layout
 
 .PHONY: eco-channel-signoff
-eco-channel-signoff: $(ECO_VIEW_LEF)
-	$(PYTHON) $(ECO_FLOW_DIR)/signoff_config.py --released signoff/$(CHANNEL).toml \
-	  --include signoff/$(CHANNEL)_eco.limits.toml signoff/$(CHANNEL).power.toml signoff/$(CHANNEL)_eco.layout.toml \
-	  --name $(CHANNEL)_eco --out $(ECO_SIGNOFF_CONFIG)
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(ECO_SIGNOFF_CHECKS) \
+eco-channel-signoff: $(ECO_VIEW_LEF) eco-src
+	$(SIGNOFF) run signoff/$(CHANNEL)_eco.toml --only $(ECO_SIGNOFF_CHECKS) \
 	  --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS)

@@ -1,5 +1,6 @@
 # Release 1.3 ECO of the partition, on the sources that make eco-src patches into build/eco/src
-include = ["signoff/bcc_channel_eco.limits.toml", "signoff/bcc_channel.power.toml"]
+include = ["signoff/bcc_channel_eco.limits.toml", "signoff/bcc_channel.power.toml",
+           "signoff/bcc_channel_eco.layout.toml"]
 design = "build/eco/designs/bcc_channel.json"
 
 # Warp row bench, where the partition stands in the top as in the main bench
@@ -49,3 +50,11 @@ workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
 
+
+# Own check of the ECO's abstract, seen to fail on a pin shape moved
+[[fault]]
+name = "eco_pin_moved"
+build = "sed -i '0,/^ *RECT /s/RECT \\([0-9.]*\\)/RECT 1\\1/' build/bcc_channel_eco/views/bcc_channel.lef"
+command = "python3 flow/eco/compare_lef.py --released build/bcc_channel/views/bcc_channel.lef --eco build/bcc_channel_eco/views/bcc_channel.lef --macro bcc_channel"
+says = "FAIL lef: pin"
+needs = ["build/bcc_channel/views/bcc_channel.lef", "build/bcc_channel_eco/views/bcc_channel.lef"]

@@ -4,7 +4,38 @@ design = "build/eco/design.json"
 related_clocks = [["clk", "clk_axi"]]
 
 [vars]
-channel_views = "build/bcc_channel/abstract"
+channel_views = "build/bcc_channel_eco/views"
+
+# The top's database is release 1.2.1's, copied. Its GDS holds the ECO's
+# partition, and synth is the patched RTL's synthesis.
+[files]
+synth = "build/bcc_top_eco/synth.v"
+odb = "build/bcc_top_eco/final.odb"
+gds = "build/bcc_top_eco/final.gds"
+
+# Netlist, placement and every layer as released
+[frozen]
+start = "build/bcc_top/final.odb"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9",
+          "V9", "Pad"]
+
+# The ECO's own targets at the top
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
 
 # Memories inside the partitions
 [[macro]]
@@ -15,12 +46,12 @@ model = ["build/eco/src/tb/models/fakeram7_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["build/eco/src/tb/models/fakeram7_256x32.sv"]
 
-# Hardened partition, four copies. These are the released partition's views
-# and GDS until the ECO's partition writes its own.
+# Hardened partition after the ECO, four copies, with the ECO's sign-off run
 [[macro]]
 name = "bcc_channel"
 lef = "$channel_views/bcc_channel.lef"
-gds = "build/bcc_channel/final.gds"
+gds = "build/bcc_channel_eco/final.gds"
+report = "build/signoff/bcc_channel_eco/report.json"
 lib = { slow = "$channel_views/bcc_channel_slow.lib", typical = "$channel_views/bcc_channel_typical.lib", fast = "$channel_views/bcc_channel_fast.lib" }
 
 # Own bench of the warp row: short lines, rows asked for another y, partition writes against line tokens,

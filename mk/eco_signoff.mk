@@ -1,0 +1,93 @@
+# Release 1.3 sign-off: release 1.2.1 rebuilt and checked, the ECO at both
+# levels, sign-off of the ECO's configurations and every own check on the
+# ECO's databases
+#
+# make signoff runs all of it from a clean checkout. Release 1.2.1 alone stays
+# runnable as make signoff-1.2.1.
+
+RELEASE_CHECKSUMS := runs/stage_checksums_1.2.1.txt
+RELEASE_START_OUT := build/checks/release_start
+ECO_CHECKS_OUT := build/checks/eco
+TOP_FLAT_GDS := $(TOP_BUILD)/$(TOP)_flat.gds
+
+.PHONY: signoff-1.3 release-start-channel release-start-top signoff-bcc_channel_eco signoff-bcc_top_eco \
+        signoff-rebuilt-bcc_channel signoff-rebuilt-bcc_top eco-own-checks eco-check-idle-power \
+        eco-check-clock-tree eco-check-bus-plan eco-check-flat-timing eco-check-slvt eco-scan-sim \
+        eco-xstate-sim eco-faults eco-idle-power-breakdown
+
+# The rebuilt release databases against the committed checksums of release
+# 1.2.1, each level before its ECO starts
+release-start-channel: $(CHANNEL_FINAL_TARGET)
+	@mkdir -p $(RELEASE_START_OUT)
+	$(PYTHON) scripts/flow/stage_checksums.py --build build --levels $(CHANNEL) --against $(RELEASE_CHECKSUMS) \
+	  --out $(RELEASE_START_OUT)/$(CHANNEL).txt
+
+release-start-top: $(TOP_FINAL_TARGET)
+	@mkdir -p $(RELEASE_START_OUT)
+	$(PYTHON) scripts/flow/stage_checksums.py --build build --levels $(TOP) --against $(RELEASE_CHECKSUMS) \
+	  --out $(RELEASE_START_OUT)/$(TOP).txt
+
+$(ECO_CHANNEL_BUILD)/stamps/cells: release-start-channel
+
+# Release 1.2.1's configurations on the rebuilt databases, not recorded, so
+# that their record check holds the figures to release 1.2.1's
+signoff-rebuilt-bcc_channel: channel-views power-sources
+	$(SIGNOFF) run signoff/bcc_channel.toml -j $(SIGNOFF_JOBS)
+
+signoff-rebuilt-bcc_top: signoff-rebuilt-bcc_channel top-final power-sources
+	$(SIGNOFF) run signoff/bcc_top.toml -D channel_views=build/bcc_channel/views -j $(SIGNOFF_JOBS)
+
+# The ECO's configurations, recorded
+signoff-bcc_channel_eco: $(ECO_VIEW_LEF) eco-src power-sources
+	$(SIGNOFF) run signoff/bcc_channel_eco.toml --record -j $(SIGNOFF_JOBS)
+
+signoff-bcc_top_eco: signoff-bcc_channel_eco eco-top power-sources
+	$(SIGNOFF) run signoff/bcc_top_eco.toml --record -j $(SIGNOFF_JOBS)
+
+# Own checks on the ECO's databases. The top's database is release 1.2.1's,
+# so the top's checks read build/bcc_top with the ECO partition's views.
+eco-own-checks: eco-check-idle-power eco-check-clock-tree eco-check-bus-plan eco-check-flat-timing \
+                eco-check-slvt eco-scan-sim eco-xstate-sim check-floorplan check-channels
+
+eco-check-idle-power: $(ECO_CHANNEL_BUILD)/final.gds
+	$(call own_check,idle_power,$(PYTHON) scripts/checks/check_idle_power.py $(ECO_CHANNEL_BUILD) \
+	  --out build/idle_power/$(CHANNEL)_eco)
+
+eco-check-clock-tree: $(ECO_VIEW_LEF) $(TOP_FINAL_TARGET)
+	$(call own_check,clock_tree_channel,$(PYTHON) scripts/checks/check_clock_tree.py --level $(CHANNEL) \
+	  --build $(ECO_CHANNEL_BUILD) --out $(ECO_CHECKS_OUT)/clock_tree/$(CHANNEL))
+	$(call own_check,clock_tree_top,$(PYTHON) scripts/checks/check_clock_tree.py --level $(TOP) \
+	  --build $(TOP_BUILD) --views $(ECO_VIEW_DIR) --out $(ECO_CHECKS_OUT)/clock_tree/$(TOP))
+
+eco-check-bus-plan: $(ECO_VIEW_LEF) $(TOP_FINAL_TARGET)
+	$(call own_check,bus_plan,$(PYTHON) scripts/checks/check_bus_plan.py $(TOP_BUILD) $(ECO_VIEW_DIR) \
+	  --out $(ECO_CHECKS_OUT)/bus_plan --table runs/bus_plan_1.3.rst)
+
+eco-check-flat-timing: $(ECO_VIEW_LEF) $(TOP_FINAL_TARGET)
+	$(call own_check,flat_timing,$(PYTHON) scripts/checks/check_flat_timing.py $(TOP_BUILD) $(ECO_CHANNEL_BUILD) \
+	  --out $(ECO_CHECKS_OUT)/flat_timing)
+
+eco-check-slvt: $(ECO_CHANNEL_BUILD)/final.gds
+	$(call own_check,slvt_share,$(PYTHON) scripts/checks/check_slvt.py $(ECO_CHANNEL_BUILD)/final.v)
+
+# Scan shift through every chain with the new lengths, at both levels
+eco-scan-sim: $(ECO_CHANNEL_BUILD)/final.gds $(TOP_FINAL_TARGET)
+	$(PYTHON) scripts/sim/scan_sim.py --level $(CHANNEL) --odb $(ECO_CHANNEL_BUILD)/final.odb \
+	  --out $(SIM_BUILD)/scan/$(CHANNEL)_eco
+	$(PYTHON) scripts/sim/scan_sim.py --level $(TOP) --odb $(TOP_BUILD)/final.odb \
+	  --channel-odb $(ECO_CHANNEL_BUILD)/final.odb --out $(SIM_BUILD)/scan/$(TOP)_eco
+
+# Four-state simulation of the patched RTL
+eco-xstate-sim: eco-src
+	$(PYTHON) scripts/sim/xstate_sim.py --root $(ECO_SRC) --out $(SIM_BUILD)/xstate_eco
+
+# Idle power by unit and class, for the record beside release 1.2.1's
+eco-idle-power-breakdown: $(ECO_CHANNEL_BUILD)/final.gds
+	$(MAKE) idle-power-breakdown CHANNEL_FINAL_DIR=$(ECO_CHANNEL_BUILD)
+
+# The ECO's own checks seen to fail on bad inputs, and release 1.2.1's
+eco-faults: faults sim-faults-final fault-eco-lef fault-eco-channel-scan fault-eco-blank
+
+# The whole release 1.3 sign-off
+signoff-1.3: signoff-bcc_channel_eco signoff-bcc_top_eco signoff-rebuilt-bcc_channel signoff-rebuilt-bcc_top \
+             eco-top-flat-gds eco-own-checks eco-faults
