@@ -929,6 +929,16 @@ differ only in the times written into them, and their SPEF files only in the
 date line. ``make stage-checksums`` lists a build's checksums, and
 runs/stage_checksums_1.2.1.txt holds those of release 1.2.1.
 
+That holds only for a checkout at the same path with the same environment.
+Both equal builds ran from clones at paths of one length with the full
+environment. A third clean build of the same flow (run r13, from /work/r13
+under ``env -i``) had an equal placement, then a tree-stage database of the
+same length with other bytes and equal figures, and a detailed route that
+went another way (runs/eco_signoff_1.3.rst). The addresses that the orders
+follow thus still depend on the path or the environment. This is inferred
+and not traced, and it is open. Until it is mended, release 1.2.1 rebuilds
+exactly only where builds B and C ran.
+
 The post-route hold stage routes its buffers in sessions of its own. In the
 second build of release 1.2, the top's stage put 2 hold buffers in, stopped
 once on DRT-1231 (a pin with no access point), unrouted that pin's net and
@@ -1001,6 +1011,103 @@ chain k of ``u_chc``) and two through the top's own flops. No chain ends on a
 synchroniser's first stage. A partition has about 4,500 flops (est.), half
 of them coefficients, so a chain is about 2,250 flops long, 23 us of shift
 at 100 MHz.
+
+Release 1.3: channel blank by ECO
+---------------------------------
+
+Release 1.3 adds CH_CTRL.BLANK (see *Catshark-BCC interface*, CH_CTRL) as
+an ECO on the routed databases of release 1.2.1. The
+released RTL, benches, constraints and flow stay as they are. The change
+lives in ``eco/*.patch``, which ``make eco-src`` applies to a copy in
+``build/eco/src``, and in ECO stages and configurations of its own.
+
+Where the value is taken
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line takes BLANK at its token into ``token_blank``, loaded with
+``pos_line_s1``. The value is copied into the blank registers while the
+line's first position is in the input register (``stage_valid[1] &&
+sol_stage[1]``), and the blank registers zero the output register's data
+input. The copy can't be made at the output stage. The position needs
+``CHANNEL_LATENCY`` - 2 = 14 more cycles to reach it, while the next token
+enters ACTIVE + 4 cycles after the first position, so with ACTIVE of 8 or
+less the copy would take the next line's value (review E1). At the input
+register the copy is safe both ways. The line before has left the output
+register at most 11 cycles after the token, and the next line's first
+position comes at least 69 cycles later. A token of a line with ACTIVE = 0
+loads only ``token_blank``, and the next token overwrites it.
+
+====================  ===========  =================================  ====================
+register              clock        loaded when                        reset
+====================  ===========  =================================  ====================
+``u_config.blank``    ``clk``      CH_CTRL write, byte 0 strobe       ``rst_n``, synchronous
+``token_blank``       ``clk``      ``pos_line_s1``                    ``rst_n``, synchronous
+``blank_low``         control      first position in stage 1          ``rst_n``, synchronous
+``blank_high``        control      first position in stage 1          ``rst_n``, synchronous
+====================  ===========  =================================  ====================
+
+``blank`` and ``token_blank`` are on the free clock. The CH_CTRL registers
+need no gate (synthesis keeps ``y_shift`` on the free clock, with the
+synchronous reset over the enable), and the control clock's gate is closed
+in the token's cycle. The architecture names the configuration registers'
+gate and the pipeline control's gate; the netlist has no configuration gate,
+so this plan follows the netlist.
+
+Fanout
+~~~~~~
+
+One blank register would drive 16 zeroing gates, twice the fanout limit of
+8 (review E2). The RTL has one copy for each byte of the output register,
+kept apart by ``(* keep *)``. In the layout each copy's QN also carries its
+own hold term and the next scan input, so its eight AND2 gates hang on a
+BUFx2 and no new net has more than 8 loads.
+
+Cells, places, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO script (``flow/eco/``, ``make eco-channel``) reads the released
+partition, finds every object by name or query, and adds 41 cells by hand
+from the patch: 4 SDFHx1, 20 AND2x2, 4 AOI22x1 and 13 small gates, all RVT.
+The patched RTL is synthesized as well, and the script checks the four new
+registers' names and clocks against that netlist. Each cell goes into
+filler sites beside the cells that it joins. Filler cells are removed only
+where a new cell goes and the rows are filled again after routing, and
+every start cell is locked while the new ones are legalized (review E3).
+
+Each new flop sits on the nearest leaf with room of the branch that clocks
+its reference register (``y_shift[0]``, ``pos_line_s1``, ``out_sol``), as a
+scan flop inserted into chain 1 beside its neighbour, which grows from
+2,842 to 2,846 flops. Only the nets whose pins change are unrouted, routed
+globally in incremental mode and then in detail, one fresh session an
+attempt as in the released hold stage.
+
+Timing of the output register's data input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``out_sample`` D input gains one AND2 from ``sample_s15``. The blank
+side is a one-cycle path from a flop through a BUFx2 into the AND2. In run
+b1 (the flow's own extraction) the worst path through a zeroing gate has
+627.5 ps of setup at SS and 37.9 ps of hold at FF. The AND2 on the sample
+side did not make any path the partition's worst. The worst touched path is
+the read-back into ``cfg_rdata[4]``, with 9.0 ps, so no cell was resized.
+runs/eco_channel.rst holds the figures.
+
+The start is the released layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before each level's ECO, ``make`` compares the databases that it rebuilt
+with ``runs/stage_checksums_1.2.1.txt`` (written by
+``scripts/flow/stage_checksums.py`` from release 1.2.1's build B), and
+stops where one differs (``release-start-channel``, ``release-start-top``).
+Release 1.2.1's configurations then run on the rebuilt databases without
+``--record``, so that their ``record`` check holds the figures to release
+1.2.1's.
+
+At the top the database does not change. ``make eco-top`` copies release
+1.2.1's top database, netlist, DEF, constraints and parasitics into
+``build/bcc_top_eco``, merges the GDS with the ECO's partition, and
+synthesizes the patched top RTL for ``equiv``. That netlist equals the
+released one byte for byte, since the patch touches no top RTL.
 
 Verification
 ------------

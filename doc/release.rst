@@ -32,15 +32,45 @@ unchanged. What stands so far:
    * - CI
      - ``make ci-eco`` runs the copy's model tests, lock, design and bench of
        both ECO configurations, and the bad-input run
+   * - plan
+     - doc/plan.rst, section Release 1.3: channel blank by ECO, with the copy
+       point of review E1, the fanout split, cells, clocks, scan and the
+       output register's timing
 
-Not done yet: the ECO's whole sign-off at both levels (bench and gate
-simulation on the ECO's netlist, DRC, LVS), the top signed off on the ECO
-partition's views, flat timing and the bus plan on them, the flat GDS
-merged with the new partition, the check that make's rebuilt databases
-equal release 1.2.1's checksums before the ECO runs (runs/stage_checksums_1.2.1.txt
-holds them), the hand-off of the ECO's views, and one uninterrupted
-``make signoff`` of a release commit. signoff/bcc_channel_eco.toml does not
-yet include the layout part (signoff/bcc_channel_eco.layout.toml).
+   * - sign-off under make
+     - ``make signoff`` is release 1.3's whole sign-off (mk/eco_signoff.mk):
+       it checks the rebuilt databases of each level against
+       runs/stage_checksums_1.2.1.txt before that level's ECO, runs both ECO
+       configurations with ``--record`` and release 1.2.1's without, so that
+       their ``record`` check holds the rebuilt figures to release 1.2.1's,
+       and the own checks on the ECO's databases. ``make signoff-1.2.1`` is
+       release 1.2.1's sign-off alone
+   * - the ECO's partition signed off
+     - run s25 on build B and run b1: 29 checks pass, bench, gatesim, drc,
+       lvs, rtl, mutants, electrical and idle-power's sign-off part among
+       them; ``record`` fails only because the run was not recorded
+   * - the top on the ECO's partition
+     - run s26: 21 checks pass on the ECO partition's views (slack 30 of 30,
+       lvs, routing, equiv, rtl, bench); run s27: ``frozen`` and the top's
+       goals pass on the top database read from release 1.2.1's DEF
+
+runs/eco_signoff_1.3.rst holds these runs.
+
+Open:
+
+- The clean ``make signoff`` of commit f56ea7d (run r13) stopped at its own
+  start check after 74 minutes: the rebuilt partition differs from release
+  1.2.1 from the tree stage on, although every figure through global
+  routing is equal. Builds B and C were equal from clones at paths of one
+  length with the full environment; r13 ran from another path under ``env
+  -i``. The cause is not traced (doc/plan.rst, Repeatable builds), and no
+  release 1.3 build started from make's rebuilt layout yet.
+- Not run on the ECO: the top's drc, coverage, mutants, gatesim, ir,
+  levels and faults; both ECO runs recorded; the own checks of release
+  1.3 (idle power by unit and class, clock trees, scan shift at both
+  levels, bus plan, flat timing, four-state simulation of the patched RTL);
+  the flat GDS merged with the ECO's partition; the ECO's hand-off; the
+  ``--release`` runs; README and this section's figures for a release.
 
 Release 1.2.1
 -------------

@@ -1,7 +1,8 @@
 # Release 1.3 at the top: the released top with the ECO's partition
 #
-# The top keeps its netlist, placement and every layer, so its database,
-# netlist, DEF, constraints and parasitics are release 1.2.1's, copied. Its GDS
+# The top keeps its netlist, placement and every layer, so its netlist, DEF,
+# constraints and parasitics are release 1.2.1's, copied, and its database is
+# that DEF read on the ECO partition's abstract. Its GDS
 # is merged again with the ECO's partition, and the patched RTL is synthesized
 # once more for the equivalence check. Every stage hashes its inputs, as the
 # released flow does.
@@ -10,7 +11,7 @@ ECO_TOP_BUILD := build/$(TOP)_eco
 RELEASE_TOP_BUILD := $(TOP_BUILD)
 ECO_TOP_FILES = $(addprefix $(ECO_SRC)/,$(TOP_FILES))
 ECO_VIEW_LIBS = $(foreach corner,slow typical fast,$(ECO_VIEW_DIR)/$(CHANNEL)_$(corner).lib)
-ECO_TOP_COPIED := final.odb final.def final.v final.sdc parasitics/slow.spef parasitics/typical.spef \
+ECO_TOP_COPIED := final.def final.v final.sdc parasitics/slow.spef parasitics/typical.spef \
   parasitics/fast.spef
 
 .PHONY: eco-top-synth eco-top eco-top-flat-gds
@@ -34,9 +35,9 @@ $(ECO_TOP_BUILD)/synth.v: $(ECO_TOP_BUILD)/stamps/synth
 
 eco-top-synth: $(ECO_TOP_BUILD)/synth.v
 
-# Released database and its outputs, copied; GDS with the ECO's partition
+# Released outputs, copied; database and GDS on the ECO's partition
 ECO_TOP_FINAL_IN = $(addprefix $(RELEASE_TOP_BUILD)/,$(ECO_TOP_COPIED)) $(ECO_CHANNEL_BUILD)/final.gds \
-  $(ECO_VIEW_LEF) $(ECO_VIEW_LIBS) $(BACKEND_DIR)/gds.py
+  $(ECO_VIEW_LEF) $(ECO_VIEW_LIBS) $(BACKEND_DIR)/gds.py $(ECO_FLOW_DIR)/top_db.tcl
 
 $(ECO_TOP_BUILD)/stamps/final: release-start-top $(ECO_VIEW_LEF) FORCE
 	$(call stamp,$(ECO_TOP_FINAL_IN),eco final)
@@ -49,6 +50,12 @@ $(ECO_TOP_BUILD)/final.gds: $(ECO_TOP_BUILD)/stamps/final
 	@mkdir -p $(ECO_TOP_BUILD)/logs $(ECO_TOP_BUILD)/parasitics
 	@echo "[$(TOP) eco] released database copied"
 	@for file in $(ECO_TOP_COPIED); do cp $(RELEASE_TOP_BUILD)/$$file $(ECO_TOP_BUILD)/$$file || exit 1; done
+	@echo "[$(TOP) eco] database"
+	@ECO_LEFS="$(CELL_LEFS) $(RAM_LEFS) $(ECO_VIEW_LEF)" ECO_DEF=$(ECO_TOP_BUILD)/final.def \
+	  ECO_ODB=$(ECO_TOP_BUILD)/final.odb $(FLOW_OPENROAD) -no_init -no_splash -exit $(ECO_FLOW_DIR)/top_db.tcl \
+	  > $(ECO_TOP_BUILD)/logs/6_database.log 2>&1 \
+	  || { tail -n 20 $(ECO_TOP_BUILD)/logs/6_database.log; rm -f $(ECO_TOP_BUILD)/final.odb; exit 1; }
+	@! grep -m 5 -E '^\[ERROR|^Error:' $(ECO_TOP_BUILD)/logs/6_database.log || exit 1
 	@echo "[$(TOP) eco] gds"
 	@$(KLAYOUT_PYTHON) $(BACKEND_DIR)/gds.py $(ECO_TOP_GDS_ARGS) --out $@ > $(ECO_TOP_BUILD)/logs/6_gds.log 2>&1 \
 	  || { tail -n 20 $(ECO_TOP_BUILD)/logs/6_gds.log; rm -f $@; exit 1; }

@@ -691,3 +691,33 @@ came out the same as r7's); ``bcc_channel_layout.png`` (run r8) and
      - partition SIGNOFF PASS; top SIGNOFF PASS
      - release 1.2.1
      - signoff_c3.rst
+   * - r13
+     - bcc_channel, clean ``make signoff`` of f56ea7d from /work/r13 under ``env -i``
+     - final, then stopped at the start check
+     - +17.3 (flow, SS)
+     - 0
+     - +5.3 (flow, FF)
+     - 0
+     - 0 router violations; 4_cts.odb and every later stage differ from release 1.2.1
+     -
+     - eco_signoff_1.3.rst
+   * - s25
+     - bcc_channel_eco on build B and run b1, whole run, not recorded
+     - sign-off
+     - +6.0
+     - 0
+     - +5.4
+     - 0
+     - drc passes; 29 passed, ``record`` failed for want of a row
+     -
+     - eco_signoff_1.3.rst
+   * - s26, s27
+     - bcc_top_eco on build B's top and run b1's views, ``--only``
+     - sign-off, partial
+     - slack passes
+     -
+     - slack passes
+     -
+     - 23 checks pass; drc, levels and the rest not run
+     -
+     - eco_signoff_1.3.rst

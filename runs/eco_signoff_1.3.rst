@@ -1,0 +1,103 @@
+Release 1.3 sign-off: runs r13, s25 and s26
+===========================================
+
+These runs bring up ``make signoff`` for release 1.3 (mk/eco_signoff.mk,
+mk/eco_top.mk). None of them is a release run.
+
+==========  ======================================  ==========================================
+run         what                                    result
+==========  ======================================  ==========================================
+r13         ``make -j4 signoff SIGNOFF_JOBS=4``     stopped after 74 min at the start check:
+            from a clean clone of f56ea7d in        the rebuilt partition differs from release
+            /work/r13, empty build folder and       1.2.1 from 4_cts.odb on
+            empty HOME, environment cleared
+s25         ``signoff run                           29 passed, ``record`` failed (run without
+            signoff/bcc_channel_eco.toml``, whole,  ``--record``, so no row); lock N/A (no lock
+            on build B's partition and ECO run b1   beside this checkout)
+s26         ``signoff run signoff/bcc_top_eco.toml  21 checks passed, ``frozen`` stopped;
+            --only`` all but drc, coverage,         stopped by hand after 23 min, when its
+            mutants, faults and record, on build    database was rewritten
+            B's top and the ECO views of run b1
+s27         ``--only frozen,goals`` of              frozen 28 of 28, goals on the ECO's
+            bcc_top_eco on the rewritten top        figures pass
+            database
+==========  ======================================  ==========================================
+
+Run r13: the rebuilt partition is not release 1.2.1's
+-----------------------------------------------------
+
+The start check did what it is for. It compared the rebuilt partition with
+runs/stage_checksums_1.2.1.txt and stopped make before the ECO::
+
+    FAIL stage_checksums bcc_channel 4_cts.odb: differs from runs/stage_checksums_1.2.1.txt
+    ... (5_1_global.odb, 5_2_route.odb, 5_3_named.odb, 5_3_eco.odb, 5_4_hold.odb, final.odb, final.v, final.def)
+    make: *** [mk/eco_signoff.mk:22: release-start-channel] Error 1
+
+Synthesis through placement (3_place.odb) are equal. 4_cts.odb has the same
+length as build B's with about 1.8 million bytes in other places, and every
+figure of the tree stage and of global routing is equal, which is the
+pattern of an order that follows memory addresses. Detailed routing then
+went another way, and the final layout differs while it still meets timing.
+
+=================================  ============  ============
+flow figure, bcc_channel           build B       r13
+=================================  ============  ============
+5_1_repaired, setup SS / hold FF   +0.1 / +15.0  +0.1 / +15.0
+detailed route violations          8200, 892,    8370, 834,
+                                   375, 3, 0     371, 8, 0
+5_3_before, setup SS               -6.1          -3.3
+6_final, setup SS / hold FF        +1.8 / +5.4   +17.3 / +5.3
+=================================  ============  ============
+
+Builds B and C, which were equal, ran with the full environment from
+clones at paths of equal length (/var/cache/bcc/src_b and src_c). Run r13
+ran from /work/r13 under ``env -i`` with five variables. Address-space
+randomization was off in all three, so the addresses that the orders follow
+still depend on the checkout's path or the environment. This is inferred
+and not traced. Release 1.2.1 therefore repeats exactly only in a checkout
+at the same path with the same environment, which doc/plan.rst, section
+Repeatable builds, did not say.
+
+Run s25: the ECO's partition
+----------------------------
+
+Every check that judges the design passed on the ECO's partition, and the
+only failure is ``record``, since the run was not recorded::
+
+    error run: runs/signoff.csv has no row for bcc_channel_eco: run once with --record, and commit it
+    SIGNOFF FAIL bcc_channel_eco (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, levels
+
+Among them bench (15 runs on the patched copy), gatesim, coverage (lines
+99.6%, branches 98.6%), mutants, equiv, rtl, lvs, drc, frozen, goals,
+electrical (the fanout split of review E2), power and ir. Setup at SS
++5.986 ps, hold at FF +5.438 ps; the whole run took 49 minutes at ``-j 4``.
+The fault ``eco_pin_moved`` failed the LEF comparison as it must.
+
+Runs s26 and s27: the top on the ECO's partition
+------------------------------------------------
+
+In s26 the top's database was a byte copy of release 1.2.1's, and
+``frozen`` refused it::
+
+    ERROR frozen       0 of 1 items passed, 37 s
+            error run: frozen.start is the final layout itself
+
+Before it was stopped, s26 passed size, structure, design, equiv, crossings,
+rtl, placement, parasitics, electrical, slack (30 of 30), corners, grid,
+exceptions, clocks, constrained, sdc, macros, lvs, routing, bench (15 runs
+on the patched copy) and power, with the top timed on the ECO partition's
+views. ``levels`` had not run yet, and would have failed on s25's unrecorded
+verdict. The top's ECO stage now reads release 1.2.1's DEF on the ECO
+partition's abstract and writes that as the database (flow/eco/top_db.tcl).
+In s27 ``frozen`` compares it with release 1.2.1's final database and finds
+no change in ports, netlist, clock tree, placement, base layers, pins, pin
+order, outline or any of the 20 layers, and the four goals (nothing added,
+moved, removed or rerouted) pass.
+
+Not run
+-------
+
+drc, coverage, mutants, gatesim, ir, levels, faults and record of
+bcc_top_eco; the release 1.3 own checks (idle power, clock trees, scan
+shift, bus plan, flat timing, four-state simulation on the patched RTL);
+the ECO's hand-off; any ``--release`` run.

@@ -98,8 +98,16 @@ signoff/pending holds no row. The open items are these.
   (doc/integration.rst, Hand-off constraints read back).
 - Release 1.3 (CH_CTRL.BLANK as an ECO on release 1.2.1's databases) is in
   progress and not released. Its specification, patches, bench and CI part
-  stand, and the partition's layout ECO (run b1) routes clean with 41 new
-  cells, but neither level's ECO is signed off (doc/release.rst).
+  stand, the partition's layout ECO (run b1) routes clean with 41 new
+  cells, and `make signoff` now runs release 1.3's sign-off. On build B the
+  ECO's partition passes every check but the unrecorded `record` (run s25)
+  and the top on the ECO's views passes the 23 checks run (s26, s27), but
+  neither level is signed off (doc/release.rst).
+- A clean build from another checkout path and environment (run r13) did
+  not repeat release 1.2.1's layout after placement, and `make signoff`
+  stopped there at its start check (runs/eco_signoff_1.3.rst). Release
+  1.2.1's builds repeat only at one path and environment; the cause is not
+  traced.
 
 No item is held open for a fault of the `signoff` command.
 
@@ -116,10 +124,12 @@ fixed since:
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the CI run, see Tests | 32 min 42 s through `.ci/run` for commit 97aacf0, beside two release sign-off runs on the same machine (17 minutes for commit a8abd13 on an idle machine, before `ci-eco`) |
+| `make ci` | the CI run, see Tests | 31 min 20 s through `.ci/run` for commit f56ea7d beside other sign-off runs (32 min 42 s for 97aacf0) (17 minutes for commit a8abd13 on an idle machine, before `ci-eco`) |
 | `make channel-views` | the partition from RTL to GDS, its post-route ECO and its timing views | about 2 hours |
 | `make top-final flat-gds power-sources` | the top on the partition's views to GDS, the flat GDS with four partitions, and sign-off's power sources | about 30 minutes |
-| `make -j3 signoff SIGNOFF_JOBS=4` | both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | 5 h 10 min for each of builds B and C of release 1.2.1, run side by side beside other work (the partition's flow 1 h 23 min of it) |
+| `make -j4 signoff SIGNOFF_JOBS=4` | release 1.3 from a clean checkout: release 1.2.1 rebuilt and checked against runs/stage_checksums_1.2.1.txt, the ECO at both levels, both ECO sign-off runs with `--record`, release 1.2.1's runs held to its record, the own checks on the ECO's databases with their bad inputs | not yet finished once: run r13 stopped at the start check after 74 min |
+| `make -j3 signoff-1.2.1 SIGNOFF_JOBS=4` | release 1.2.1 alone: both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | 5 h 10 min for each of builds B and C of release 1.2.1, run side by side beside other work (the partition's flow 1 h 23 min of it) |
+| `make eco-top` | the top of release 1.3: release 1.2.1's top outputs copied, its DEF read on the ECO partition's abstract as the database, the GDS merged with the ECO's partition, and the patched top synthesized | 2 minutes |
 | `make eco-src` | release 1.3's sources under build/eco/src: the released files with the patches of eco/ applied, remade when one of them changes, and their design descriptions under build/eco | under a second |
 | `make ci-eco` | release 1.3's part of `make ci`: the model tests of the copy, `signoff run --only lock,design,bench` of signoff/bcc_top_eco.toml and signoff/bcc_channel_eco.toml, and `make fault-eco-blank` | 9 min 40 s under `make -j2 SIGNOFF_JOBS=2` on a loaded machine, each of its three legs 4 to 6 minutes |
 | `make fault-eco-blank` | the blank run on a copy whose blank registers copy the token register just ahead of the output register, which must fail | about 4 minutes |
