@@ -124,7 +124,7 @@ fixed since:
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the CI run, see Tests | 31 min 20 s through `.ci/run` for commit f56ea7d beside other sign-off runs (32 min 42 s for 97aacf0) (17 minutes for commit a8abd13 on an idle machine, before `ci-eco`) |
+| `make ci` | the CI run, see Tests | 31 min 20 s through `.ci/run` for commit f56ea7d beside other sign-off runs (32 min 42 s for 97aacf0; 17 minutes for commit a8abd13 on an idle machine, before `ci-eco`) |
 | `make channel-views` | the partition from RTL to GDS, its post-route ECO and its timing views | about 2 hours |
 | `make top-final flat-gds power-sources` | the top on the partition's views to GDS, the flat GDS with four partitions, and sign-off's power sources | about 30 minutes |
 | `make -j4 signoff SIGNOFF_JOBS=4` | release 1.3 from a clean checkout: release 1.2.1 rebuilt and checked against runs/stage_checksums_1.2.1.txt, the ECO at both levels, both ECO sign-off runs with `--record`, release 1.2.1's runs held to its record, the own checks on the ECO's databases with their bad inputs | not yet finished once: run r13 stopped at the start check after 74 min |
