@@ -8,6 +8,9 @@
 RELEASE_CHECKSUMS := runs/stage_checksums_1.2.1.txt
 RELEASE_START_OUT := build/checks/release_start
 ECO_CHECKS_OUT := build/checks/eco
+# Checks a sign-off run takes at once; a default, not a make argument, since
+# make passes its arguments to every stage's environment
+RELEASE_SIGNOFF_JOBS ?= 4
 TOP_FLAT_GDS := $(TOP_BUILD)/$(TOP)_flat.gds
 
 .PHONY: signoff-1.3 release-start-channel release-start-top signoff-bcc_channel_eco signoff-bcc_top_eco \
@@ -32,17 +35,17 @@ $(ECO_CHANNEL_BUILD)/stamps/cells: release-start-channel
 # Release 1.2.1's configurations on the rebuilt databases, not recorded, so
 # that their record check holds the figures to release 1.2.1's
 signoff-rebuilt-bcc_channel: channel-views power-sources
-	$(SIGNOFF) run signoff/bcc_channel.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/bcc_channel.toml -j $(RELEASE_SIGNOFF_JOBS)
 
 signoff-rebuilt-bcc_top: signoff-rebuilt-bcc_channel top-final power-sources
-	$(SIGNOFF) run signoff/bcc_top.toml -D channel_views=build/bcc_channel/views -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/bcc_top.toml -D channel_views=build/bcc_channel/views -j $(RELEASE_SIGNOFF_JOBS)
 
 # The ECO's configurations, recorded
 signoff-bcc_channel_eco: $(ECO_VIEW_LEF) eco-src power-sources
-	$(SIGNOFF) run signoff/bcc_channel_eco.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/bcc_channel_eco.toml --record -j $(RELEASE_SIGNOFF_JOBS)
 
 signoff-bcc_top_eco: signoff-bcc_channel_eco eco-top power-sources
-	$(SIGNOFF) run signoff/bcc_top_eco.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/bcc_top_eco.toml --record -j $(RELEASE_SIGNOFF_JOBS)
 
 # Own checks on the ECO's databases. The top's database is release 1.2.1's,
 # so the top's checks read build/bcc_top with the ECO partition's views.
