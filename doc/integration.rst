@@ -323,6 +323,60 @@ the clock at the register that the hand-off SDC takes as its reference, the
 outputs settle 222.6 ps after the edge at SS and change no earlier than
 50.5 ps after it at FF (run t13).
 
+Channel blank (added in release 1.3)
+------------------------------------
+
+Release 1.3 adds CH_CTRL.BLANK, bit 4 of the CH_CTRL register of each
+partition (at 0x4000 + 0x1000 * c), so that firmware can take the photodiode
+grid scans of one laser at a time while the sweep and the other lasers run.
+The interface gives the behaviour in its sections Channel blank, Registers
+and Access rules. What the chip around the block sees of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seen by
+     - what changes
+     - what stays
+   * - firmware
+     - CH_CTRL bit 4, RW, reads back as written, 0 after ``rst_n``
+       (``axi_aresetn`` alone keeps it). Set, the lines whose token finds
+       it set give 0 on every sample of that lane
+     - Y_SHIFT in bits 2..0, CH_STATUS (an underrun in a blanked line still
+       sets UNDERRUN), the other partitions, the global registers, map and
+       coefficients
+   * - firmware, timing of a write
+     - a write acknowledged before a line token enters the partition is
+       used by that line, a later one from the next line on. No line is
+       partly blanked, at any ACTIVE and line period
+     - the write takes about 10 ``clk`` cycles, as any partition access
+   * - firmware, cost
+     - a BLANK write, like a Y_SHIFT write, clears the built flag of the
+       warp row, so the next line may build its row again in its lead-in
+       (about 0.2 mW in that flyback, est.)
+     - the samples of every lit line
+   * - driver interface
+     - ``drv_sample`` bits 16L+15..16L are 0 in every cycle of a blanked
+       line of lane L with ``drv_valid``
+     - ``drv_valid``, ``drv_sol``, ``drv_sof`` and their timing on every
+       lane, the other lanes' samples, the 18-cycle latency, every pin and
+       its window
+   * - layout and hand-off
+     - 41 cells in each partition copy, added on the routed partition of
+       release 1.2.1 (see the design plan, section Release 1.3: channel
+       blank by ECO)
+     - the partition's outline, pins and pin order, the top's netlist,
+       placement and every layer; the top is release 1.2.1's layout with the
+       ECO partition in its four places
+
+For a scan of laser L, firmware sets BLANK in the three other partitions in
+the flyback, waits for the next frame, takes the scan and clears BLANK again.
+A write acknowledged in the vertical flyback, before the next frame's first
+line token, holds for that whole frame. The driver needs
+nothing new: a blanked lane is a lane whose samples are 0, so a driver that
+keys the laser off at sample 0 turns it off for those lines, and one that
+maps 0 to a bias level keeps that bias.
+
 Power
 -----
 

@@ -929,15 +929,33 @@ differ only in the times written into them, and their SPEF files only in the
 date line. ``make stage-checksums`` lists a build's checksums, and
 runs/stage_checksums_1.2.1.txt holds those of release 1.2.1.
 
-That holds only for a checkout at the same path with the same environment.
-Both equal builds ran from clones at paths of one length with the full
-environment. A third clean build of the same flow (run r13, from /work/r13
-under ``env -i``) had an equal placement, then a tree-stage database of the
-same length with other bytes and equal figures, and a detailed route that
-went another way (runs/eco_signoff_1.3.rst). The addresses that the orders
-follow thus still depend on the path or the environment. This is inferred
-and not traced, and it is open. Until it is mended, release 1.2.1 rebuilds
-exactly only where builds B and C ran.
+That holds only for a checkout whose path has the same length, built with
+an environment of about the same size. A third clean build of the same flow
+(run r13, from /work/r13 under ``env -i``) had an equal placement, then a
+tree-stage database of the same length with other bytes and equal figures,
+and a detailed route that went another way (runs/eco_signoff_1.3.rst).
+Probes p1 to p4 ran the partition's tree stage alone from build B's placed
+database. Only the one from a path of build B's length (20 characters)
+with the shell's full environment wrote build B's database. A path of 9
+characters, or ``env -i`` with five variables, each gave another, and two
+runs that differed only in the length of HOME differed too. With
+randomization off the heap starts at one address, and the tool copies the
+environment and the normalized paths of its scripts into it, so their
+lengths move every later object and with them the orders that follow
+addresses. A small change can fall within the allocator's rounding (build B
+ran with another HOME and other make arguments than p1 and wrote the same
+database), which is why builds B and C agreed.
+
+Release 1.2.1's stages stay as they are in release 1.3, so release 1.2.1
+rebuilds exactly only under those conditions: a clean clone at a path of
+20 characters, its build folder a link, the machine's shell environment
+(39 variables, about 1,340 bytes) and ``make -j4 signoff`` with no variable
+on the command line, since make passes those into every stage's
+environment. Release 1.3's run r14 was made so, from /work/bcc-release-13,
+and its start checks compare every stage with release 1.2.1's checksums. A
+stage that ran under a fixed environment from a fixed working folder would
+lift the condition, but it changes release 1.2.1's stages and is left to a
+later release.
 
 The post-route hold stage routes its buffers in sessions of its own. In the
 second build of release 1.2, the top's stage put 2 hold buffers in, stopped
