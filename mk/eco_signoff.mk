@@ -89,7 +89,8 @@ eco-idle-power-breakdown: $(ECO_CHANNEL_BUILD)/final.gds
 	$(MAKE) idle-power-breakdown CHANNEL_FINAL_DIR=$(ECO_CHANNEL_BUILD)
 
 # The ECO's own checks seen to fail on bad inputs, and release 1.2.1's
-eco-faults: faults sim-faults-final fault-eco-lef fault-eco-channel-scan fault-eco-blank
+eco-faults: faults sim-faults-final fault-eco-lef fault-eco-channel-scan fault-eco-blank fault-handoff-eco-copy
+fault-handoff-eco-copy: eco-top
 
 # The whole release 1.3 sign-off
 signoff-1.3: signoff-bcc_channel_eco signoff-bcc_top_eco signoff-rebuilt-bcc_channel signoff-rebuilt-bcc_top \

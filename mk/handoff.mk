@@ -12,7 +12,7 @@ FLAT_TIMING_OUT := $(HANDOFF_DIR)/flat_timing
 HANDOFF_SIGNOFF_DIR ?= build/signoff
 READBACK_OUT := build/handoff_readback
 
-.PHONY: handoff flat-timing-excerpts handoff-readback fault-handoff-readback
+.PHONY: handoff flat-timing-excerpts handoff-readback fault-handoff-readback fault-handoff-eco-copy
 
 # Only finished builds are read. Nothing here depends on a flow target, and a
 # missing or mismatched input stops the script.
@@ -61,3 +61,18 @@ fault-handoff-readback:
 	  --port 'feed_valid[3]' 'feed_valid[4]'
 	$(call expect_failure,handoff_readback_port,$(READBACK) --levels bcc_top --modes func --corners slow \
 	  --sdc bcc_top.func=$(FAULTS_OUT)/bcc_top.func.port.sdc --out $(FAULTS_OUT)/handoff_readback_port,not found)
+
+# An ECO top whose copied netlist is not the one its stamp recorded: links to
+# the ECO top's files, with final.v edited and kept older than the database
+FAULT_ECO_TOP := $(FAULTS_OUT)/handoff_eco_top
+
+fault-handoff-eco-copy:
+	@test -f build/$(TOP)_eco/final.odb || { echo "fault-handoff-eco-copy: build/$(TOP)_eco is not built"; exit 1; }
+	@rm -rf $(FAULT_ECO_TOP) && mkdir -p $(FAULT_ECO_TOP)
+	@for file in build/$(TOP)_eco/*; do ln -s $(CURDIR)/$$file $(FAULT_ECO_TOP)/; done
+	@rm $(FAULT_ECO_TOP)/final.v
+	@sed '1s|^|// edited\n|' build/$(TOP)_eco/final.v > $(FAULT_ECO_TOP)/final.v
+	@touch -r build/$(TOP)_eco/final.v $(FAULT_ECO_TOP)/final.v
+	$(call expect_failure,handoff_eco_copy,$(PYTHON) scripts/flow/handoff.py --channel $(HANDOFF_CHANNEL_DIR) \
+	  --top $(FAULT_ECO_TOP) --channel-run fault --top-run fault --out $(FAULTS_OUT)/handoff_eco_copy_out \
+	  --openroad $(OPENROAD) --threads 1,differs from the file that)

@@ -129,10 +129,17 @@ for stamp, name, digest, problem in expected:
         fail(problem)
 
 # Every output of a level comes after its database, and the flat GDS after
-# the top's GDS.
+# the top's GDS. A top whose database was read from a copied DEF (an ECO
+# that keeps the top) has the copies before it; each must then equal the
+# file that the top's stamp recorded.
+top_inputs = stamp_hashes(stamps["top final"])
 for level, database in databases.items():
     for entry in copied:
         if entry[0] == level and entry[4].stat().st_mtime < database.stat().st_mtime:
+            if level == TOP and entry[4].name in top_inputs:
+                if sha256(entry[4]) != top_inputs[entry[4].name]:
+                    fail(f"{entry[4]} differs from the file that {stamps['top final']} records")
+                continue
             fail(f"{entry[4]} is older than {database}")
 if (top / f"{TOP}_flat.gds").stat().st_mtime < (top / "final.gds").stat().st_mtime:
     fail(f"{top}/{TOP}_flat.gds is older than {top}/final.gds")
