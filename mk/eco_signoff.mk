@@ -16,7 +16,7 @@ TOP_FLAT_GDS := $(TOP_BUILD)/$(TOP)_flat.gds
 .PHONY: signoff-1.3 release-start-channel release-start-top signoff-bcc_channel_eco signoff-bcc_top_eco \
         signoff-rebuilt-bcc_channel signoff-rebuilt-bcc_top eco-own-checks eco-check-idle-power \
         eco-check-clock-tree eco-check-bus-plan eco-check-flat-timing eco-check-slvt eco-scan-sim \
-        eco-xstate-sim eco-faults eco-idle-power-breakdown
+        eco-xstate-sim eco-faults eco-idle-power-breakdown eco-idle-power-compare
 
 # The rebuilt release databases against the committed checksums of release
 # 1.2.1, each level before its ECO starts
@@ -87,6 +87,13 @@ eco-xstate-sim: eco-src
 # Idle power by unit and class, for the record beside release 1.2.1's
 eco-idle-power-breakdown: $(ECO_CHANNEL_BUILD)/final.gds
 	$(MAKE) idle-power-breakdown CHANNEL_FINAL_DIR=$(ECO_CHANNEL_BUILD)
+
+# Both breakdowns side by side, the rebuilt release 1.2.1 and the ECO
+eco-idle-power-compare: eco-idle-power-breakdown
+	$(MAKE) idle-power-breakdown
+	$(PYTHON) scripts/power/compare_breakdown.py --before build/idle_breakdown/$(CHANNEL) \
+	  --after build/idle_breakdown/$(CHANNEL)_eco --before-name "release 1.2.1" --after-name "release 1.3" \
+	  --out runs/idle_power_1.3.rst
 
 # The ECO's own checks seen to fail on bad inputs, and release 1.2.1's
 eco-faults: faults sim-faults-final fault-eco-lef fault-eco-channel-scan fault-eco-blank fault-handoff-eco-copy
