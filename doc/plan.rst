@@ -934,7 +934,7 @@ an environment of about the same size. A third clean build of the same flow
 (run r13, from /work/r13 under ``env -i``) had an equal placement, then a
 tree-stage database of the same length with other bytes and equal figures,
 and a detailed route that went another way (runs/eco_signoff_1.3.rst).
-Probes p1 to p4 ran the partition's tree stage alone from build B's placed
+Probes d1 to d4 ran the partition's tree stage alone from build B's placed
 database. Only the one from a path of build B's length (20 characters)
 with the shell's full environment wrote build B's database. A path of 9
 characters, or ``env -i`` with five variables, each gave another, and two
@@ -943,7 +943,7 @@ randomization off the heap starts at one address, and the tool copies the
 environment and the normalized paths of its scripts into it, so their
 lengths move every later object and with them the orders that follow
 addresses. A small change can fall within the allocator's rounding (build B
-ran with another HOME and other make arguments than p1 and wrote the same
+ran with another HOME and other make arguments than d1 and wrote the same
 database), which is why builds B and C agreed.
 
 Release 1.2.1's stages stay as they are in release 1.3, so release 1.2.1

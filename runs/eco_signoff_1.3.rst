@@ -1,4 +1,4 @@
-Release 1.3 sign-off: runs r13, p1 to p4, s25 to s27
+Release 1.3 sign-off: runs r13, d1 to d4, s25 to s27
 ====================================================
 
 These runs bring up ``make signoff`` for release 1.3 (mk/eco_signoff.mk,
@@ -58,7 +58,7 @@ and not traced. Release 1.2.1 therefore repeats exactly only in a checkout
 at the same path with the same environment, which doc/plan.rst, section
 Repeatable builds, did not say.
 
-Probes p1 to p4: the path and the environment
+Probes d1 to d4: the path and the environment
 ---------------------------------------------
 
 Each probe ran the partition's tree stage alone (``make -j4
@@ -70,22 +70,22 @@ make redid only the two tree sessions. The four ran side by side from
 =====  ==========================  ===========================  ================
 probe  checkout (path length)      environment                  4_1_cts.odb
 =====  ==========================  ===========================  ================
-p1     /var/cache/bcc/src_d (20)   the shell's, 39 variables    88b7a2664c1068e6
-p2     /var/cache/bcc/src_e (20)   ``env -i``, 5 variables      f860ae6037ec58a0
-p3     /work/x13 (9)               the shell's, 39 variables    881803db339885a4
-p4     /work/x14 (9)               ``env -i``, 5 variables      db99bc24359e8323
+d1     /var/cache/bcc/src_d (20)   the shell's, 39 variables    88b7a2664c1068e6
+d2     /var/cache/bcc/src_e (20)   ``env -i``, 5 variables      f860ae6037ec58a0
+d3     /work/x13 (9)               the shell's, 39 variables    881803db339885a4
+d4     /work/x14 (9)               ``env -i``, 5 variables      db99bc24359e8323
 B      /var/cache/bcc/src_b (20)   the shell's, HOME elsewhere   88b7a2664c1068e6
 r13    /work/r13 (9)               ``env -i``, 5 variables      db092cc9bba9bd65
 =====  ==========================  ===========================  ================
 
-Only p1 equals build B. The path's length and the environment's size each
-change the database, and r13 and p4 differ from each other in the length of
+Only d1 equals build B. The path's length and the environment's size each
+change the database, and r13 and d4 differ from each other in the length of
 HOME alone. Every probe's log and figures are equal, as in r13. With
 address-space randomization off the heap starts at one address, so what
 moves the tool's objects is what it stores before them. It copies the
 environment and the normalized paths of the scripts that it reads, so
 their lengths shift every later block. B's HOME and make arguments differed
-from p1's and the database did not, so a small change can fall within the
+from d1's and the database did not, so a small change can fall within the
 allocator's rounding. This is the cause as far as these probes show it; the
 containers themselves were not traced.
 
