@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it,
 and the architecture changes that followed were reviewed again in the same way,
 the change that moves the warp row's build out of the flyback (rows C1 to
 C6), and last the channel blank of release 1.3, made as an ECO (rows E1 to
-E4), whose layout is not signed off yet.
+E4).
 Each row gives the case that failed, its severity, the fix now in the design
 and the test or run that covers it.
 
@@ -224,16 +224,18 @@ and the test or run that covers it.
        with ACTIVE = 0 loads only the token register.
      - ``blank`` run of the ECO's bench (ACTIVE = 1, 8 and 24 at the shortest
        period, BLANK toggled between every two tokens, an assertion that no
-       line is partly blanked); ``make fault-eco-blank``, where the copy at
-       the output stage fails
+       line is partly blanked), passed in sign-off runs s28 and s29 on the
+       RTL and in ``gatesim`` on both netlists of s28; ``make
+       fault-eco-blank``, where the copy at the output stage fails (run
+       r14)
    * - E2
      - minor
      - The blank register drives 16 zeroing gates, over the fanout limit of
        8.
      - Two blank registers, one for each half of the output register, each
        through a buffer to its eight gates.
-     - layout ECO run b1: no new net over 8 loads; sign-off ``electrical`` on
-       b1's database (timing and layout groups only, runs/eco_channel.rst)
+     - layout ECO run b2 in the clean build r14 (equal to b1): no new net
+       over 8 loads; sign-off ``electrical`` passes on it (run s28)
    * - E3
      - minor
      - The start database is filled after routing, so the first new cell can
@@ -241,8 +243,8 @@ and the test or run that covers it.
        removed cell of release 1.2.1.
      - Filler is removed only where a new cell goes and the rows are filled
        again. The freeze and the goals leave filler out.
-     - ``frozen`` and ``goals`` on b1 (41 cells added, none moved or
-       removed, 94 nets with new wires)
+     - ``frozen`` and ``goals`` in sign-off run s28 on b2 (41 cells added,
+       none moved or removed, 94 nets with new wires)
    * - E4
      - minor
      - A BLANK write is a CH_CTRL write and clears the warp row's built flag,
@@ -251,5 +253,5 @@ and the test or run that covers it.
      - Kept, so that the frozen warp logic stays as it is. The interface
        states the cost, and the idle power is measured on the workload,
        which writes no CH_CTRL.
-     - idle-power check on b1's netlist: flyback 1.721 mW against 1.717 mW
-       for release 1.2.1 (runs/eco_channel.rst)
+     - idle-power check on b2 in run r14: flyback 1.721 mW against 1.717 mW
+       for release 1.2.1, 14.98% and 14.96% of full load (runs/idle_power_1.3.rst)
