@@ -66,3 +66,26 @@ bcc_top,setup_slack_ns,0.029084
 bcc_top,synth_cells,5670
 bcc_top,timed_endpoints,8398
 bcc_top,wire_length_um,171164
+bcc_top_eco,bench_blank_end_ns,23591
+bcc_top_eco,bench_blank_start_ns,19057
+bcc_top_eco,bench_channel_skew_cycles,0
+bcc_top_eco,bench_cycles,36549
+bcc_top_eco,bench_flyback_end_ns,25945
+bcc_top_eco,bench_flyback_start_ns,25856
+bcc_top_eco,bench_full_end_ns,25855
+bcc_top_eco,bench_full_start_ns,24813
+bcc_top_eco,bench_latency_cycles,18
+bcc_top_eco,bench_samples_per_kcycle,4000
+bcc_top_eco,cell_area_um2,1635.69
+bcc_top_eco,core_area_um2,122671
+bcc_top_eco,die_area_um2,127288
+bcc_top_eco,excepted_endpoints,16
+bcc_top_eco,exceptions,6
+bcc_top_eco,hold_slack_ns,0.024332
+bcc_top_eco,max_delays_ns,1
+bcc_top_eco,period_ns,1
+bcc_top_eco,power_mw,228.382
+bcc_top_eco,setup_slack_ns,0.029084
+bcc_top_eco,synth_cells,5670
+bcc_top_eco,timed_endpoints,8398
+bcc_top_eco,wire_length_um,171164
