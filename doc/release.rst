@@ -1,76 +1,187 @@
 Catshark-BCC releases
 =====================
 
-Release 1.3 (in progress, not released)
----------------------------------------
+Release 1.3
+-----------
 
 Release 1.3 adds CH_CTRL.BLANK (*Catshark-BCC interface*, section Channel
-blank) as an ECO on release 1.2.1's routed databases, which make rebuilds
-unchanged. What stands so far:
+blank), which turns one laser's samples to 0 by whole lines, as an ECO on
+the routed databases of release 1.2.1. It is commit d7a62e4. @VERDICT@
+
+One uninterrupted ``make -j4 signoff`` from a clean clone of d7a62e4 at
+/work/bcc-release-13, with its build folder a link to an empty folder under
+/var/cache, ran from 15:57 to @END@ (run r14). It rebuilt release 1.2.1's
+partition (r14) and top (t16), checked them against release 1.2.1's
+committed checksums, made the ECO at both levels (b2), signed off both ECO
+configurations with ``--record`` and release 1.2.1's configurations on the
+rebuilt databases without it, and ran every own check on the ECO's
+databases with each check's bad input. The clone's path has the length of
+release 1.2.1's build B and make ran with the shell's environment and no
+variable on its command line, the conditions under which release 1.2.1
+repeats (*Catshark-BCC design plan*, section Repeatable builds).
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - state
-   * - specification
-     - BLANK in the register table, the behaviour and the access rules of
-       doc/interface.rst, each marked as added in release 1.3
-   * - RTL, model and bench
-     - patches in eco/, applied to a copy by ``make eco-src``; the copy's
-       twelve bench runs pass at both levels, the ``blank`` run among them,
-       and ``make fault-eco-blank`` fails as it must on a copy made at the
-       output stage (review E1)
-   * - coverage and mutants on the copy
-     - lines 99.5% and 99.6%, branches 98.6% at both levels; mutants 28 of
-       30 and 17 of 20 at the top, 30 of 30 and 18 of 20 at the partition,
-       with release 1.2's survivors and none in the new logic
-   * - partition layout ECO
-     - run b1 (runs/eco_channel.rst): 41 cells added, none moved, removed or
-       resized, 94 nets with new wires, 0 router violations; timing, layout,
-       ``frozen``, goals and ``equiv`` pass on it; idle power flyback 14.98%
-   * - CI
-     - ``make ci-eco`` runs the copy's model tests, lock, design and bench of
-       both ECO configurations, and the bad-input run
-   * - plan
-     - doc/plan.rst, section Release 1.3: channel blank by ECO, with the copy
-       point of review E1, the fanout split, cells, clocks, scan and the
-       output register's timing
+   * - run
+     - what
+     - result
+   * - r14, t16
+     - release 1.2.1 rebuilt, partition and top
+     - start checks pass: 17 stage files of the partition and 16 of the top
+       equal runs/stage_checksums_1.2.1.txt (the top's global-route file is
+       not compared, as it is not in the record)
+   * - b2
+     - the ECO: partition stage, and the top's copy on the ECO's partition
+     - 41 cells added, 0 resized, 94 nets with new wires, 0 router
+       violations; netlist, DEF and database equal to run b1's
+   * - s28
+     - ``signoff run signoff/bcc_channel_eco.toml --record``
+     - SIGNOFF PASS, 30 passed
+   * - s29
+     - ``signoff run signoff/bcc_top_eco.toml --record``
+     - @S29@
+   * - s30
+     - release 1.2.1's partition configuration on r14, not recorded
+     - SIGNOFF PASS, 30 passed, ``record`` 24 of 24 against release 1.2.1
+   * - s31
+     - release 1.2.1's top configuration on t16, not recorded
+     - @S31@
+   * - s32, s33
+     - ``signoff run --release`` of both ECO configurations
+     - @S32S33@
 
-   * - sign-off under make
-     - ``make signoff`` is release 1.3's whole sign-off (mk/eco_signoff.mk):
-       it checks the rebuilt databases of each level against
-       runs/stage_checksums_1.2.1.txt before that level's ECO, runs both ECO
-       configurations with ``--record`` and release 1.2.1's without, so that
-       their ``record`` check holds the rebuilt figures to release 1.2.1's,
-       and the own checks on the ECO's databases. ``make signoff-1.2.1`` is
-       release 1.2.1's sign-off alone
-   * - the ECO's partition signed off
-     - run s25 on build B and run b1: 29 checks pass, bench, gatesim, drc,
-       lvs, rtl, mutants, electrical and idle-power's sign-off part among
-       them; ``record`` fails only because the run was not recorded
-   * - the top on the ECO's partition
-     - run s26: 21 checks pass on the ECO partition's views (slack 30 of 30,
-       lvs, routing, equiv, rtl, bench); run s27: ``frozen`` and the top's
-       goals pass on the top database read from release 1.2.1's DEF
+The ECO against its goals, as ``goals`` and ``frozen`` measured them:
 
-runs/eco_signoff_1.3.rst holds these runs.
+.. list-table::
+   :header-rows: 1
 
-Open:
+   * - figure
+     - partition, goal
+     - partition
+     - top, goal
+     - top
+   * - cells added
+     - at most 64
+     - 41
+     - 0
+     - 0
+   * - cells moved or removed (filler aside)
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cells resized
+     - only where timing asks
+     - 0
+     -
+     - 0
+   * - nets rerouted
+     - at most 200
+     - 94 (41 new, 49 touched, 4 others)
+     - 0
+     - 0
 
-- The clean ``make signoff`` of commit f56ea7d (run r13) stopped at its own
-  start check after 74 minutes: the rebuilt partition differs from release
-  1.2.1 from the tree stage on, although every figure through global
-  routing is equal. Builds B and C were equal from clones at paths of one
-  length with the full environment; r13 ran from another path under ``env
-  -i``. The cause is not traced (doc/plan.rst, Repeatable builds), and no
-  release 1.3 build started from make's rebuilt layout yet.
-- Not run on the ECO: the top's drc, coverage, mutants, gatesim, ir,
-  levels and faults; both ECO runs recorded; the own checks of release
-  1.3 (idle power by unit and class, clock trees, scan shift at both
-  levels, bus plan, flat timing, four-state simulation of the patched RTL);
-  the flat GDS merged with the ECO's partition; the ECO's hand-off; the
-  ``--release`` runs; README and this section's figures for a release.
+Before and after, release 1.2.1 as rebuilt in r14 and t16 against the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2.1
+     - release 1.3
+     - run
+   * - partition setup at SS
+     - +6.022 ps
+     - +5.986 ps
+     - s30, s28
+   * - partition hold at FF
+     - +5.438 ps
+     - +5.438 ps
+     - s30, s28
+   * - top setup at SS
+     - @TOPSETUP@
+     - s31, s29
+   * - top hold at FF
+     - @TOPHOLD@
+     - s31, s29
+   * - flat timing, setup at SS and hold at FF
+     - +20.2 ps and +5.4 ps
+     - +9.0 ps and +5.4 ps
+     - t14 with r9, t16 with b2
+   * - idle power, full load at TT
+     - 11.474 mW
+     - 11.486 mW
+     - r14, b2
+   * - idle power, blanked frame
+     - 1.140 mW, 9.94%
+     - 1.143 mW, 9.95%
+     - r14, b2
+   * - idle power, flyback
+     - 1.717 mW, 14.96%
+     - 1.721 mW, 14.98%, met
+     - r14, b2
+   * - partition cells and area
+     - 52,178 cells, 6,798.5 um2
+     - 52,219 cells, 6,803.5 um2
+     - s30, s28
+   * - partition SLVT share
+     - 6.7%
+     - 6.7% (no new SLVT cell)
+     - r14, b2
+   * - partition power at TT (sign-off)
+     - 56.325 mW
+     - 56.337 mW
+     - s30, s28
+
+runs/idle_power_1.3.rst has the idle power by unit and class in each window
+beside release 1.2.1's. The flyback rose by 0.004 mW, of which the new
+registers' clock pins and the configuration unit take most, and still
+meets 15%. No Vt or size swap was needed to stay inside it.
+
+Own checks on the ECO's databases in r14, each also run on its bad input,
+where it failed as expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - measured
+     - run
+   * - clock tree of the partition, skew 60 ps and insertion 330 ps at SS
+     - skew 46.9 ps, insertion 283.1 ps, met
+     - b2
+   * - clock tree of the top on the ECO's views
+     - insertion 677.7 ps and 667.1 ps, skew 57.1 ps and 24.2 ps, met
+     - t16
+   * - scan shift, final netlists
+     - 2 chains of 2,842 and 2,846 flops in the partition, 10 chains of
+       24,462 flops at the top, every chain flushes
+     - b2, t16
+   * - flat timing, both levels
+     - pass, setup +9.0 ps at SS, hold +5.4 ps at FF
+     - t16 with b2
+   * - bus plan
+     - 5 buses routed, worst setup 40.1 ps, worst hold 24.3 ps
+       (runs/bus_plan_1.3.rst)
+     - t16 with b2
+   * - idle power
+     - flyback 14.98%, blanked frame 9.95%, met
+     - b2
+   * - SLVT share
+     - 6.7% of 52,219 cells
+     - b2
+   * - four-state simulation of the patched RTL
+     - pass
+     - patched RTL of d7a62e4
+   * - floorplan, channel widths
+     - pass
+     - r14, t16
+   * - LEF of the ECO's partition against release 1.2.1's
+     - outline 111.456 x 216 um and 212 pins as released
+     - b2
+
+@REST@
 
 Release 1.2.1
 -------------

@@ -16,7 +16,7 @@ TOP_FLAT_GDS := $(TOP_BUILD)/$(TOP)_flat.gds
 .PHONY: signoff-1.3 release-start-channel release-start-top signoff-bcc_channel_eco signoff-bcc_top_eco \
         signoff-rebuilt-bcc_channel signoff-rebuilt-bcc_top eco-own-checks eco-check-idle-power \
         eco-check-clock-tree eco-check-bus-plan eco-check-flat-timing eco-check-slvt eco-scan-sim \
-        eco-xstate-sim eco-faults eco-idle-power-breakdown eco-idle-power-compare
+        eco-xstate-sim eco-faults eco-idle-power-breakdown eco-idle-power-compare eco-handoff-readback
 
 # The rebuilt release databases against the committed checksums of release
 # 1.2.1, each level before its ECO starts
@@ -87,6 +87,17 @@ eco-xstate-sim: eco-src
 # Idle power by unit and class, for the record beside release 1.2.1's
 eco-idle-power-breakdown: $(ECO_CHANNEL_BUILD)/final.gds
 	$(MAKE) idle-power-breakdown CHANNEL_FINAL_DIR=$(ECO_CHANNEL_BUILD)
+
+# Hand-off SDC of the ECO read back against the ECO's sign-off runs, which the
+# read-back finds by level name
+ECO_READBACK_SIGNOFF := build/signoff_eco_levels
+
+eco-handoff-readback:
+	@rm -rf $(ECO_READBACK_SIGNOFF) && mkdir -p $(ECO_READBACK_SIGNOFF)
+	@ln -s ../signoff/$(CHANNEL)_eco $(ECO_READBACK_SIGNOFF)/$(CHANNEL)
+	@ln -s ../signoff/$(TOP)_eco $(ECO_READBACK_SIGNOFF)/$(TOP)
+	$(PYTHON) scripts/flow/handoff_readback.py --handoff $(HANDOFF_DIR) --signoff $(ECO_READBACK_SIGNOFF) \
+	  --out build/handoff_readback_eco
 
 # Both breakdowns side by side, the rebuilt release 1.2.1 and the ECO
 eco-idle-power-compare: eco-idle-power-breakdown
