@@ -113,7 +113,8 @@ for level in args.levels:
     except (OSError, ValueError, KeyError) as error:
         fail(f"cannot read sign-off report {report_path}: {error}")
         continue
-    gds = [digest for name, digest in inputs.items() if name.endswith(f"{level}/final.gds")]
+    # The level's own build folder, or its ECO's
+    gds = [digest for name, digest in inputs.items() if re.search(rf"(^|/){level}(_eco)?/final\.gds$", name)]
     handed = entries.get((level, "gds", None, None))
     if len(gds) != 1 or handed is None:
         fail(f"{report_path}: cannot match the sign-off run to the hand-off GDS")
