@@ -730,6 +730,12 @@ sign-off's to 0.001 ps. The hand-off of r8 and t13, read against sign-off
 runs s15 and s16, behaved the same way, with differences of up to 2.8 ps
 (setup at the top at TT), all gone with sign-off's pins.
 
+The hand-off of release 1.3 (ECO run b2 of the release build r14, read
+against its sign-off runs s28 and s29 with ``make eco-handoff-readback``)
+behaves the same way: the top's figures are release 1.2.1's, its hold at
+SS again 3.6 ps lower than sign-off's, and the partition differs by at most
+0.6 ps, on its paths from ``rst_n`` (runs/handoff_readback_1.3.rst).
+
 Nothing else that the hand-off changes shows in the worst slack. The SDC
 carries the derates, port loads and driving cell as the mode constraints set
 them, and the SPEF files equal the parasitics that sign-off extracts afresh,
@@ -781,12 +787,12 @@ the derate at every corner, and are estimates to the same degree.
 Open at hand-off
 ----------------
 
-Both levels are signed off on runs r8 and t13 (runs s15 and s16, SIGNOFF
-PASS, and ``--release`` passes at both levels, runs s17 and s18). The top's
-own paths meet setup with +30.8 ps and hold with +9.3 ps, and every
-slew limit, in both modes, and flat timing across both levels meets setup
-with +24.0 ps and hold with +5.5 ps. Every own limit of the clock trees and
-of idle power is met:
+Release 1.3 is signed off at both levels on the ECO's build of run r14
+(partition s28, top s29, SIGNOFF PASS; ``--release`` passed at the
+partition in s32; the top's s33 had not ended at this commit). The top's own paths meet setup with +29.1 ps
+and hold with +24.3 ps, and every slew limit, in both modes, and flat
+timing across both levels meets setup with +9.0 ps and hold with +5.4 ps.
+Every own limit of the clock trees and of idle power is met:
 
 .. list-table::
    :header-rows: 1
@@ -795,18 +801,18 @@ of idle power is met:
      - figure
      - run
    * - clock tree of the partition, own limits
-     - skew 47.9 ps and insertion 283.6 ps at SS against 60 ps and 330 ps
-     - r8
+     - skew 46.9 ps and insertion 283.1 ps at SS against 60 ps and 330 ps
+     - b2
    * - clock tree of the top, own limits
-     - insertion 663.4 ps for ``clk`` and 652.5 ps for ``clk_axi`` at SS
-       against 700 ps; skew 51.6 ps and 26.4 ps against 100 ps
-     - t13
+     - insertion 677.7 ps for ``clk`` and 667.1 ps for ``clk_axi`` at SS
+       against 700 ps; skew 57.1 ps and 24.2 ps against 100 ps
+     - t16
    * - standard-cell power of the partition in the flyback
-     - 14.97% of full load against 15%
-     - r8
+     - 14.98% of full load against 15%
+     - b2
 
-The flyback meets its limit by 0.003 mW of the partition's full load of
-11.473 mW at TT, and the blanked frame draws 9.9% (run r8). The
+The flyback meets its limit by 0.002 mW of the partition's full load of
+11.486 mW at TT, and the blanked frame draws 9.95% (run b2). The
 partitions' ``clk`` pins see the edge later than the plan's 360 ps (see
 Clocks), which the port budgets and the driver window already count.
 

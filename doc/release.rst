@@ -6,11 +6,14 @@ Release 1.3
 
 Release 1.3 adds CH_CTRL.BLANK (*Catshark-BCC interface*, section Channel
 blank), which turns one laser's samples to 0 by whole lines, as an ECO on
-the routed databases of release 1.2.1. It is commit d7a62e4. @VERDICT@
+the routed databases of release 1.2.1. It is commit d7a62e4. **Both levels are signed off**: SIGNOFF PASS
+for ``bcc_channel_eco`` (s28) and ``bcc_top_eco`` (s29) in the release
+run, and ``signoff run --release`` passes at the partition (s32). The top's
+``--release`` run (s33) had not ended at this commit.
 
 One uninterrupted ``make -j4 signoff`` from a clean clone of d7a62e4 at
 /work/bcc-release-13, with its build folder a link to an empty folder under
-/var/cache, ran from 15:57 to @END@ (run r14). It rebuilt release 1.2.1's
+/var/cache, ran from 15:57 to 20:24, 4 h 26 min (run r14). It rebuilt release 1.2.1's
 partition (r14) and top (t16), checked them against release 1.2.1's
 committed checksums, made the ECO at both levels (b2), signed off both ECO
 configurations with ``--record`` and release 1.2.1's configurations on the
@@ -40,16 +43,16 @@ repeats (*Catshark-BCC design plan*, section Repeatable builds).
      - SIGNOFF PASS, 30 passed
    * - s29
      - ``signoff run signoff/bcc_top_eco.toml --record``
-     - @S29@
+     - SIGNOFF PASS, 30 passed
    * - s30
      - release 1.2.1's partition configuration on r14, not recorded
      - SIGNOFF PASS, 30 passed, ``record`` 24 of 24 against release 1.2.1
    * - s31
      - release 1.2.1's top configuration on t16, not recorded
-     - @S31@
+     - SIGNOFF PASS, 30 passed, ``record`` 25 of 25 against release 1.2.1
    * - s32, s33
      - ``signoff run --release`` of both ECO configurations
-     - @S32S33@
+     - s32 SIGNOFF PASS, 31 passed, ``record`` and ``lock`` compared; s33 not ended at this commit
 
 The ECO against its goals, as ``goals`` and ``frozen`` measured them:
 
@@ -100,10 +103,12 @@ Before and after, release 1.2.1 as rebuilt in r14 and t16 against the ECO:
      - +5.438 ps
      - s30, s28
    * - top setup at SS
-     - @TOPSETUP@
+     - +29.084 ps
+     - +29.084 ps
      - s31, s29
    * - top hold at FF
-     - @TOPHOLD@
+     - +24.332 ps
+     - +24.332 ps
      - s31, s29
    * - flat timing, setup at SS and hold at FF
      - +20.2 ps and +5.4 ps
@@ -135,9 +140,11 @@ Before and after, release 1.2.1 as rebuilt in r14 and t16 against the ECO:
      - s30, s28
 
 runs/idle_power_1.3.rst has the idle power by unit and class in each window
-beside release 1.2.1's. The flyback rose by 0.004 mW, of which the new
-registers' clock pins and the configuration unit take most, and still
-meets 15%. No Vt or size swap was needed to stay inside it.
+beside release 1.2.1's. The flyback rose by 0.004 mW, 0.003 mW of it in the
+clock pins of the four new registers, and still meets 15% of full load. No
+Vt or size swap was needed to stay inside it. The top is timed the same to
+the picosecond, since its own paths end at the partitions' port registers,
+which the ECO left as they were.
 
 Own checks on the ECO's databases in r14, each also run on its bad input,
 where it failed as expected:
@@ -181,7 +188,63 @@ where it failed as expected:
      - outline 111.456 x 216 um and 212 pins as released
      - b2
 
-@REST@
+Hand-off and records of release 1.3, all from the build of run r14:
+
+- ``make handoff HANDOFF_CHANNEL_DIR=build/bcc_channel_eco
+  HANDOFF_TOP_DIR=build/bcc_top_eco CHANNEL_RUN=b2 TOP_RUN=b2`` wrote the
+  ECO's hand-off views with their manifest (not committed). Its manifest names runs b2 and b2 at commit 0e2cb5c,
+  which adds to d7a62e4 only records, documents, the idle-power comparison
+  and the hand-off script's rule for the ECO top, whose netlist, SPEF and
+  SDC are copies older than its database and must equal what its stamp
+  recorded (``make fault-handoff-eco-copy`` shows that rule failing).
+- ``make flat-timing-excerpts`` with the same folders and runs wrote
+  runs/flat_timing.rst. The excerpts had not ended at this commit, so runs/flat_timing.rst
+  is still release 1.2.1's (t14 with r9).
+- The bus plan on the ECO partition's views is runs/bus_plan_1.3.rst,
+  written by ``make eco-check-bus-plan`` in r14. It equals release 1.2.1's,
+  since the top and the partition's port registers are unchanged.
+- runs/idle_power_1.3.rst, written by ``make eco-idle-power-compare``'s
+  commands on r14's build, has the idle power by unit and class.
+- runs/bcc_channel_eco.png shows the partition with the ECO's cells marked
+  (``make eco-channel-picture``).
+- doc/integration.rst, section Channel blank (added in release 1.3), gives
+  what firmware, the driver interface and the layout see of BLANK.
+- doc/design_review.rst rows E1 to E4 name the run or test that covers each.
+
+Release 1.2.1 stays buildable and runnable as it was: its RTL, testbench,
+constraints and flow are unchanged, ``make signoff-1.2.1`` is its own
+sign-off, and runs s30 and s31 signed its configurations off again on the
+databases that r14 rebuilt, with their ``record`` checks holding every main
+figure within 2% of release 1.2.1's.
+
+Runs before the release run, on build B of release 1.2.1 (runs/eco_signoff_1.3.rst):
+r13, the first clean ``make signoff``, stopped at its own start check because
+it ran from another path under ``env -i``; probes d1 to d4 showed that the
+tree stage's database follows the checkout path's length and the
+environment's size; s25 to s27 brought up the two ECO configurations.
+
+Open in release 1.3:
+
+- Release 1.2.1 rebuilds exactly only from a checkout path of 20
+  characters with the shell's environment and no make variable on the
+  command line (*Catshark-BCC design plan*, section Repeatable builds). A
+  build elsewhere gives another routing of the same netlist, which the
+  start check refuses. A flow that fixes the stages' environment and
+  working folder would lift this, but changes release 1.2.1's stages.
+- The flyback meets 15% of full load by 0.002 mW (1.721 of 11.486 mW,
+  14.98%). Any later change of the partition must measure it again.
+- Mutants pass with release 1.2's survivors and none in the ECO's logic
+  (s28: 30 of 30 and 18 of 20 at the partition, the survivors at
+  bcc_config.sv line 158 and bcc_warp_row.sv line 504).
+- DRC ran on the windows that sign-off drew, 53 of the partition's 264
+  (s28) and 264 of the top's 1,316 (s29). Whether every new cell
+  lay inside a drawn window was not established. The flat GDS had no DRC
+  or LVS run of its own.
+- The flow's hand-off SDC read back against sign-off, as in release
+  1.2.1, differs only in port paths by the reference pin of the port
+  budgets (doc/integration.rst, Hand-off constraints read back). ``make
+  eco-handoff-readback`` gave at most 3.6 ps of difference, at the top's
+  hold at SS, as in release 1.2.1 (runs/handoff_readback_1.3.rst).
 
 Release 1.2.1
 -------------

@@ -1,8 +1,9 @@
-Release 1.3 sign-off: runs r13, d1 to d4, s25 to s27
-====================================================
+Release 1.3 sign-off: runs r13, d1 to d4, s25 to s33, r14
+=========================================================
 
-These runs bring up ``make signoff`` for release 1.3 (mk/eco_signoff.mk,
-mk/eco_top.mk). None of them is a release run.
+The first runs here bring up ``make signoff`` for release 1.3
+(mk/eco_signoff.mk, mk/eco_top.mk) on build B of release 1.2.1. Run r14 is
+the release run, with its sign-off runs s28 to s33, in the last section.
 
 ==========  ======================================  ==========================================
 run         what                                    result
@@ -125,10 +126,75 @@ no change in ports, netlist, clock tree, placement, base layers, pins, pin
 order, outline or any of the 20 layers, and the four goals (nothing added,
 moved, removed or rerouted) pass.
 
+Run r14: the release run of commit d7a62e4
+------------------------------------------
+
+``make -j4 signoff`` from a clean clone of d7a62e4 at /work/bcc-release-13
+(a path of 20 characters, as build B's), its build folder a link to an
+empty /var/cache/bcc/build_13, under the shell's environment, from 15:57:47
+to 20:23:57, ``make exit 0``. The start checks, as make printed them::
+
+    PASS stage_checksums: 17 stage files equal runs/stage_checksums_1.2.1.txt
+    PASS stage_checksums: 16 stage files equal runs/stage_checksums_1.2.1.txt
+
+The ECO at the partition (b2) printed the same lines as b1 (runs/eco_channel.rst)
+and wrote the same netlist, DEF and database, byte for byte::
+
+    eco: 41 cells added: 4 SDFHx1_ASAP7_75t_R, 2 AND5x1_ASAP7_75t_R, 1 NOR3x1_ASAP7_75t_R, ...
+    eco: scan chain 1: 2842 flops, now 2846
+    eco: 41 cells placed, 0 with fewer than two free sites aside, farthest 1.5 um from its target
+    eco: route attempt 1 ends with 0 router violations
+    eco: eco_final touched paths over 86 nets, setup_worst_ps 9.0 at slow, hold_worst_ps 13.8 at fast
+    eco: 0 cells resized, 189 filler cells removed and 30 added
+    eco: 94 nets with new wires against the release: 41 new, 49 touched, 4 others
+    lef: PASS, outline 111.456 BY 216 and 212 pins as released
+    [bcc_top eco] synth: equal to the released netlist
+
+Sign-off runs, each from the checkout's root (s28 to s31 started by make,
+s32 and s33 by hand after make ended, each with its own ``--out``)::
+
+    s28  SIGNOFF PASS bcc_channel_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    s29  SIGNOFF PASS bcc_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    s30  SIGNOFF PASS bcc_channel: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    s31  SIGNOFF PASS bcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    s32  SIGNOFF PASS bcc_channel_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    s33  not ended at this commit
+
+=============================  ===============  ===============  ===============  ===============
+figure                         s30 bcc_channel  s28 ECO          s31 bcc_top      s29 ECO
+=============================  ===============  ===============  ===============  ===============
+setup slack at SS, ns          0.006022         0.005986         0.029084         0.029084
+hold slack at FF, ns           0.005438         0.005438         0.024332         0.024332
+synthesis cells                44,271           44,324           5,670            5,670
+cell area, um2                 6,798.5          6,803.5          1,635.7          1,635.7
+wire length, um                325,448          325,882          171,164          171,164
+power at TT, mW                56.325           56.337           228.33           228.38
+timed endpoints                26,290           26,306           8,398            8,398
+drc, seconds                   3,349            3,787            5,735            5,656
+=============================  ===============  ===============  ===============  ===============
+
+The own checks on the ECO's databases all passed and each failed on its bad
+input (make's log lines)::
+
+    pass slvt: 6.7% of 52219 cells (at most 28%; L 8330, R 40370, SL 3519)
+    PASS idle_power bcc_channel: full 11.486 mW, blank 10.0%, flyback 15.0% (limit 15%)
+    PASS clock_tree bcc_channel
+    PASS clock_tree bcc_top
+    PASS bus_plan 5 buses routed, worst setup 40.1 ps, worst hold 24.3 ps
+    PASS flat_timing
+    scan-sim bcc_channel: PASS, 2 chains, 5688 flops
+    scan-sim bcc_top: PASS, 10 chains, 24462 flops
+    XSTATE PASS
+    eco_blank: failed as expected with 'MISMATCH run blank .* with BLANK'
+    eco_lef: failed as expected with 'FAIL lef: pin'
+
+The idle-power verdict rounds the flyback: it is 1.721 of 11.486 mW, 14.98%
+(runs/idle_power_1.3.rst). ``make fault-handoff-eco-copy``, added after
+d7a62e4, ran on the same build after make ended and failed as expected.
+
 Not run
 -------
 
-drc, coverage, mutants, gatesim, ir, levels, faults and record of
-bcc_top_eco; the release 1.3 own checks (idle power, clock trees, scan
-shift, bus plan, flat timing, four-state simulation on the patched RTL);
-the ECO's hand-off; any ``--release`` run.
+In r14 and after it, nothing of release 1.3's sign-off was left out. The
+flat GDS had no DRC or LVS run of its own, and DRC ran on the windows that
+sign-off drew.

@@ -721,3 +721,53 @@ came out the same as r7's); ``bcc_channel_layout.png`` (run r8) and
      - 23 checks pass; drc, levels and the rest not run
      -
      - eco_signoff_1.3.rst
+   * - d1 to d4
+     - bcc_channel, the tree stage alone from build B's placed database, at two path lengths and two environments
+     - 4_cts.odb
+     - as r9
+     -
+     - as r9
+     -
+     - only d1 (a path of build B's length with the shell's environment) writes build B's database
+     -
+     - eco_signoff_1.3.rst
+   * - r14 (t16, b2)
+     - both levels, clean ``make -j4 signoff`` of d7a62e4 from /work/bcc-release-13, release 1.3's release run
+     - release 1.2.1 rebuilt, start checks, the ECO at both levels, sign-off and own checks
+     - +6.0 (b2 +5.986)
+     - 0
+     - +5.4 at FF
+     - 0
+     - start checks pass (17 and 16 stage files equal release 1.2.1's); b2 equals b1, 0 router violations
+     - 6,803.5 after the ECO, 52,219 cells
+     - release.rst
+   * - s28, s29
+     - bcc_channel_eco and bcc_top_eco in r14, ``--record``
+     - sign-off
+     - +5.986; top +29.084
+     - 0
+     - +5.438; top +24.332
+     - 0
+     - both SIGNOFF PASS, 30 passed; frozen and the ECO goals pass at both levels
+     -
+     - release.rst
+   * - s30, s31
+     - bcc_channel and bcc_top (release 1.2.1's configurations) on r14 and t16, not recorded
+     - sign-off
+     - +6.022; top +29.084
+     - 0
+     - +5.438; top +24.332
+     - 0
+     - both SIGNOFF PASS, ``record`` holds every main figure to release 1.2.1's
+     -
+     - release.rst
+   * - s32, s33
+     - ``signoff run --release`` of bcc_channel_eco and bcc_top_eco on r14's build
+     - sign-off
+     - as s28, s29
+     -
+     -
+     -
+     - s32 SIGNOFF PASS, 31 passed; s33 not ended at this commit
+     - release 1.3
+     - release.rst

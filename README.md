@@ -22,92 +22,96 @@ chip integration needs in doc/integration.rst.
 
 ## Status
 
-**Release 1.2.1 is the signed-off release, built from commit 96ee9a1.** It
-is release 1.2 with a build that repeats. Two uninterrupted `make -j3
-signoff SIGNOFF_JOBS=4` runs from clean checkouts of 96ee9a1, each with an
-empty build folder, built both levels (partition runs r9 and r10, top runs
-t14 and t15), gave SIGNOFF PASS at both levels (sign-off runs s19 and s20,
-s21 and s22) and passed every own check. Their stage databases have equal
-checksums from synthesis to the routed and finished layouts, detailed
-routing included, so the two runs' figures are equal too
-(runs/signoff_c3.rst). `signoff run --release` passes at both levels on
-the first build (runs s23 and s24, with `lock` compared, doc/release.rst).
+**Release 1.3 is signed off at both levels, built from commit d7a62e4.** It adds
+CH_CTRL.BLANK (doc/interface.rst, Channel blank), which turns one laser's
+samples to 0 by whole lines so that firmware can scan one laser at a time,
+as an ECO on the routed databases of release 1.2.1. One uninterrupted
+`make -j4 signoff` from a clean clone of d7a62e4 (run r14, doc/release.rst)
+rebuilt release 1.2.1 with every compared stage database equal to its
+committed checksums, made the ECO at both levels (b2), and gave SIGNOFF PASS
+for `bcc_channel_eco` (s28) and SIGNOFF PASS for `bcc_top_eco` (s29), and for
+release 1.2.1's configurations on the rebuilt databases (s30, s31).
+Every own check passed on the ECO's databases and failed on its bad input.
+`signoff run --release` passes at the partition (s32); the top's (s33) had
+not ended at this commit.
 
-Release 1.2.1 differs from release 1.2 in its flow only; the RTL and the
-testbench are release 1.2's.
+The ECO adds 41 cells to each partition (goal at most 64), moves, removes
+and resizes none, and gives 94 nets new wires (goal at most 200). The top
+keeps release 1.2.1's netlist, placement and every layer, with the ECO
+partition in its four places. The partition's outline, pins and pin order
+are unchanged.
 
-- Every OpenROAD stage runs with address-space randomization off, which
-  made the tree stage, and from it every later stage, give another database
-  from the same inputs in each run (doc/plan.rst, Repeatable builds).
-- The post-route hold stage routes its buffers in a fresh session for each
-  attempt, with the nets of stopped pins and of violations unrouted, and
-  keeps two free sites beside each new buffer.
-- The top's global-route repair keeps 40 ps of hold instead of 25, and the
-  post-route Vt swaps work within 18 ps of a hold miss instead of 12
-  (doc/plan.rst, Hold margins of the repairs).
+| target | specification | release 1.2.1 | release 1.3 | run |
+|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty | partition +6.0 ps; top +29.1 ps | partition +6.0 ps; top +29.1 ps | s30, s31; s28, s29 |
+| hold at every corner | 8 ps uncertainty | partition +5.4 ps at FF; top +24.3 ps at FF | partition +5.4 ps at FF; top +24.3 ps at FF | s30, s31; s28, s29 |
+| flat timing, both levels | met | setup +20.2 ps, hold +5.4 ps | setup +9.0 ps, hold +5.4 ps | t14 with r9; t16 with b2 |
+| position-to-pin latency | at most 21 cycles | 18 cycles | 18 cycles | s30; s28 |
+| skew between the four channels | 0 cycles | 0 | 0 | s30; s28 |
+| throughput | 4,000 samples per 1,000 active cycles | 4,000 | 4,000 | s30; s28 |
+| SLVT share | at most 28% of cells at each level | partition 6.7% of 52,178 | partition 6.7% of 52,219 | r14; b2 |
+| idle standard-cell power, blanked frame and flyback | at most 15% of full load | 9.94% and 14.96% (1.717 of 11.474 mW) | 9.95% and 14.98% (1.721 of 11.486 mW), met | r14; b2 |
+| partition outline | aspect 1:1.5 to 1:2, 52% starting utilization | die 111.456 x 216.000 um | unchanged | r14; b2 |
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty | partition +6.0 ps; top +29.1 ps | s19, s20 |
-| hold at every corner | 8 ps uncertainty | partition +5.4 ps at FF; top +24.3 ps at FF | s19, s20 |
-| position-to-pin latency | at most 21 cycles | 18 cycles | s19, s20 |
-| skew between the four channels | 0 cycles | 0 cycles | s19, s20 |
-| throughput | 4,000 samples per 1,000 active cycles | 4,000 | s19, s20 |
-| SLVT share | at most 28% of cells at each level | partition 6.7% of 52,178, top 1.6% of 12,673 | r9, t14 |
-| idle standard-cell power, blanked frame and flybacks | at most 15% of full load | blanked frame 9.9%, flyback 14.96% (1.717 of 11.474 mW, met) | r9 |
-| partition outline | aspect 1:1.5 to 1:2, 52% starting utilization | die 111.456 x 216.000 um as fixed, 52.0% | r9 |
-
-Own checks of the targets that `signoff` does not measure, all run in each
-`make signoff` on r9 and t14 (and again, with equal figures, on r10 and
-t15), each also run once on its bad input, where it failed as expected:
+Own checks of the targets that `signoff` does not measure, run in r14 on the
+ECO's databases, each also run once on its bad input, where it failed as
+expected:
 
 | check | limit | measured | run |
 |---|---|---|---|
-| partition clock tree | skew 60 ps at SS, insertion 330 ps (the partition's share of the top's 700 ps) | skew 48.2 ps, insertion 283.1 ps (met) | r9 |
-| top clock tree | skew 100 ps, insertion 700 ps, clock edges 100 ps at SS | insertion 677.7 ps `clk` and 667.1 ps `clk_axi`, skew 57.1 ps and 24.2 ps, worst edge 68.8 ps (met) | t14 |
-| flat timing, both levels | met at every corner and mode | pass, setup +20.2 ps at SS, hold +5.4 ps at FF | t14 with r9 |
-| bus plan | every spine bus routed and timed | pass, worst setup 40.1 ps, worst hold 24.3 ps (runs/bus_plan.rst) | t14 |
-| idle power | 15% of full load | see the targets above (met) | r9 |
-| scan shift, final netlists | every chain flushes | pass, 2 chains of 2,842 flops in the partition, 10 chains of 24,446 flops at the top | r9, t14 |
-| floorplan, SLVT share, channel widths | as specified | pass | r9, t14 |
-| four-state reset simulation | no control output unknown | pass | RTL of 96ee9a1 |
-| warp row bench against the model (review C1, C2) | every sample | pass, and fails on a swap that ignores the built flag | RTL of 96ee9a1 |
+| partition clock tree | skew 60 ps at SS, insertion 330 ps (the partition's share of the top's 700 ps) | skew 46.9 ps, insertion 283.1 ps (met) | b2 |
+| top clock tree on the ECO's views | skew 100 ps, insertion 700 ps, clock edges 100 ps at SS | insertion 677.7 ps `clk` and 667.1 ps `clk_axi`, skew 57.1 ps and 24.2 ps, worst edge 68.8 ps (met) | t16 |
+| flat timing, both levels | met at every corner and mode | pass, setup +9.0 ps at SS, hold +5.4 ps at FF | t16 with b2 |
+| bus plan | every spine bus routed and timed | pass, worst setup 40.1 ps, worst hold 24.3 ps (runs/bus_plan_1.3.rst) | t16 with b2 |
+| idle power | 15% of full load | see the targets above (met) | b2 |
+| scan shift, final netlists | every chain flushes | pass, 2 chains of 2,842 and 2,846 flops in the partition, 10 chains of 24,462 flops at the top | b2, t16 |
+| floorplan, SLVT share, channel widths | as specified | pass | r14, b2, t16 |
+| the ECO partition's LEF | outline, pins and pin order as released | pass, 111.456 x 216 um, 212 pins | b2 |
+| four-state reset simulation of the patched RTL | no control output unknown | pass | patched RTL of d7a62e4 |
+| blank run of the patched bench (review E1) | every sample against the bench's model, no line partly blanked | pass, and fails on a copy made at the output stage | patched RTL of d7a62e4 |
+
+Release 1.2.1 (commit 96ee9a1) is release 1.2 with a build that repeats,
+and stays buildable by `make signoff-1.2.1`. Its two clean builds B and C
+gave equal stage databases and SIGNOFF PASS at both levels (runs r9, t14,
+s19, s20 and r10, t15, s21, s22), and `--release` passed on build B (s23,
+s24). In r14 its configurations passed again on the rebuilt databases
+(s30, s31), held to its record. doc/release.rst has both releases.
 
 ### Open
 
 signoff/pending holds no row. The open items are these.
 
-- The flyback meets its limit by 0.004 mW (14.96% against 15%), and the
-  check's note holds that a zero-delay run errs high. Any later change of
-  the partition must measure it again.
+- Release 1.2.1 rebuilds exactly only from a clean clone at a path of 20
+  characters, with the shell's environment and no variable on make's
+  command line. Elsewhere the tree stage writes another database of the
+  same figures (run r13, probes d1 to d4), the routing differs, and
+  `make signoff` stops at its start check. The path and environment move
+  the tool's heap, and containers ordered by address follow it
+  (doc/plan.rst, Repeatable builds). Fixing the stages' environment would
+  change release 1.2.1's flow, so it is left to a later release.
+- The flyback meets its limit by 0.002 mW (1.721 of 11.486 mW, 14.98%
+  against 15%) after the ECO, and the check's note holds that a zero-delay
+  run errs high. Any later change of the partition must measure it again.
 - The partitions' clock pins see the edge well after the plan's 360 ps from
   the top's `clk` pin at SS, because the partitions are padded to the top's
-  own latest register (677.7 ps in t14, runs/top_t11.rst). Insertion stays
-  under 700 ps for both clocks.
+  own latest register (677.7 ps in t14 and t16, runs/top_t11.rst).
+  Insertion stays under 700 ps for both clocks.
 - Mutants pass their bars at both levels, with the survivors of release 1.2
   (doc/release.rst): two in the partition's draw and five in the top's, none
-  of them visible at the ports as the specification states them.
-- The top's global-route database differed in length between the two builds
-  while its DEF, guides and figures were equal, and the routed databases
-  after it were equal again. The cause of that difference was not traced.
-- DRC ran on the windows that sign-off drew, and the flat GDS had no DRC or
-  LVS run of its own.
-- The hand-off SDC read back in sta gives sign-off's worst slack within
-  0.6 ps, but for the top's hold at SS (3.6 ps lower), because it counts
-  port budgets from one reference register for every corner
-  (doc/integration.rst, Hand-off constraints read back).
-- Release 1.3 (CH_CTRL.BLANK as an ECO on release 1.2.1's databases) is in
-  progress and not released. Its specification, patches, bench and CI part
-  stand, the partition's layout ECO (run b1) routes clean with 41 new
-  cells, and `make signoff` now runs release 1.3's sign-off. On build B the
-  ECO's partition passes every check but the unrecorded `record` (run s25)
-  and the top on the ECO's views passes the 23 checks run (s26, s27), but
-  neither level is signed off (doc/release.rst).
-- A clean build from another checkout path and environment (run r13) did
-  not repeat release 1.2.1's layout after placement, and `make signoff`
-  stopped there at its start check (runs/eco_signoff_1.3.rst). Release
-  1.2.1's builds repeat only at one path and environment; the cause is not
+  of them visible at the ports as the specification states them, and none
+  in the ECO's logic (s28, s29).
+- The top's global-route database differs in length between builds while
+  its DEF, guides and figures are equal, and the routed databases after it
+  are equal again. It is left out of the start check. The cause was not
   traced.
+- DRC ran on the windows that sign-off drew (53 of the partition's 264 in
+  s28, 264 of the top's 1,316 in s29). Whether every cell that the ECO
+  added lay inside a drawn window was not established. The flat GDS had no
+  DRC or LVS run of its own.
+- The hand-off SDC read back in sta differs from sign-off's worst slack
+  only on port paths, because it counts port budgets from one reference
+  register for every corner (doc/integration.rst, Hand-off constraints
+  read back).
 
 No item is held open for a fault of the `signoff` command.
 
@@ -127,7 +131,9 @@ fixed since:
 | `make ci` | the CI run, see Tests | 31 min 20 s through `.ci/run` for commit f56ea7d beside other sign-off runs (32 min 42 s for 97aacf0; 17 minutes for commit a8abd13 on an idle machine, before `ci-eco`) |
 | `make channel-views` | the partition from RTL to GDS, its post-route ECO and its timing views | about 2 hours |
 | `make top-final flat-gds power-sources` | the top on the partition's views to GDS, the flat GDS with four partitions, and sign-off's power sources | about 30 minutes |
-| `make -j4 signoff SIGNOFF_JOBS=4` | release 1.3 from a clean checkout: release 1.2.1 rebuilt and checked against runs/stage_checksums_1.2.1.txt, the ECO at both levels, both ECO sign-off runs with `--record`, release 1.2.1's runs held to its record, the own checks on the ECO's databases with their bad inputs | not yet finished once: run r13 stopped at the start check after 74 min |
+| `make -j4 signoff` | release 1.3 from a clean checkout: release 1.2.1 rebuilt and checked against runs/stage_checksums_1.2.1.txt, the ECO at both levels, both ECO sign-off runs with `--record`, release 1.2.1's runs held to its record, the own checks on the ECO's databases with their bad inputs. Give it no variable on the command line, and run it from a clone at a path of 20 characters (see Open) | 4 h 26 min for run r14 of d7a62e4 |
+| `make eco-idle-power-compare` | the idle power by unit and class of the rebuilt release 1.2.1 and of the ECO, side by side in runs/idle_power_1.3.rst | about 30 minutes |
+| `make handoff HANDOFF_CHANNEL_DIR=build/bcc_channel_eco HANDOFF_TOP_DIR=build/bcc_top_eco CHANNEL_RUN=b2 TOP_RUN=b2`, then `make eco-handoff-readback` | release 1.3's hand-off views, and their SDC read back against the ECO's sign-off runs | about 12 and 3 minutes |
 | `make -j3 signoff-1.2.1 SIGNOFF_JOBS=4` | release 1.2.1 alone: both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | 5 h 10 min for each of builds B and C of release 1.2.1, run side by side beside other work (the partition's flow 1 h 23 min of it) |
 | `make eco-top` | the top of release 1.3: release 1.2.1's top outputs copied, its DEF read on the ECO partition's abstract as the database, the GDS merged with the ECO's partition, and the patched top synthesized | 2 minutes |
 | `make eco-src` | release 1.3's sources under build/eco/src: the released files with the patches of eco/ applied, remade when one of them changes, and their design descriptions under build/eco | under a second |
