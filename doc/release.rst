@@ -142,7 +142,10 @@ Before and after, release 1.2.1 as rebuilt in r14 and t16 against the ECO:
 runs/idle_power_1.3.rst has the idle power by unit and class in each window
 beside release 1.2.1's. The flyback rose by 0.004 mW, 0.003 mW of it in the
 clock pins of the four new registers, and still meets 15% of full load. No
-Vt or size swap was needed to stay inside it. The top is timed the same to
+Vt or size swap was needed to stay inside it. Flat timing's worst setup is now
+the read-back of BLANK in each copy's configuration unit
+(``u_config.address_q[3]`` to ``u_config.cfg_rdata[4]``, +9.0 ps at SS),
+a path that the ECO added (bit 4 read 0 before). The top is timed the same to
 the picosecond, since its own paths end at the partitions' port registers,
 which the ECO left as they were.
 

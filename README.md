@@ -29,8 +29,8 @@ as an ECO on the routed databases of release 1.2.1. One uninterrupted
 `make -j4 signoff` from a clean clone of d7a62e4 (run r14, doc/release.rst)
 rebuilt release 1.2.1 with every compared stage database equal to its
 committed checksums, made the ECO at both levels (b2), and gave SIGNOFF PASS
-for `bcc_channel_eco` (s28) and SIGNOFF PASS for `bcc_top_eco` (s29), and for
-release 1.2.1's configurations on the rebuilt databases (s30, s31).
+for `bcc_channel_eco` (s28), `bcc_top_eco` (s29) and release 1.2.1's
+configurations on the rebuilt databases (s30, s31).
 Every own check passed on the ECO's databases and failed on its bad input.
 `signoff run --release` passes at the partition (s32); the top's (s33) had
 not ended at this commit.
@@ -45,11 +45,11 @@ are unchanged.
 |---|---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty | partition +6.0 ps; top +29.1 ps | partition +6.0 ps; top +29.1 ps | s30, s31; s28, s29 |
 | hold at every corner | 8 ps uncertainty | partition +5.4 ps at FF; top +24.3 ps at FF | partition +5.4 ps at FF; top +24.3 ps at FF | s30, s31; s28, s29 |
-| flat timing, both levels | met | setup +20.2 ps, hold +5.4 ps | setup +9.0 ps, hold +5.4 ps | t14 with r9; t16 with b2 |
+| flat timing, both levels | met | setup +20.2 ps, hold +5.4 ps | setup +9.0 ps (the CH_CTRL read-back of BLANK), hold +5.4 ps | t14 with r9; t16 with b2 |
 | position-to-pin latency | at most 21 cycles | 18 cycles | 18 cycles | s30; s28 |
 | skew between the four channels | 0 cycles | 0 | 0 | s30; s28 |
 | throughput | 4,000 samples per 1,000 active cycles | 4,000 | 4,000 | s30; s28 |
-| SLVT share | at most 28% of cells at each level | partition 6.7% of 52,178 | partition 6.7% of 52,219 | r14; b2 |
+| SLVT share | at most 28% of cells at each level | partition 6.7% of 52,178, top 1.6% of 12,673 | partition 6.7% of 52,219, top unchanged | r14, t16; b2 |
 | idle standard-cell power, blanked frame and flyback | at most 15% of full load | 9.94% and 14.96% (1.717 of 11.474 mW) | 9.95% and 14.98% (1.721 of 11.486 mW), met | r14; b2 |
 | partition outline | aspect 1:1.5 to 1:2, 52% starting utilization | die 111.456 x 216.000 um | unchanged | r14; b2 |
 
