@@ -201,8 +201,9 @@ Hand-off and records of release 1.3, all from the build of run r14:
   SDC are copies older than its database and must equal what its stamp
   recorded (``make fault-handoff-eco-copy`` shows that rule failing).
 - ``make flat-timing-excerpts`` with the same folders and runs wrote
-  runs/flat_timing.rst. The excerpts had not ended at this commit, so runs/flat_timing.rst
-  is still release 1.2.1's (t14 with r9).
+  runs/flat_timing.rst from r14's build. Setup is met with +8.97 ps at SS
+  (the read-back of BLANK in ``u_ch3``) and hold with +5.44 ps at FF, in
+  both modes.
 - The bus plan on the ECO partition's views is runs/bus_plan_1.3.rst,
   written by ``make eco-check-bus-plan`` in r14. It equals release 1.2.1's,
   since the top and the partition's port registers are unchanged.
