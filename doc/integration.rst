@@ -789,7 +789,8 @@ Open at hand-off
 
 Release 1.3 is signed off at both levels on the ECO's build of run r14
 (partition s28, top s29, SIGNOFF PASS; ``--release`` passed at the
-partition in s32; the top's s33 had not ended at this commit). The top's own paths meet setup with +29.1 ps
+partition in s32 and at the top in s35, on run r15, a second build of the
+same commit whose stage databases equal release 1.2.1's checksums). The top's own paths meet setup with +29.1 ps
 and hold with +24.3 ps, and every slew limit, in both modes, and flat
 timing across both levels meets setup with +9.0 ps and hold with +5.4 ps.
 Every own limit of the clock trees and of idle power is met:

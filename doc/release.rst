@@ -8,8 +8,12 @@ Release 1.3 adds CH_CTRL.BLANK (*Catshark-BCC interface*, section Channel
 blank), which turns one laser's samples to 0 by whole lines, as an ECO on
 the routed databases of release 1.2.1. It is commit d7a62e4. **Both levels are signed off**: SIGNOFF PASS
 for ``bcc_channel_eco`` (s28) and ``bcc_top_eco`` (s29) in the release
-run, and ``signoff run --release`` passes at the partition (s32). The top's
-``--release`` run (s33) had not ended at this commit.
+run, and ``signoff run --release`` passes at both levels: at the partition
+on r14's build (s32, and again in s36), at the top on r15's (s35). The
+machine of r14 was shut down while the top's first ``--release`` run (s33)
+ran, so d7a62e4 was built again on a new machine (run r15), where release
+1.2.1's databases again equalled their checksums and the ECO printed the
+same lines.
 
 One uninterrupted ``make -j4 signoff`` from a clean clone of d7a62e4 at
 /work/bcc-release-13, with its build folder a link to an empty folder under
@@ -51,8 +55,19 @@ repeats (*Catshark-BCC design plan*, section Repeatable builds).
      - release 1.2.1's top configuration on t16, not recorded
      - SIGNOFF PASS, 30 passed, ``record`` 25 of 25 against release 1.2.1
    * - s32, s33
-     - ``signoff run --release`` of both ECO configurations
-     - s32 SIGNOFF PASS, 31 passed, ``record`` and ``lock`` compared; s33 not ended at this commit
+     - ``signoff run --release`` of both ECO configurations on r14's build
+     - s32 SIGNOFF PASS, 31 passed, ``record`` and ``lock`` compared; s33
+       stopped with 19 checks passed when the machine was shut down
+   * - r15, s34
+     - d7a62e4 built again on a new machine to the ECO's top
+       (runs/eco_signoff_1.3.rst), and bcc_channel_eco signed off there with
+       ``--record`` by make
+     - start checks pass (17 and 16 stage files); s34 SIGNOFF PASS, 30
+       passed, the 22 figures of s28
+   * - s35, s36
+     - ``signoff run --release`` of bcc_top_eco and bcc_channel_eco on r15's build
+     - s35 SIGNOFF PASS, 31 passed, ``lock`` 3 of 3, ``record`` 25 of 25;
+       s36 SIGNOFF PASS, 31 passed, ``record`` 24 of 24
 
 The ECO against its goals, as ``goals`` and ``frozen`` measured them:
 

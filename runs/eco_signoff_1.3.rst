@@ -1,9 +1,11 @@
-Release 1.3 sign-off: runs r13, d1 to d4, s25 to s33, r14
-=========================================================
+Release 1.3 sign-off: runs r13, d1 to d4, s25 to s36, r14, r15
+==============================================================
 
 The first runs here bring up ``make signoff`` for release 1.3
 (mk/eco_signoff.mk, mk/eco_top.mk) on build B of release 1.2.1. Run r14 is
-the release run, with its sign-off runs s28 to s33, in the last section.
+the release run, with its sign-off runs s28 to s33. Run r15 rebuilt the
+same commit on a new machine for the top's ``--release`` run (s35), since
+the machine of r14 was shut down while s33 ran.
 
 ==========  ======================================  ==========================================
 run         what                                    result
@@ -158,7 +160,7 @@ s32 and s33 by hand after make ended, each with its own ``--out``)::
     s30  SIGNOFF PASS bcc_channel: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     s31  SIGNOFF PASS bcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     s32  SIGNOFF PASS bcc_channel_eco: 31 passed; not applicable: antenna, rebuilt, levels
-    s33  not ended at this commit
+    s33  stopped with 19 checks passed, when the machine was shut down; not ended
 
 =============================  ===============  ===============  ===============  ===============
 figure                         s30 bcc_channel  s28 ECO          s31 bcc_top      s29 ECO
@@ -191,6 +193,51 @@ input (make's log lines)::
 The idle-power verdict rounds the flyback: it is 1.721 of 11.486 mW, 14.98%
 (runs/idle_power_1.3.rst). ``make fault-handoff-eco-copy``, added after
 d7a62e4, ran on the same build after make ended and failed as expected.
+
+Run r15: the release commit rebuilt for the release runs
+--------------------------------------------------------
+
+The machine of r14 was shut down while s33 ran, and its build folder went
+with it. On the new machine, the same clone at /work/bcc-release-13,
+checked out at d7a62e4, was built again into an empty folder under
+/var/cache (run r15, top t17, ECO b3) by::
+
+    make -j4 release-start-channel release-start-top eco-top signoff-bcc_channel_eco power-sources
+
+under the shell's environment with no variable, from 21:07 to 22:44 (1 h
+37 min: the partition's views at 21:50, the top at 22:19, then s34). Make exited 0::
+
+    PASS stage_checksums: 17 stage files equal runs/stage_checksums_1.2.1.txt
+    PASS stage_checksums: 16 stage files equal runs/stage_checksums_1.2.1.txt
+    eco: 41 cells placed, 0 with fewer than two free sites aside, farthest 1.5 um from its target
+    eco: route attempt 1 ends with 0 router violations
+    eco: eco_final touched paths over 86 nets, setup_worst_ps 9.0 at slow, hold_worst_ps 13.8 at fast
+    eco: 0 cells resized, 189 filler cells removed and 30 added
+    eco: 94 nets with new wires against the release: 41 new, 49 touched, 4 others
+    lef: PASS, outline 111.456 BY 216 and 212 pins as released
+    [bcc_top eco] synth: equal to the released netlist
+    s34  SIGNOFF PASS bcc_channel_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Release 1.2.1 rebuilt exactly on the new machine too, and the ECO printed
+the lines of b1 and b2. s34 (``--record``, started by make) wrote the same
+22 figures as s28; its rows were not committed, since s28's stand. Then,
+from the same clone moved to commit 7193b9e, which adds only records,
+documents and scripts that no stage reads (the configurations are those of
+d7a62e4), side by side::
+
+    signoff run signoff/bcc_top_eco.toml --release -j 12 --out build/release_s35/bcc_top_eco
+    SIGNOFF PASS bcc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+    signoff run signoff/bcc_channel_eco.toml --release -j 3 --out build/release_s36/bcc_channel_eco
+    SIGNOFF PASS bcc_channel_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+s35 took 37 minutes (drc 1,392 s on 264 of the top's 1,316 windows), with
+``lock`` 3 of 3, ``frozen`` 28 of 28, ``goals`` 9 of 9, ``levels`` on s34's
+report, and ``record`` 25 of 25 against s29's rows: setup +29.084 ps at SS,
+hold +24.332 ps at FF, 228.38 mW at TT, as s29. s36 took 46 minutes at
+``-j 3`` beside it (drc 2,596 s on 53 of the partition's 264 windows), with
+``lock`` 3 of 3, ``frozen`` 7 of 7, ``goals`` 6 of 6 and ``record`` 24 of 24
+against s28's rows.
 
 Not run
 -------

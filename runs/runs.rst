@@ -768,6 +768,36 @@ came out the same as r7's); ``bcc_channel_layout.png`` (run r8) and
      -
      -
      -
-     - s32 SIGNOFF PASS, 31 passed; s33 not ended at this commit
+     - s32 SIGNOFF PASS, 31 passed; s33 stopped with 19 checks passed when the machine was shut down
+     - release 1.3
+     - release.rst
+   * - r15 (t17, b3)
+     - both levels, d7a62e4 built again from /work/bcc-release-13 on a new machine, to the ECO's top and s34
+     - release 1.2.1 rebuilt, start checks, the ECO at both levels
+     - as r14
+     - 0
+     - as r14
+     - 0
+     - start checks pass (17 and 16 stage files equal release 1.2.1's); the ECO prints b2's lines
+     - as r14
+     - eco_signoff_1.3.rst
+   * - s34
+     - bcc_channel_eco on r15, ``--record`` by make, rows not committed
+     - sign-off
+     - +5.986
+     - 0
+     - +5.438
+     - 0
+     - SIGNOFF PASS, 30 passed; the 22 figures equal s28's
+     -
+     - eco_signoff_1.3.rst
+   * - s35, s36
+     - ``signoff run --release`` of bcc_top_eco and bcc_channel_eco on r15's build
+     - sign-off
+     - as s29, s28
+     -
+     -
+     -
+     - s35 SIGNOFF PASS, 31 passed, ``record`` 25 of 25; s36 SIGNOFF PASS, 31 passed, ``record`` 24 of 24
      - release 1.3
      - release.rst

@@ -32,8 +32,10 @@ committed checksums, made the ECO at both levels (b2), and gave SIGNOFF PASS
 for `bcc_channel_eco` (s28), `bcc_top_eco` (s29) and release 1.2.1's
 configurations on the rebuilt databases (s30, s31).
 Every own check passed on the ECO's databases and failed on its bad input.
-`signoff run --release` passes at the partition (s32); the top's (s33) had
-not ended at this commit.
+`signoff run --release` passes at both levels: the partition on r14's build
+(s32), the top on run r15 (s35), a second build of d7a62e4 on a new machine
+after r14's machine was shut down, where every compared stage database was
+again equal.
 
 The ECO adds 41 cells to each partition (goal at most 64), moves, removes
 and resizes none, and gives 94 nets new wires (goal at most 200). The top
@@ -128,7 +130,7 @@ fixed since:
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the CI run, see Tests | 31 min 20 s through `.ci/run` for commit f56ea7d beside other sign-off runs (32 min 42 s for 97aacf0; 17 minutes for commit a8abd13 on an idle machine, before `ci-eco`) |
+| `make ci` | the CI run, see Tests | 12 min 35 s through `.ci/run` under `env -i` for commit 7193b9e, on the machine of run r15 beside that build; 31 min 20 s for f56ea7d beside other sign-off runs on the machine before (32 min 42 s for 97aacf0; 17 minutes for commit a8abd13 on an idle machine, before `ci-eco`) |
 | `make channel-views` | the partition from RTL to GDS, its post-route ECO and its timing views | about 2 hours |
 | `make top-final flat-gds power-sources` | the top on the partition's views to GDS, the flat GDS with four partitions, and sign-off's power sources | about 30 minutes |
 | `make -j4 signoff` | release 1.3 from a clean checkout: release 1.2.1 rebuilt and checked against runs/stage_checksums_1.2.1.txt, the ECO at both levels, both ECO sign-off runs with `--record`, release 1.2.1's runs held to its record, the own checks on the ECO's databases with their bad inputs. Give it no variable on the command line, and run it from a clone at a path of 20 characters (see Open) | 4 h 26 min for run r14 of d7a62e4 |
