@@ -106,6 +106,20 @@ eco-idle-power-compare: eco-idle-power-breakdown
 	  --after build/idle_breakdown/$(CHANNEL)_eco --before-name "release 1.2.1" --after-name "release 1.3" \
 	  --out runs/idle_power_1.3.rst
 
+# The platform's deck on the area that the ECO changed, against the release's
+# same area, since sign-off's drc samples windows. It reads the rules that
+# sign-off leaves unjudged from the ECO partition's sign-off run, so it runs
+# after make signoff, and is not part of it.
+ECO_DRC_AREA = $(KLAYOUT_PYTHON) scripts/checks/check_eco_drc_area.py --release $(CHANNEL_BUILD)/final.gds \
+  --eco $(ECO_CHANNEL_BUILD)/final.gds --deck $(PLATFORM_DIR)/drc/asap7.lydrc --signoff build/signoff/$(CHANNEL)_eco
+
+.PHONY: eco-check-drc-area fault-eco-drc-area
+eco-check-drc-area: $(ECO_CHANNEL_BUILD)/final.gds
+	$(call own_check,eco_drc_area,$(ECO_DRC_AREA) --out build/checks/eco_drc_area)
+
+fault-eco-drc-area: $(ECO_CHANNEL_BUILD)/final.gds
+	$(call expect_failure,eco_drc_area,$(ECO_DRC_AREA) --fault --out $(FAULTS_OUT)/eco_drc_area,FAIL eco_drc_area: .* markers in the ECO)
+
 # The ECO's own checks seen to fail on bad inputs, and release 1.2.1's
 eco-faults: faults sim-faults-final fault-eco-lef fault-eco-channel-scan fault-eco-blank fault-handoff-eco-copy
 fault-handoff-eco-copy: eco-top
