@@ -255,10 +255,15 @@ Open in release 1.3:
 - Mutants pass with release 1.2's survivors and none in the ECO's logic
   (s28: 30 of 30 and 18 of 20 at the partition, the survivors at
   bcc_config.sv line 158 and bcc_warp_row.sv line 504).
-- DRC ran on the windows that sign-off drew, 53 of the partition's 264
-  (s28) and 264 of the top's 1,316 (s29). Whether every new cell
-  lay inside a drawn window was not established. The flat GDS had no DRC
-  or LVS run of its own.
+- Sign-off's drc ran on the windows that it drew, 53 of the partition's
+  264 (s28, s34) and 264 of the top's 1,316 (s29, s35), and s34's windows
+  held 4 of the ECO's 41 cells. ``make eco-check-drc-area`` on r15's build
+  ran the platform's deck over all of the area that the ECO changed (1,952
+  um2 in 488 tiles) against release 1.2.1's same tiles. It found 18 new
+  markers, all of rules that sign-off's drc of the same GDS lists without
+  judging (M1.S.2 and LIG.S.4-5 inside the four new scan flops' cell
+  layouts, M4.S.4, M4.S.5, V1.S.4 and V5.M6.AUX.2 on rerouted wires), and
+  none of a judged rule. The flat GDS had no DRC or LVS run of its own.
 - The flow's hand-off SDC read back against sign-off, as in release
   1.2.1, differs only in port paths by the reference pin of the port
   budgets (doc/integration.rst, Hand-off constraints read back). ``make

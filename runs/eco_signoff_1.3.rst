@@ -239,9 +239,48 @@ hold +24.332 ps at FF, 228.38 mW at TT, as s29. s36 took 46 minutes at
 ``lock`` 3 of 3, ``frozen`` 7 of 7, ``goals`` 6 of 6 and ``record`` 24 of 24
 against s28's rows.
 
+DRC of the ECO's whole area
+---------------------------
+
+Sign-off's drc judges sampled windows. s34's 53 windows held 4 of the
+ECO's 41 cells (their origins read against the windows' clipped GDS files).
+``make -j2 eco-check-drc-area fault-eco-drc-area`` on r15's build, from the
+clone at 77dea3f, 02:10 to 02:32, ran the platform's deck on every place
+where the ECO's GDS differs from release 1.2.1's, and on the same tiles of
+release 1.2.1::
+
+    eco_drc_area: 2413 top-level instances and 1961 routing shapes differ; 488 tiles of 2 um cover them with 1 um around, 1952 um2
+    eco_drc_area: deck markers in the clips, release 26725, ECO 26726 (clip edges and rules that stock cells break), 1188 s
+    PASS eco_drc_area: no marker of a judged rule in the ECO's area that the release's layout does not have; 18 new markers of rules that sign-off's drc of this GDS lists without judging
+    eco_drc_area: failed as expected with 'FAIL eco_drc_area: .* markers in the ECO'
+
+The 18 new markers, each of a rule that s34's drc lists without judging:
+
+==============  =====  =====================================================
+rule            count  where
+==============  =====  =====================================================
+M1.S.2          4      inside each new SDFHx1 scan flop's cell layout
+LIG.S.4-5       4      inside each new SDFHx1 scan flop's cell layout
+M4.S.5          4      two rerouted M4 wire ends, at (94.07, 158.33) and
+                       (93.16, 77.11) um
+V5.M6.AUX.2     4      vias of rerouted wires near y = 76 um
+M4.S.4          1      at (109.41, 86.66) um, near the east edge,
+                       where s34 also reports it
+V1.S.4          1      at (90.81, 148.93) um
+==============  =====  =====================================================
+
+The bad input, an M2 sliver 4 nm wide, gave three M2.W.1 markers, and the
+check failed: ``FAIL eco_drc_area: 3 markers in the ECO's area that the
+release's layout does not have, in rules that sign-off judges``. Earlier
+tries of the check on the same build are not records: clips kept in their
+hierarchy put markers of clipped cells in local coordinates, which then
+did not match between the two layouts, and the platform's deck names
+M1.S.2 wrongly (blank), which the check now reads from its description.
+
 Not run
 -------
 
 In r14 and after it, nothing of release 1.3's sign-off was left out. The
-flat GDS had no DRC or LVS run of its own, and DRC ran on the windows that
-sign-off drew.
+flat GDS had no DRC or LVS run of its own. The top's own area is unchanged
+by the ECO (``frozen`` on every layer), so the area check runs at the
+partition only.

@@ -106,10 +106,16 @@ signoff/pending holds no row. The open items are these.
   its DEF, guides and figures are equal, and the routed databases after it
   are equal again. It is left out of the start check. The cause was not
   traced.
-- DRC ran on the windows that sign-off drew (53 of the partition's 264 in
-  s28, 264 of the top's 1,316 in s29). Whether every cell that the ECO
-  added lay inside a drawn window was not established. The flat GDS had no
-  DRC or LVS run of its own.
+- Sign-off's drc ran on the windows that it drew (53 of the partition's
+  264 in s28 and s34, 264 of the top's 1,316 in s29 and s35), and s34's
+  windows held 4 of the ECO's 41 cells. `make eco-check-drc-area` on r15's
+  build then ran the platform's deck over all of the area that the ECO
+  changed (1,952 um2 in 488 tiles) against release 1.2.1's same tiles.
+  It found 18 new markers, all of rules that sign-off's drc of the same GDS
+  lists without judging (M1.S.2 and LIG.S.4-5 inside the four new scan
+  flops' cell layouts, and M4.S.4, M4.S.5, V1.S.4 and V5.M6.AUX.2 on
+  rerouted wires), and none of a judged rule (runs/eco_signoff_1.3.rst).
+  The flat GDS had no DRC or LVS run of its own.
 - The hand-off SDC read back in sta differs from sign-off's worst slack
   only on port paths, because it counts port budgets from one reference
   register for every corner (doc/integration.rst, Hand-off constraints
@@ -134,6 +140,7 @@ fixed since:
 | `make channel-views` | the partition from RTL to GDS, its post-route ECO and its timing views | about 2 hours |
 | `make top-final flat-gds power-sources` | the top on the partition's views to GDS, the flat GDS with four partitions, and sign-off's power sources | about 30 minutes |
 | `make -j4 signoff` | release 1.3 from a clean checkout: release 1.2.1 rebuilt and checked against runs/stage_checksums_1.2.1.txt, the ECO at both levels, both ECO sign-off runs with `--record`, release 1.2.1's runs held to its record, the own checks on the ECO's databases with their bad inputs. Give it no variable on the command line, and run it from a clone at a path of 20 characters (see Open) | 4 h 26 min for run r14 of d7a62e4 |
+| `make eco-check-drc-area`, `make fault-eco-drc-area` | the platform's KLayout deck on every place where the ECO's partition GDS differs from release 1.2.1's, grown by 1 um and cut into 2 um tiles, against the release's same tiles; fails on any marker that the release does not have, and on a bad input (an M2 sliver) | 21 minutes for both, side by side, on r15 |
 | `make eco-idle-power-compare` | the idle power by unit and class of the rebuilt release 1.2.1 and of the ECO, side by side in runs/idle_power_1.3.rst | about 30 minutes |
 | `make handoff HANDOFF_CHANNEL_DIR=build/bcc_channel_eco HANDOFF_TOP_DIR=build/bcc_top_eco CHANNEL_RUN=b2 TOP_RUN=b2`, then `make eco-handoff-readback` | release 1.3's hand-off views, and their SDC read back against the ECO's sign-off runs | about 12 and 3 minutes |
 | `make -j3 signoff-1.2.1 SIGNOFF_JOBS=4` | release 1.2.1 alone: both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | 5 h 10 min for each of builds B and C of release 1.2.1, run side by side beside other work (the partition's flow 1 h 23 min of it) |
