@@ -136,7 +136,7 @@ fixed since:
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the CI run, see Tests | 12 min 35 s through `.ci/run` under `env -i` for commit 7193b9e, on the machine of run r15 beside that build; 31 min 20 s for f56ea7d beside other sign-off runs on the machine before (32 min 42 s for 97aacf0; 17 minutes for commit a8abd13 on an idle machine, before `ci-eco`) |
+| `make ci` | the CI run, see Tests | 10 min 39 s through `.ci/run` under `env -i` for commit b2f19cd on the machine of run r15, with nothing else running; 12 min 35 s for 7193b9e beside that build; 31 min 20 s for f56ea7d beside other sign-off runs on the machine before (32 min 42 s for 97aacf0; 17 minutes for commit a8abd13 on an idle machine, before `ci-eco`) |
 | `make channel-views` | the partition from RTL to GDS, its post-route ECO and its timing views | about 2 hours |
 | `make top-final flat-gds power-sources` | the top on the partition's views to GDS, the flat GDS with four partitions, and sign-off's power sources | about 30 minutes |
 | `make -j4 signoff` | release 1.3 from a clean checkout: release 1.2.1 rebuilt and checked against runs/stage_checksums_1.2.1.txt, the ECO at both levels, both ECO sign-off runs with `--record`, release 1.2.1's runs held to its record, the own checks on the ECO's databases with their bad inputs. Give it no variable on the command line, and run it from a clone at a path of 20 characters (see Open) | 4 h 26 min for run r14 of d7a62e4 |
