@@ -275,9 +275,10 @@ following.
 
 - With a frame start latched: if the previous frame has not ended, it sends a
   frame end token with y = Y_START first. The line index becomes 0 and y
-  becomes Y_START.
+  becomes the y of the latest frame end token.
 - Otherwise, inside a frame with line index below LINES - 1: the index
-  advances by one and y by min(Y_STEP, 64), modulo 2**16.
+  advances by one and y by min(Y_STEP, 64). y stops at 0xFFFF and never
+  wraps.
 - Otherwise (before the first frame start, or after the last line) the edge
   is ignored.
 
@@ -288,15 +289,25 @@ X_STEP modulo 2**16. After the last position of line
 LINES - 1 it sends a frame end token with y = Y_START in the next cycle. A
 ``mirror_hsync`` edge that comes while the generator is busy with a line
 (from its edge until the cycle after its last position) is ignored and sets
-STATUS.SYNC_ERROR. The generator reads X_START, X_STEP, ACTIVE, Y_START,
-Y_STEP and LINES at each ``mirror_hsync`` edge that it acts on. Clearing
-CTRL.ENABLE lets the line in progress finish, and no further line starts.
+STATUS.SYNC_ERROR. The generator reads X_START, X_STEP, ACTIVE, Y_STEP and
+LINES at each ``mirror_hsync`` edge that it acts on. Clearing CTRL.ENABLE lets
+the line in progress finish, and no further line starts.
+
+A frame end token carries Y_START as the register holds it at the clock edge
+that loads the token into the generator's output register, and the next frame
+starts at that y, which is the y that the line writers were released to. A
+Y_START write therefore takes effect at the next frame end token. To move the
+next frame, the write must reach the register before the frame end token that
+follows the last position of the current frame. A later write applies from
+the frame end token after the next frame, or from the one sent when ENABLE
+rises.
 
 Timing at the pins. Let E0 be the rising edge of ``clk`` that first samples
 ``mirror_hsync`` high. The line token is in the generator's output register
-from edge E0 + 3, and position i of the line from edge E0 + 67 + i. Its
-corrected samples appear on ``drv_*`` of all four lanes in the cycle that
-starts at edge E0 + 85 + i, that is 18 cycles after the position. A
+from edge E0 + 3, and position i of the line from edge E0 + 67 + i. After
+line LINES - 1 the frame end token is there from edge E0 + 67 + ACTIVE. The
+corrected samples of position i appear on ``drv_*`` of all four lanes in the
+cycle that starts at edge E0 + 85 + i, that is 18 cycles after the position. A
 ``mirror_hsync`` period must therefore be at least 68 + ACTIVE cycles.
 
 A partition uses a line token to put the warp row for that line in place,
@@ -542,7 +553,8 @@ Access rules
      - not accepted (ready low)
    * - write to a global register during an active line
      - takes effect at the next ``mirror_hsync`` edge that the generator
-       acts on, except CTRL.ENABLE (see above)
+       acts on, except CTRL.ENABLE (see above) and Y_START, which takes
+       effect at the next frame end token (see Sweep position generator)
    * - CH_CTRL or CH_SRC_LINES write during an active line
      - a CH_CTRL write acknowledged before a line token enters the
        partition is used by that line's row. CH_SRC_LINES takes effect at
@@ -612,7 +624,7 @@ its pin, on both sides of the boundary.
    * - ``pos_end``
      - in
      - 1
-     - frame end token, the next frame's Y_START on ``pos_y``
+     - frame end token, the first y of the next frame on ``pos_y``
    * - ``pos_x``, ``pos_y``
      - in
      - 16
@@ -666,8 +678,8 @@ At most one of ``pos_valid``, ``pos_line`` and ``pos_end`` is high in a
 cycle.
 
 The hint on a line token's ``pos_x`` is the y that the generator expects on
-the next line token. It is the line's y plus min(Y_STEP, 64), modulo 2**16,
-or Y_START after the frame's last line, from the registers that the
+the next line token. It is the line's y plus min(Y_STEP, 64), at most
+0xFFFF, or Y_START after the frame's last line, from the registers that the
 generator read at this line's ``mirror_hsync`` edge. A frame end token
 carries no hint. A partition may build the hinted row ahead, but the row that
 a line uses always follows from the y on its own token, so a wrong hint
