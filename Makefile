@@ -73,7 +73,8 @@ endef
 
 # The function runs and the partition's flow are the long legs, so they come
 # first for make -j
-ci: signoff-function signoff-early ci-eco check-floorplan check-slvt faults-ci xstate-sim fault-xstate-sim fault-warp-row test
+ci: signoff-function signoff-early ci-eco check-floorplan check-slvt faults-ci xstate-sim fault-xstate-sim \
+    fault-xstate-feed-ready fault-warp-row test
 
 # Reference model
 test:

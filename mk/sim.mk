@@ -8,7 +8,7 @@ SCAN_ODB ?=
 SCAN_CHANNEL_ODB ?=
 
 .PHONY: scan-sim scan-sim-final scan-sim-channel-final scan-sim-top-final xstate-sim \
-        sim-faults sim-faults-final fault-scan-sim fault-scan-sim-final fault-xstate-sim \
+        sim-faults sim-faults-final fault-scan-sim fault-scan-sim-final fault-xstate-sim fault-xstate-feed-ready \
         warp-row-sim fault-warp-row
 
 # $(1) level, $(2) its database, $(3) the partition's database for the top;
@@ -34,8 +34,8 @@ xstate-sim:
 	$(PYTHON) scripts/sim/xstate_sim.py --out $(SIM_BUILD)/xstate
 
 # Each seen to fail on a bad input
-sim-faults: fault-scan-sim fault-xstate-sim fault-warp-row
-sim-faults-final: fault-scan-sim-final fault-xstate-sim fault-warp-row
+sim-faults: fault-scan-sim fault-xstate-sim fault-xstate-feed-ready fault-warp-row
+sim-faults-final: fault-scan-sim-final fault-xstate-sim fault-xstate-feed-ready fault-warp-row
 
 # Two flops of the partition swapped in its netlist; $(1) is the database
 define scan_fault
@@ -67,6 +67,18 @@ fault-xstate-sim:
 	@grep 'unknown cycles [1-9]' $(SIM_BUILD)/faults/xstate_sim.log \
 	  || { cat $(SIM_BUILD)/faults/xstate_sim.log; echo "xstate-sim failed for another reason"; exit 1; }
 	@echo "xstate-sim: failed as expected without the reset of aw_held"
+
+# Lane 3's ready flop without its reset, which only the top bit of feed_ready shows
+fault-xstate-feed-ready:
+	@mkdir -p $(SIM_BUILD)/faults
+	$(PYTHON) tests/faults/unreset_lane_ready.py . $(SIM_BUILD)/faults/xstate_lane3_rtl
+	@if $(PYTHON) scripts/sim/xstate_sim.py --root $(SIM_BUILD)/faults/xstate_lane3_rtl \
+	  --out $(SIM_BUILD)/faults/xstate_lane3 > $(SIM_BUILD)/faults/xstate_lane3.log 2>&1; then \
+	  cat $(SIM_BUILD)/faults/xstate_lane3.log; echo "xstate-sim passed feed_ready[3] unknown"; exit 1; fi
+	@grep 'unknown cycles [1-9]' $(SIM_BUILD)/faults/xstate_lane3.log && grep -q 'unknown feed_ready' \
+	  $(SIM_BUILD)/faults/xstate_lane3.log \
+	  || { cat $(SIM_BUILD)/faults/xstate_lane3.log; echo "xstate-sim failed for another reason"; exit 1; }
+	@echo "xstate-sim: failed as expected with lane 3's ready flop unreset"
 
 # Warp row bench, also run by sign-off's coverage and mutants
 warp-row-sim:

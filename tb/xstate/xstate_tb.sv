@@ -97,7 +97,7 @@ module xstate_tb;
   end
 
   // Unknown control outputs
-  wire [29:0] control = {feed_ready, drv_valid, drv_sol, drv_sof, s_axi_awready, s_axi_wready,
+  wire [30:0] control = {feed_ready, drv_valid, drv_sol, drv_sof, s_axi_awready, s_axi_wready,
                          s_axi_arready, s_axi_bvalid, s_axi_rvalid, scan_out};
 
   int cycle = 0;
@@ -106,19 +106,19 @@ module xstate_tb;
   int errors = 0;
   int samples = 0;
 
-  function automatic string unknown_names(input logic [29:0] value);
+  function automatic string unknown_names(input logic [30:0] value);
     string names;
     names = "";
-    if ($isunknown(value[29:26])) names = {names, " feed_ready"};
-    if ($isunknown(value[25:22])) names = {names, " drv_valid"};
-    if ($isunknown(value[21:18])) names = {names, " drv_sol"};
-    if ($isunknown(value[17:14])) names = {names, " drv_sof"};
-    if ($isunknown(value[13])) names = {names, " s_axi_awready"};
-    if ($isunknown(value[12])) names = {names, " s_axi_wready"};
-    if ($isunknown(value[11])) names = {names, " s_axi_arready"};
-    if ($isunknown(value[10])) names = {names, " s_axi_bvalid"};
-    if ($isunknown(value[9])) names = {names, " s_axi_rvalid"};
-    if ($isunknown(value[8:0])) names = {names, " scan_out"};
+    if ($isunknown(value[30:27])) names = {names, " feed_ready"};
+    if ($isunknown(value[26:23])) names = {names, " drv_valid"};
+    if ($isunknown(value[22:19])) names = {names, " drv_sol"};
+    if ($isunknown(value[18:15])) names = {names, " drv_sof"};
+    if ($isunknown(value[14])) names = {names, " s_axi_awready"};
+    if ($isunknown(value[13])) names = {names, " s_axi_wready"};
+    if ($isunknown(value[12])) names = {names, " s_axi_arready"};
+    if ($isunknown(value[11])) names = {names, " s_axi_bvalid"};
+    if ($isunknown(value[10])) names = {names, " s_axi_rvalid"};
+    if ($isunknown(value[9:0])) names = {names, " scan_out"};
     return names;
   endfunction
 
