@@ -29,6 +29,12 @@ CHANNEL_VIEW_DIR := $(CHANNEL_BUILD)/views
 CHANNEL_VIEW_LEF := $(CHANNEL_VIEW_DIR)/$(CHANNEL).lef
 CHANNEL_VIEW_LIBS := $(foreach corner,slow typical fast,$(CHANNEL_VIEW_DIR)/$(CHANNEL)_$(corner).lib)
 
+# Partition under the top: by default this flow's own, or the ECO's for a later release
+TOP_CHANNEL_BUILD ?= $(CHANNEL_BUILD)
+TOP_CHANNEL_VIEW_DIR := $(TOP_CHANNEL_BUILD)/views
+TOP_CHANNEL_VIEW_LEF := $(TOP_CHANNEL_VIEW_DIR)/$(CHANNEL).lef
+TOP_CHANNEL_VIEW_LIBS := $(foreach corner,slow typical fast,$(TOP_CHANNEL_VIEW_DIR)/$(CHANNEL)_$(corner).lib)
+
 BACKEND_COMMON := $(FLOW_DIR)/common/platform.tcl $(FLOW_DIR)/common/procs.tcl $(BACKEND_DIR)/load.tcl
 
 # Kit views for streaming
@@ -147,9 +153,9 @@ TOP_BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) LEVEL=$(TOP) LEVEL_MACROS= HOLD_MARGIN_PS
   ECO_BUFFER_MARGIN_PS=$(TOP_ECO_BUFFER_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_SWAP_MARGIN_PS) \
   FLOW_THREADS=$(BACKEND_THREADS) BUILD_DIR=$(TOP_BUILD) ROUTE_TOP=M7 \
   MODE_SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
-  EXTRA_LIBS_SLOW=$(CHANNEL_VIEW_DIR)/$(CHANNEL)_slow.lib \
-  EXTRA_LIBS_TYPICAL=$(CHANNEL_VIEW_DIR)/$(CHANNEL)_typical.lib \
-  EXTRA_LIBS_FAST=$(CHANNEL_VIEW_DIR)/$(CHANNEL)_fast.lib TMPDIR=/tmp $(ROUTE_LIMIT_ENV)
+  EXTRA_LIBS_SLOW=$(TOP_CHANNEL_VIEW_DIR)/$(CHANNEL)_slow.lib \
+  EXTRA_LIBS_TYPICAL=$(TOP_CHANNEL_VIEW_DIR)/$(CHANNEL)_typical.lib \
+  EXTRA_LIBS_FAST=$(TOP_CHANNEL_VIEW_DIR)/$(CHANNEL)_fast.lib TMPDIR=/tmp $(ROUTE_LIMIT_ENV)
 
 # Partition: clock tree and repair, then shift hold
 CHANNEL_CTS_IN := $(CHANNEL_BUILD)/3_place.odb $(BACKEND_COMMON) $(BACKEND_DIR)/cts.tcl \
@@ -235,9 +241,9 @@ $(CHANNEL_VIEW_LIBS): $(CHANNEL_VIEW_LEF)
 
 # Top: own trunk and local trees, the partitions balanced by their views
 TOP_CTS_IN := $(TOP_BUILD)/3_place.odb $(BACKEND_COMMON) $(FLOW_DIR)/top/cts.tcl \
-  $(BACKEND_DIR)/partition_clock.tcl $(BACKEND_DIR)/hold_shift.tcl $(TOP_SDC_FILES) $(CHANNEL_VIEW_LIBS)
+  $(BACKEND_DIR)/partition_clock.tcl $(BACKEND_DIR)/hold_shift.tcl $(TOP_SDC_FILES) $(TOP_CHANNEL_VIEW_LIBS)
 
-$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/3_place.odb $(CHANNEL_VIEW_LEF) FORCE
+$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/3_place.odb $(TOP_CHANNEL_VIEW_LEF) FORCE
 	$(call stamp,$(TOP_CTS_IN),cts)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
@@ -246,7 +252,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
 
 # Top: global route and repair, then detailed route if the gate passes
 TOP_GLOBAL_ROUTE_IN := $(TOP_BUILD)/4_cts.odb $(BACKEND_COMMON) $(BACKEND_DIR)/route_global.tcl $(TOP_SDC_FILES) \
-  $(CHANNEL_VIEW_LIBS)
+  $(TOP_CHANNEL_VIEW_LIBS)
 
 $(TOP_BUILD)/stamps/global_route: $(TOP_BUILD)/4_cts.odb FORCE
 	$(call stamp,$(TOP_GLOBAL_ROUTE_IN),global_route hold $(TOP_ROUTE_HOLD_MARGIN_PS))
@@ -264,7 +270,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/route
 
 # Top: post-route ECO on extracted parasitics
 TOP_ECO_IN := $(TOP_BUILD)/5_2_route.odb $(BACKEND_COMMON) $(BACKEND_DIR)/eco_extract.tcl $(BACKEND_DIR)/eco.tcl $(TOP_SDC_FILES) \
-  $(CHANNEL_VIEW_LIBS)
+  $(TOP_CHANNEL_VIEW_LIBS)
 
 $(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(TOP_ECO_IN),eco hold $(ECO_HOLD_SWAP_MARGIN_PS))
@@ -286,14 +292,14 @@ $(TOP_BUILD)/5_4_hold.odb: $(TOP_BUILD)/stamps/eco_hold
 
 # Top: fill, netlist, DEF, parasitics, and the GDS with the partition merged
 TOP_FINAL_IN := $(TOP_BUILD)/5_4_hold.odb $(BACKEND_COMMON) $(BACKEND_DIR)/final.tcl \
-  $(BACKEND_DIR)/gds.py $(TOP_SDC_FILES) $(CHANNEL_BUILD)/final.gds $(CHANNEL_VIEW_LIBS)
+  $(BACKEND_DIR)/gds.py $(TOP_SDC_FILES) $(TOP_CHANNEL_BUILD)/final.gds $(TOP_CHANNEL_VIEW_LIBS)
 
 $(TOP_BUILD)/stamps/final: $(TOP_BUILD)/5_4_hold.odb FORCE
 	$(call stamp,$(TOP_FINAL_IN),final)
 
 TOP_GDS_ARGS = --def $(TOP_BUILD)/final.def --top $(TOP) --tech $(LAYOUT_TECH) \
-  --lef $(CELL_LEFS) $(RAM_LEFS) $(CHANNEL_VIEW_LEF) --gds $(CELL_GDS) \
-  --block $(CHANNEL) $(CHANNEL_BUILD)/final.gds --empty 'fakeram7_.*'
+  --lef $(CELL_LEFS) $(RAM_LEFS) $(TOP_CHANNEL_VIEW_LEF) --gds $(CELL_GDS) \
+  --block $(CHANNEL) $(TOP_CHANNEL_BUILD)/final.gds --empty 'fakeram7_.*'
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/final
 	$(call backend_session,$(TOP),$(TOP_BUILD),6_final,$(BACKEND_DIR)/final.tcl,$(TOP_BACKEND_ENV))

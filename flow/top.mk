@@ -14,7 +14,7 @@ OPENROAD        ?= openroad
 YOSYS           ?= yosys
 
 TOP             := bcc_top
-TOP_BUILD       := build/$(TOP)
+TOP_BUILD       ?= build/$(TOP)
 TOP_FLOW        := flow/top
 TOP_THREADS     := 4
 TOP_PERIOD_PS   := 1000

@@ -1,5 +1,8 @@
 # Release 1.3 at the top: the released top with the ECO's partition
 #
+# Not included by the Makefile since release 1.4, whose top is a new run
+# (mk/eco_top.mk). It runs as make eco-top at commit d7a62e4.
+#
 # The top keeps its netlist, placement and every layer, so its netlist, DEF,
 # constraints and parasitics are release 1.2.1's, copied, and its database is
 # that DEF read on the ECO partition's abstract. Its GDS
