@@ -123,10 +123,10 @@ signoff-bcc_channel: channel-views power-sources
 signoff-bcc_top: signoff-bcc_channel top-final power-sources
 	$(SIGNOFF) run signoff/bcc_top.toml -D channel_views=build/bcc_channel/views --record -j $(SIGNOFF_JOBS)
 
-# Whole sign-off from a clean checkout: release 1.3, with release 1.2.1
-# rebuilt under it (mk/eco_signoff.mk). Under make -j3 or more, the partition's
+# Whole sign-off from a clean checkout: release 1.4, with release 1.2.1's
+# partition rebuilt under it (mk/eco_signoff.mk). Under make -j3 or more, the partition's
 # runs and own checks go on while the top is built.
-signoff: signoff-1.3
+signoff: signoff-1.4
 
 # Release 1.2.1 alone, recorded
 signoff-1.2.1: signoff-bcc_channel signoff-bcc_top flat-gds own-checks faults \

@@ -1,4 +1,5 @@
-# Release 1.3 ECO of the top, on the sources that make eco-src patches into build/eco/src
+# Top of release 1.4, a new run of the top's flow on the sources that make eco-src patches into
+# build/eco/src, around the ECO's partition
 include = ["signoff/bcc_top_eco.limits.toml", "signoff/bcc_top.power.toml"]
 design = "build/eco/design.json"
 related_clocks = [["clk", "clk_axi"]]
@@ -6,36 +7,10 @@ related_clocks = [["clk", "clk_axi"]]
 [vars]
 channel_views = "build/bcc_channel_eco/views"
 
-# The top's database is release 1.2.1's, copied. Its GDS holds the ECO's
-# partition, and synth is the patched RTL's synthesis.
 [files]
 synth = "build/bcc_top_eco/synth.v"
 odb = "build/bcc_top_eco/final.odb"
 gds = "build/bcc_top_eco/final.gds"
-
-# Netlist, placement and every layer as released
-[frozen]
-start = "build/bcc_top/final.odb"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9",
-          "V9", "Pad"]
-
-# The ECO's own targets at the top
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
 
 # Memories inside the partitions
 [[macro]]
