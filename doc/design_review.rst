@@ -121,7 +121,8 @@ and the test or run that covers it.
        because only the feed's progress released the ring.
      - The LINES register ends the sweep frame. A frame end token after the
        last line releases the slots, and the writer drops the old frame's
-       beats up to ``feed_sof`` and preloads the lines around Y_START.
+       beats up to ``feed_sof`` and writes lines 0 to floor(Y_START) + 4 of
+       the new source frame.
      - ``frames``
    * - S3
      - serious

@@ -148,7 +148,7 @@ first sampled high.
        and every partition, with CH_CTRL and CH_SRC_LINES
      - the global registers, the map and the coefficients
      - ``feed_ready`` and ``drv_valid`` are low, and a partition access
-       ends with SLVERR
+       that reaches the partition bridge then ends with SLVERR
    * - ``axi_aresetn``
      - the AXI4-Lite slave, the bridge to the partitions and the global
        registers, so CTRL.ENABLE falls
@@ -204,12 +204,14 @@ The sweep leads and the feed follows. Each lane accepts source line n only
 when n is at most floor(y) + 4 for the latest line whose token has been
 released, so the fabric can run ahead by about four lines and then sees
 ``feed_ready`` low. After the last sweep line of a frame (LINES), the frame
-end drops what is left of the source frame up to the next ``feed_sof`` and
-preloads up to seven lines around Y_START. A source frame that starts early
-waits for the frame end. The fabric must therefore deliver 256 beats a lane
-within P + 56 cycles of each ``mirror_hsync`` edge (P is the line period),
-and the vertical blank must cover the preload and any dropped beats, about
-1,850 cycles plus the dropped beats.
+end drops what is left of the source frame up to the next ``feed_sof``. The
+writer then writes lines 0 to floor(Y_START) + 4 of the new source frame at
+one beat a cycle, and only the lines around Y_START stay in the ring. A source
+frame that starts early waits for the frame end. The fabric must therefore
+deliver 256 beats a lane within P + 56 cycles of each ``mirror_hsync`` edge (P
+is the line period), and the vertical blank must cover the dropped beats plus
+(floor(Y_START) + 5) x 256 cycles, for example 1,792 cycles at a Y_START of 2
+lines and 8,448 cycles at 28 lines.
 
 Port budgets
 ------------

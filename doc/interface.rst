@@ -58,14 +58,18 @@ be asserted in any order and overlap in any way.
 distributor, every partition (writer, ring status, warp row, pipeline, status
 bits and the partition registers CH_CTRL and CH_SRC_LINES) and the output
 registers. It keeps the global registers, the map and the coefficients. While
-it is asserted
-``feed_ready`` and ``drv_valid`` are low, and an AXI access to a partition
-address completes with SLVERR and has no effect. An AXI access to a global
-register is served as usual. Here "asserted" means while the internal
-reset is active. A partition access that is still in flight when the internal
-core reset starts also ends with SLVERR, and a write may or may not have taken
-effect then, because the partition can have written its register or map word
-in the cycles before the reset cleared the acknowledge. When ``rst_n`` ends with CTRL.ENABLE set, the
+it is asserted ``feed_ready`` and ``drv_valid`` are low. Here "asserted" means
+while the internal reset is active. An AXI access to a global register is
+served as usual. The outcome of an AXI access to a partition address is set
+when it reaches the partition bridge, 2 ``clk`` cycles after its AR handshake
+or the later of its AW and W handshakes, or later if it waits behind another
+partition access. If the internal core reset is active then, the access
+completes with SLVERR and has no effect. An access that the partition
+acknowledged (``cfg_ack``) 2 or more cycles before the internal core reset
+starts completes with OKAY. One still in flight later than that ends with
+SLVERR, and a write may or may not have taken effect then, because the
+partition can have written its register or map word in the cycles before the
+reset cleared the acknowledge. When ``rst_n`` ends with CTRL.ENABLE set, the
 generator behaves as if ENABLE had just been set.
 
 ``axi_aresetn`` alone resets the AXI domain: the AXI4-Lite slave, the bridge
@@ -230,11 +234,16 @@ Each lane is a valid/ready link. A beat is taken in a cycle in which
 source may insert idle cycles anywhere. ``feed_ready`` may fall in any cycle,
 so a lane must hold a beat until it is taken.
 
-The partition writes source line n into ring slot n mod 8. It starts line n
-only when n is at most floor(Y_rel) + 4, where Y_rel is the y of the latest
-line token or frame end that has been released (see below), so the seven lines
-around the current sweep line are never overwritten. Until then ``feed_ready``
-is low. A beat is never lost or taken twice.
+The partition writes source line n into ring slot n mod 8. It takes each beat
+of line n only while n is at most floor(Y_rel) + 4 and below CH_SRC_LINES (0
+acts as 1), where Y_rel is the y of the latest line token or frame end that
+has been released (see below), so the seven lines around the current sweep
+line are never overwritten. The writer can therefore stop inside a line, and
+beats of line CH_SRC_LINES and later wait until the frame end drops them.
+While the writer holds a beat, the top's pins still take up to 4 beats past
+the last one written on lanes 0 and 1, and up to 6 on lanes 2 and 3. These
+wait in the top's feed stations and the writer's input buffer, and
+``feed_ready`` then stays low. A beat is never lost or taken twice.
 
 The writer counts beats. The beat that ends a line is always the 256th. An
 ``feed_eol`` on another beat, or a 256th beat without it, sets
@@ -242,12 +251,14 @@ CH_STATUS.FEED_ERROR and is otherwise ignored.
 
 Frames are locked between the feed and the sweep as follows.
 
-- After reset the writer waits, with ``feed_ready`` low, for a frame end
-  token from the generator.
+- After reset the writer waits for a frame end token from the generator.
+  ``feed_ready`` is low once the stations in front of it are full (2 beats
+  on lanes 0 and 1, 4 on lanes 2 and 3).
 - A frame end, once released, starts a new source frame. The writer then
   drops beats (with ``feed_ready`` high) until a beat with ``feed_sof``, and
   writes that beat as the first of line 0. If the beat at the head of the lane
-  already has ``feed_sof``, nothing is dropped.
+  already has ``feed_sof``, nothing is dropped. Dropped beats are not counted
+  and set no FEED_ERROR.
 - While the writer is in a frame, a beat with ``feed_sof`` waits (with
   ``feed_ready`` low) until the next frame end is released.
 
@@ -263,15 +274,17 @@ rising edge of the synchronised ``mirror_hsync``. A rising edge of the
 synchronised ``mirror_vsync`` is latched, and the next ``mirror_hsync`` edge
 (in the same cycle or later) takes it and clears it. An edge that comes while
 the generator is busy with a line leaves the latch set, so the frame starts at
-the next edge. An edge while CTRL.ENABLE is clear clears it. A pulse on either input
-is seen when it is high at one or more rising edges of ``clk``. Pulses of 4
-cycles or more are always seen in hardware. A ``mirror_vsync`` pulse that
-stays high across several ``mirror_hsync`` edges starts one frame only.
+the next edge. A ``mirror_hsync`` edge while CTRL.ENABLE is clear and no line
+is in progress also clears it, and a ``mirror_vsync`` edge is latched whether
+ENABLE is set or not. A pulse on either input is seen when it is high at one
+or more rising edges of ``clk``. Pulses of 4 cycles or more are always seen in
+hardware. A ``mirror_vsync`` pulse that stays high across several
+``mirror_hsync`` edges starts one frame only.
 
-The generator is idle until CTRL.ENABLE is set. When ENABLE is set (or
+The generator is idle until CTRL.ENABLE is set. When ENABLE rises (or
 ``rst_n`` ends with ENABLE set) it sends a frame end token with y = Y_START and
-waits for a frame start. At each ``mirror_hsync`` edge it does one of the
-following.
+waits for a frame start. A write of 1 while ENABLE is set changes nothing. At
+each ``mirror_hsync`` edge it does one of the following.
 
 - With a frame start latched: if the previous frame has not ended, it sends a
   frame end token with y = Y_START first. The line index becomes 0 and y
@@ -367,7 +380,9 @@ coefficients::
 Underrun. Rows ra and rb are read 8 cycles after the position enters the
 partition. If either line has not been written completely in the current
 source frame by then, the sample is 0 and CH_STATUS.UNDERRUN is set. The
-timing of every output stays the same.
+timing of every output stays the same. A read finds a line complete from the
+4th ``clk`` edge (lanes 0 and 1) or the 5th (lanes 2 and 3) after the edge at
+which the top's pins take the line's last beat, and not before.
 
 Driver interface
 ----------------
@@ -414,7 +429,8 @@ Addresses are byte addresses on ``s_axi_awaddr`` and ``s_axi_araddr``.
 Global registers lie at 0x0000 to 0x0FFF and partition c at 0x4000 + 0x1000 *
 c. Every register is 32 bits wide. A write applies the bytes that
 ``s_axi_wstrb`` enables. Unused bits read 0. An address that holds no
-register reads 0 and ignores writes, with OKAY.
+register reads 0 and ignores writes, with OKAY. A write to an RO register
+(ID, PHASES) is ignored, with OKAY.
 
 Global registers (AXI domain, reset by ``axi_aresetn``):
 
@@ -539,16 +555,18 @@ Access rules
        coefficients from the write onwards. Write coefficients in the
        flyback or a blanked frame for a clean change.
    * - feed beat against a full ring
-     - ``feed_ready`` stays low until a line token or frame end releases the
-       slot, and the beat is then taken unchanged
-   * - AXI read and write in the same cycle
-     - both are served, the write first, so a read of the address just
-       written returns the new value. The slave takes one read and one
-       write at a time.
+     - the beat waits, with ``feed_ready`` low once the stations are full
+       (see Feed), until a line token or frame end releases the slot, and it
+       is then taken unchanged
+   * - AXI read and write
+     - both are served. A read taken in the same cycle as the write's later
+       handshake (AW or W), or later, is served after the write and returns
+       the written value. The slave takes one read and one write at a time.
    * - AXI write with its address and data in different cycles
      - the write waits for both; either may come first
    * - partition access during ``rst_n``
-     - SLVERR, no effect
+     - SLVERR, no effect, if the internal core reset is active when the
+       access reaches the partition bridge (see Clocks and resets)
    * - any access during ``axi_aresetn``
      - not accepted (ready low)
    * - write to a global register during an active line

@@ -399,10 +399,11 @@ lanes. The line that token k releases (floor(y) + 4) is released at E0 + 19
 and first read by the next line at E0 + P + 75, where E0 is the line's first
 sampled ``mirror_hsync`` edge and P the period. The fabric therefore has
 P + 56 cycles (at least 1,148) to deliver 256 beats. Between frames the
-writer must drop what is left of the old source frame and then write up to
-seven lines (1,792 beats) around Y_START before the first line of the next
-frame is read, so the vertical blank must be at least about 1,850 cycles plus
-the dropped beats.
+writer must drop what is left of the old source frame and then write lines 0
+to floor(Y_START) + 4 of the new one at one beat a cycle, because a source
+frame always starts at line 0 and the ring keeps only the lines around
+Y_START. The vertical blank must therefore be at least the dropped beats plus
+(floor(Y_START) + 5) x 256 cycles.
 
 Outline. The macros take 16 x 361.2 um2 (16.72 x 21.60 um each) and
 351.1 um2 (8.36 x 42.00 um) for the map, 6,130 um2 in all. With about
