@@ -335,8 +335,9 @@ Y_SHIFT from before the write.
      - flag clear, lead-in build
    * - previous line had ACTIVE = 0
      - no build ahead ran and the last token cleared the flag, lead-in build
-   * - hint differs from the token's y (Y_STEP or Y_START changed, a frame
-       started early, the frame's last line before a new frame)
+   * - hint differs from the token's y (Y_STEP changed, Y_START changed
+       during a frame's last line, a frame started early, the frame's last
+       line before a new frame)
      - lead-in build over the back bank
    * - build ahead still running (ACTIVE of 39 or less at the shortest
        period)
@@ -1122,11 +1123,36 @@ Release 1.2.1's configurations then run on the rebuilt databases without
 ``--record``, so that their ``record`` check holds the figures to release
 1.2.1's.
 
-At the top the database does not change. ``make eco-top`` copies release
-1.2.1's top database, netlist, DEF, constraints and parasitics into
-``build/bcc_top_eco``, merges the GDS with the ECO's partition, and
-synthesizes the patched top RTL for ``equiv``. That netlist equals the
-released one byte for byte, since the patch touches no top RTL.
+In release 1.3 the top's database did not change: its make file copied
+release 1.2.1's top into ``build/bcc_top_eco`` and merged the GDS with the
+ECO's partition. That file is kept as ``flow/eco/top_copy.mk`` and runs at
+commit d7a62e4. Release 1.4 changes the top's RTL, so its top is a new run
+(next section).
+
+Release 1.4: sweep y and a new top
+----------------------------------
+
+Release 1.4 changes the sweep generator alone (``eco/sweep_y_rtl.patch``).
+The line writers are released by the y of each frame end token, so a frame
+must never ask for rows below that y. In release 1.3 the frame end after a
+frame's last line carried the Y_START read at that line's edge, while the
+next frame took its first y from Y_START at its own first edge. A Y_START
+lowered in the blank then found the ring full of later lines, and every
+sample of that frame underran. The same happened when y wrapped past 0xFFFF
+inside a frame, because the writers had moved on to lines 1024 and beyond.
+
+The generator now keeps the y of each frame end token in ``frame_y``, and a
+frame starts there. Every frame end token carries Y_START as the register
+holds it when the token is sent, so a write takes effect at the next frame
+end token. Both adders (the next line's y and the hint) carry into a 17th
+bit and stop at 0xFFFF. The change adds 16 flops and about 40 gates to the
+top, and it touches no partition.
+
+The partition is release 1.3's, built as before (ECO on release 1.2.1). The
+top runs the released flow again (``make eco-top``) on the patched sources
+and the ECO partition's views into ``build/bcc_top_eco``, with the same
+floorplan, grid, scan and tree scripts. Its configuration
+(``signoff/bcc_top_eco.toml``) therefore has no ``[frozen]`` table.
 
 Verification
 ------------

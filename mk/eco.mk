@@ -69,7 +69,7 @@ ECO_FUNCTION_CHECKS ?= lock,design,bench
 
 .PHONY: ci-eco test-eco signoff-eco-function signoff-eco-function-top signoff-eco-function-channel
 
-ci-eco: signoff-eco-function fault-eco-blank test-eco
+ci-eco: signoff-eco-function fault-eco-blank fault-eco-sweep-y test-eco
 
 test-eco: eco-src
 	cd $(ECO_SRC) && $(PYTHON) -m unittest discover -s tests -p 'test_*.py'

@@ -134,7 +134,7 @@ fault-eco-drc-area: $(ECO_CHANNEL_BUILD)/final.gds
 	$(call expect_failure,eco_drc_area,$(ECO_DRC_AREA) --fault --out $(FAULTS_OUT)/eco_drc_area,FAIL eco_drc_area: .* markers in the ECO)
 
 # Own checks seen to fail on bad inputs, on the databases of both levels
-eco-faults: faults-ci fault-eco-lef fault-eco-channel-scan fault-eco-blank fault-handoff-eco-copy \
+eco-faults: faults-ci fault-eco-lef fault-eco-channel-scan fault-eco-blank fault-eco-sweep-y fault-handoff-eco-copy \
             eco-fault-idle-power eco-fault-channels eco-fault-clock-tree eco-fault-bus-plan eco-fault-flat-timing \
             fault-xstate-sim fault-xstate-feed-ready fault-warp-row
 fault-handoff-eco-copy: eco-top
