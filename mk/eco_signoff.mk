@@ -57,7 +57,7 @@ signoff-bcc_top_eco: signoff-bcc_channel_eco eco-top
 	$(SIGNOFF) run signoff/bcc_top_eco.toml --record -j $(RELEASE_SIGNOFF_JOBS)
 
 # Own checks on the databases of both levels
-eco-own-checks: eco-check-idle-power eco-check-clock-tree eco-check-bus-plan eco-check-flat-timing \
+eco-own-checks: eco-check-idle-power idle-power-block eco-check-clock-tree eco-check-bus-plan eco-check-flat-timing \
                 eco-check-slvt eco-check-channels eco-scan-sim eco-xstate-sim check-floorplan
 
 eco-check-idle-power: $(ECO_CHANNEL_BUILD)/final.gds
@@ -136,7 +136,7 @@ fault-eco-drc-area: $(ECO_CHANNEL_BUILD)/final.gds
 # Own checks seen to fail on bad inputs, on the databases of both levels
 eco-faults: faults-ci fault-eco-lef fault-eco-channel-scan fault-eco-blank fault-eco-sweep-y fault-handoff-eco-copy \
             eco-fault-idle-power eco-fault-channels eco-fault-clock-tree eco-fault-bus-plan eco-fault-flat-timing \
-            fault-xstate-sim fault-xstate-feed-ready fault-warp-row
+            fault-xstate-sim fault-xstate-feed-ready fault-warp-row fault-idle-power-block-bad
 fault-handoff-eco-copy: eco-top
 
 # Full load and the flyback swapped; the bad input reuses the check's model

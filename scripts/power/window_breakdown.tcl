@@ -1,7 +1,8 @@
 # Standard-cell power of each activity window by unit and by clock tree, clock pins and data
 #
 # Environment: POWER_ODB, POWER_SDC, POWER_SPEF, POWER_MACROS, POWER_SCOPE,
-# POWER_WINDOWS (pairs of window name and VCD file), BREAKDOWN_DIR
+# POWER_WINDOWS (pairs of window name and VCD file), BREAKDOWN_DIR, and
+# POWER_LIBERTY if set (views of hardened partitions, for a top)
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -16,6 +17,11 @@ foreach flavour {RVT LVT SLVT} {
 foreach macro $::env(POWER_MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
+if {[info exists ::env(POWER_LIBERTY)]} {
+  foreach view $::env(POWER_LIBERTY) {
+    read_liberty $view
+  }
+}
 
 # Design and its parasitics
 read_db $::env(POWER_ODB)
@@ -28,12 +34,17 @@ set scene [sta::cmd_scene]
 set out_dir $::env(BREAKDOWN_DIR)
 file mkdir $out_dir
 
-# Unit of a named register or macro: its first level of hierarchy
+# Cells outside every unit are counted under the level's own name
+set level [$block getName]
+
+# Unit of a named register or macro: its first level of hierarchy, or a
+# generate block of the top with all of its lanes
 proc name_unit {name} {
-  if {[regexp {^(u_[A-Za-z0-9_]+)[.\[]} $name -> unit]} {
+  global level
+  if {[regexp {^([ug]_[A-Za-z0-9_]+)([.\\\[]|$)} $name -> unit]} {
     return $unit
   }
-  return bcc_channel
+  return $level
 }
 
 # Register group: the name without bit indices and the mapper's suffix
@@ -164,12 +175,12 @@ foreach name $tree_order {
 # Unit of a logic cell: the unit that most of its loads belong to
 # Loads are followed through logic up to registers, macros, gates and ports.
 proc logic_unit {inst} {
-  global unit kind
+  global unit kind level
   set name [$inst getName]
   if {[dict exists $unit $name]} {
     return [dict get $unit $name]
   }
-  dict set unit $name bcc_channel
+  dict set unit $name $level
   set counts [dict create]
   foreach output [$inst getITerms] {
     if {[$output getIoType] ne "OUTPUT" || [$output getSigType] ne "SIGNAL" || [$output getNet] eq "NULL"} {
@@ -177,7 +188,7 @@ proc logic_unit {inst} {
     }
     set net [$output getNet]
     if {[llength [$net getBTerms]] > 0} {
-      dict incr counts bcc_channel
+      dict incr counts $level
     }
     foreach load [$net getITerms] {
       if {[$load getIoType] ne "INPUT"} {

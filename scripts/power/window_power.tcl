@@ -2,7 +2,8 @@
 #
 # Environment: POWER_ODB, POWER_SDC, POWER_SPEF, POWER_MACROS (masters of the
 # hard macros), POWER_SCOPE (instance path in the VCD), POWER_WINDOWS (pairs of
-# window name and VCD file), POWER_REPORT_DIR
+# window name and VCD file), POWER_REPORT_DIR, and POWER_LIBERTY if set (views
+# of hardened partitions, for a top)
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -16,6 +17,11 @@ foreach flavour {RVT LVT SLVT} {
 }
 foreach macro $::env(POWER_MACROS) {
   read_liberty $lib_dir/$macro.lib
+}
+if {[info exists ::env(POWER_LIBERTY)]} {
+  foreach view $::env(POWER_LIBERTY) {
+    read_liberty $view
+  }
 }
 
 # Routed design
