@@ -789,13 +789,12 @@ the derate at every corner, and are estimates to the same degree.
 Open at hand-off
 ----------------
 
-Release 1.3 is signed off at both levels on the ECO's build of run r14
-(partition s28, top s29, SIGNOFF PASS; ``--release`` passed at the
-partition in s32 and at the top in s35, on run r15, a second build of the
-same commit whose stage databases equal release 1.2.1's checksums). The top's own paths meet setup with +29.1 ps
-and hold with +24.3 ps, and every slew limit, in both modes, and flat
-timing across both levels meets setup with +9.0 ps and hold with +5.4 ps.
-Every own limit of the clock trees and of idle power is met:
+Release 1.4 passes ``signoff`` at both levels (partition s37 on b4, top s38
+on t18, SIGNOFF PASS) but is not signed off, because the whole block's idle
+power misses its limit (below). The top's own paths meet setup with
++29.9 ps and hold with +14.6 ps, and every slew limit, in both modes, and
+flat timing across both levels meets setup with +9.0 ps and hold with
++5.4 ps. The own limits stand as follows:
 
 .. list-table::
    :header-rows: 1
@@ -805,18 +804,22 @@ Every own limit of the clock trees and of idle power is met:
      - run
    * - clock tree of the partition, own limits
      - skew 46.9 ps and insertion 283.1 ps at SS against 60 ps and 330 ps
-     - b2
+     - b4
    * - clock tree of the top, own limits
-     - insertion 677.7 ps for ``clk`` and 667.1 ps for ``clk_axi`` at SS
-       against 700 ps; skew 57.1 ps and 24.2 ps against 100 ps
-     - t16
-   * - standard-cell power of the partition in the flyback
+     - insertion 684.7 ps for ``clk`` and 699.5 ps for ``clk_axi`` at SS
+       against 700 ps; skew 79.4 ps and 32.2 ps against 100 ps
+     - t18
+   * - standard-cell power of one partition in the flyback
      - 14.98% of full load against 15%
-     - b2
+     - b4
+   * - standard-cell power of the whole block in the flyback
+     - 19.73% of full load (9.982 of 50.584 mW) against 15%, not met
+     - t18 with b4
 
-The flyback meets its limit by 0.002 mW of the partition's full load of
-11.486 mW at TT, and the blanked frame draws 9.95% (run b2). The
-partitions' ``clk`` pins see the edge later than the plan's 360 ps (see
+In the flyback the top's own cells draw 3.001 mW, 99% of their full-load
+power, because the feed streams through the edge and spine stations as at
+full load and the top's clock tree has no gate.
+The partitions' ``clk`` pins see the edge later than the plan's 360 ps (see
 Clocks), which the port budgets and the driver window already count.
 
 Not checked
@@ -825,7 +828,7 @@ Not checked
 - The capture cycles of a scan test (``test_mode`` at 1, ``scan_en`` at 0)
   are timed by neither mode.
 - DRC ran on the windows that sign-off drew, 264 of the top's 1,316 (run
-  s16) and 53 of the partition's 264 (run s15). The flat GDS was not run
+  s38) and 53 of the partition's 264 (run s37). The flat GDS was not run
   through DRC or LVS on its own.
 - No Liberty or abstract of ``bcc_top`` itself is written. The chip times
   the block from its netlist, SPEF and SDC.

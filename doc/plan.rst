@@ -794,7 +794,12 @@ With no valid sweep only the trunk, the gates, the synchronisers, the
 generator's control registers and the writer toggle. Idle standard-cell power
 is measured in two windows, a blanked frame with the feed idle and the line
 flybacks of the sustained workload with the feed running, and each must be
-within 15% of full load.
+within 15% of full load. The whole block is measured in one run with both
+levels' final netlists, and each partition stays within the limit there.
+The top's own cells do not: the feed streams through the edge and spine
+stations in the flyback as at full load, and the top's clock tree has no
+gate, so the top draws 99% of its full-load power there and the block 19.7%
+(release 1.4, runs t18 and b4).
 
 Gates near the root
 ~~~~~~~~~~~~~~~~~~~
@@ -1145,8 +1150,9 @@ The generator now keeps the y of each frame end token in ``frame_y``, and a
 frame starts there. Every frame end token carries Y_START as the register
 holds it when the token is sent, so a write takes effect at the next frame
 end token. Both adders (the next line's y and the hint) carry into a 17th
-bit and stop at 0xFFFF. The change adds 16 flops and about 40 gates to the
-top, and it touches no partition.
+bit and stop at 0xFFFF. In synthesis the generator grows from 807 to 823
+cells (118.5 to 124.2 um2), the 16 flops of ``frame_y`` behind one new clock
+gate, and no partition is touched.
 
 The partition is release 1.3's, built as before (ECO on release 1.2.1). The
 top runs the released flow again (``make eco-top``) on the patched sources

@@ -1,6 +1,65 @@
 Catshark-BCC releases
 =====================
 
+Release 1.4
+-----------
+
+Release 1.4 changes the sweep generator so that y never moves back inside a
+source frame (*Catshark-BCC interface*, section Sweep position generator). A
+frame starts at the y of the frame end token before it, a frame end token
+carries Y_START as it stands when it is sent, and y stops at 0xFFFF. The
+reference model, the testbench's reference and the warp row bench follow the
+rule, and two bench runs check it (``y_start_down``, ``y_saturate``), both of
+which fail on release 1.3's generator (``make fault-eco-sweep-y``). The
+model vectors are unchanged, since they exercise neither case. The
+four-state check now reads all 31 control bits, and ``make
+fault-xstate-feed-ready`` shows it failing on an unknown ``feed_ready[3]``.
+Idle power is measured over the whole block, both levels' final netlists
+and parasitics in one run of the workload (``make idle-power-block``).
+
+The partition is release 1.3's: release 1.2.1's partition rebuilt with its
+17 compared stage databases equal to the committed checksums (run r16) and
+the BLANK ECO on it (b4, the same 41 cells). The top is a new run of the
+top's flow on the patched sources and b4's views (t18). The runs are in
+runs/release_1.4.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - s37
+     - ``signoff run signoff/bcc_channel_eco.toml --record``
+     - SIGNOFF PASS, 30 passed, setup +5.986 ps at SS, hold +5.438 ps at FF
+   * - s38
+     - ``signoff run signoff/bcc_top_eco.toml --record``
+     - SIGNOFF PASS, 29 passed, setup +29.869 ps at SS, hold +14.594 ps at FF; frozen N/A, since the top is a new run
+   * - s39
+     - ``signoff run signoff/bcc_channel_eco.toml --release``
+     - SIGNOFF PASS, 31 passed
+
+Release 1.4 is not signed off, because the whole block's idle power misses
+its limit in the flyback:
+
+=======  =======  ========  ==========  =============  ===============
+level    full mW  blank mW  flyback mW  blank of full  flyback of full
+=======  =======  ========  ==========  =============  ===============
+bcc_top  3.019    1.316     3.001       43.61%         99.39%
+u_ch0    11.486   1.143     1.721       9.95%          14.98%
+u_ch1    12.003   1.144     1.746       9.53%          14.55%
+u_ch2    11.850   1.143     1.764       9.64%          14.89%
+u_ch3    12.226   1.143     1.751       9.35%          14.32%
+block    50.584   5.889     9.982       11.64%         19.73%
+=======  =======  ========  ==========  =============  ===============
+
+In the flyback the feed keeps streaming, so the top's edge and spine
+stations draw 1.65 mW, and the top's clock tree, which has no gate, draws
+1.33 mW (build/idle_breakdown/block from ``make
+idle-power-block-breakdown``). Both stations and ``bcc_top`` are locked RTL,
+and the block would stay at 17.1% with no tree power at all, so the item
+stays in signoff/pending.
+
 Release 1.3
 -----------
 

@@ -134,10 +134,11 @@ fault-eco-drc-area: $(ECO_CHANNEL_BUILD)/final.gds
 	$(call expect_failure,eco_drc_area,$(ECO_DRC_AREA) --fault --out $(FAULTS_OUT)/eco_drc_area,FAIL eco_drc_area: .* markers in the ECO)
 
 # Own checks seen to fail on bad inputs, on the databases of both levels
-eco-faults: faults-ci fault-eco-lef fault-eco-channel-scan fault-eco-blank fault-eco-sweep-y fault-handoff-eco-copy \
+# fault-handoff-eco-copy tests the hand-off of release 1.3's copied top and
+# has no copy to find in release 1.4's top, which its own final stage wrote.
+eco-faults: faults-ci fault-eco-lef fault-eco-channel-scan fault-eco-blank fault-eco-sweep-y \
             eco-fault-idle-power eco-fault-channels eco-fault-clock-tree eco-fault-bus-plan eco-fault-flat-timing \
             fault-xstate-sim fault-xstate-feed-ready fault-warp-row fault-idle-power-block-bad
-fault-handoff-eco-copy: eco-top
 
 # Full load and the flyback swapped; the bad input reuses the check's model
 eco-fault-idle-power: $(ECO_CHANNEL_BUILD)/final.gds | eco-check-idle-power

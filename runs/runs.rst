@@ -801,3 +801,53 @@ came out the same as r7's); ``bcc_channel_layout.png`` (run r8) and
      - s35 SIGNOFF PASS, 31 passed, ``record`` 25 of 25; s36 SIGNOFF PASS, 31 passed, ``record`` 24 of 24
      - release 1.3
      - release.rst
+   * - r16 (b4)
+     - bcc_channel, release 1.2.1 rebuilt from /work/bcc-release-14 and the BLANK ECO on it, for release 1.4
+     - views
+     - +6.0 (as r14)
+     - 0
+     - +5.4 (as r14)
+     - 0
+     - 0
+     - as r14
+     - release_1.4.rst
+   * - t18
+     - bcc_top, a new run of the top's flow on the patched sources (sweep y) and b4's views
+     - GDS
+     - +29.9 (flow, SS)
+     - 0
+     - +9.8 (flow, FF)
+     - 0
+     - 0 router violations
+     - 816.2 at synthesis
+     - release_1.4.rst
+   * - s37
+     - bcc_channel_eco on b4, ``--record``
+     - sign-off
+     - +5.986
+     - 0
+     - +5.438
+     - 0
+     - SIGNOFF PASS, 30 passed
+     - rows unchanged
+     - release_1.4.rst
+   * - s38
+     - bcc_top_eco on t18 with b4, ``--record``
+     - sign-off
+     - +29.869
+     - 0
+     - +14.594
+     - 0
+     - SIGNOFF PASS, 29 passed, setup +29.869 ps at SS, hold +14.594 ps at FF; frozen N/A, since the top is a new run
+     - rows renewed
+     - release_1.4.rst
+   * - s39
+     - bcc_channel_eco on b4, ``--release``, own folder
+     - sign-off
+     - as s37
+     -
+     -
+     -
+     - SIGNOFF PASS, 31 passed
+     - release 1.4
+     - release.rst

@@ -76,16 +76,16 @@ bcc_top_eco,bench_full_end_ns,25855
 bcc_top_eco,bench_full_start_ns,24813
 bcc_top_eco,bench_latency_cycles,18
 bcc_top_eco,bench_samples_per_kcycle,4000
-bcc_top_eco,cell_area_um2,1635.69
+bcc_top_eco,cell_area_um2,1644.97
 bcc_top_eco,core_area_um2,122671
 bcc_top_eco,die_area_um2,127288
 bcc_top_eco,excepted_endpoints,16
 bcc_top_eco,exceptions,6
-bcc_top_eco,hold_slack_ns,0.024332
+bcc_top_eco,hold_slack_ns,0.014594
 bcc_top_eco,max_delays_ns,1
 bcc_top_eco,period_ns,1
-bcc_top_eco,power_mw,228.382
-bcc_top_eco,setup_slack_ns,0.029084
-bcc_top_eco,synth_cells,5670
-bcc_top_eco,timed_endpoints,8398
-bcc_top_eco,wire_length_um,171164
+bcc_top_eco,power_mw,228.376
+bcc_top_eco,setup_slack_ns,0.029869
+bcc_top_eco,synth_cells,5686
+bcc_top_eco,timed_endpoints,8464
+bcc_top_eco,wire_length_um,170826

@@ -19,7 +19,6 @@ import netlist  # noqa: E402
 IDLE_LIMIT = 0.15
 
 PARTITION = "bcc_channel"
-TOP_FINAL_DIR = "build/bcc_top"
 INSTANCE = "u_ch0"
 GATE_MODULE = "bcc_channel_final"
 MACROS = ("fakeram7_128x64", "fakeram7_256x32")
@@ -318,11 +317,8 @@ def write_report(path, level, files, results, ratios, how, figures, verdict):
 
 
 def top_note():
-    needed = [os.path.join(TOP_FINAL_DIR, "final.v"), os.path.join(TOP_FINAL_DIR, "parasitics", "typical.spef")]
-    absent = [path for path in needed if not os.path.exists(path)]
-    if absent:
-        return f"The top's own cells are not measured, because the top has no {' and no '.join(absent)} yet."
-    return "The top's own cells are not measured by this check yet, although the top has a final netlist."
+    return ("This check measures one partition. The whole block, the top's own cells with all four partitions, "
+            "is measured by scripts/checks/check_idle_power_block.py.")
 
 
 def main():

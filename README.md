@@ -22,67 +22,76 @@ chip integration needs in doc/integration.rst.
 
 ## Status
 
-**Release 1.3 is signed off at both levels, built from commit d7a62e4.** It adds
-CH_CTRL.BLANK (doc/interface.rst, Channel blank), which turns one laser's
-samples to 0 by whole lines so that firmware can scan one laser at a time,
-as an ECO on the routed databases of release 1.2.1. One uninterrupted
-`make -j4 signoff` from a clean clone of d7a62e4 (run r14, doc/release.rst)
-rebuilt release 1.2.1 with every compared stage database equal to its
-committed checksums, made the ECO at both levels (b2), and gave SIGNOFF PASS
-for `bcc_channel_eco` (s28), `bcc_top_eco` (s29) and release 1.2.1's
-configurations on the rebuilt databases (s30, s31).
-Every own check passed on the ECO's databases and failed on its bad input.
-`signoff run --release` passes at both levels: the partition on r14's build
-(s32), the top on run r15 (s35), a second build of d7a62e4 on a new machine
-after r14's machine was shut down, where every compared stage database was
-again equal.
+**Release 1.4 is not signed off: both levels pass `signoff`, but the idle
+power of the whole block misses its limit (signoff/pending).** It is built
+from commit {COMMIT}. Release 1.4 mends the sweep generator so that y never
+moves back inside a source frame, measures idle power over the whole block
+for the first time, and makes the four-state check read every control bit.
+A frame now starts at the y of the frame end token before it, each frame end
+token carries Y_START as it stands when it is sent, and y stops at 0xFFFF
+instead of wrapping (doc/interface.rst, Sweep position generator). In
+release 1.3 a Y_START lowered in the blank, or a y that wrapped inside a
+frame, read rows that the line writers had already passed, and those lines
+came out as 0 with UNDERRUN. The bench runs `y_start_down` and `y_saturate`
+check both cases and fail on release 1.3's generator.
 
-The ECO adds 41 cells to each partition (goal at most 64), moves, removes
-and resizes none, and gives 94 nets new wires (goal at most 200). The top
-keeps release 1.2.1's netlist, placement and every layer, with the ECO
-partition in its four places. The partition's outline, pins and pin order
-are unchanged.
+The partition is release 1.3's, rebuilt by make: release 1.2.1's partition
+with all 17 compared stage databases equal to their committed checksums
+(run r16), and the CH_CTRL.BLANK ECO on it (b4, 41 cells as in release 1.3).
+Only the top's RTL changed, so the top is a new run of the released top flow
+on the patched sources and the ECO partition's views (t18), with the same
+floorplan, grid, tree and scan scripts. runs/release_1.4.rst records the
+runs.
 
-| target | specification | release 1.2.1 | release 1.3 | run |
-|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty | partition +6.0 ps; top +29.1 ps | partition +6.0 ps; top +29.1 ps | s30, s31; s28, s29 |
-| hold at every corner | 8 ps uncertainty | partition +5.4 ps at FF; top +24.3 ps at FF | partition +5.4 ps at FF; top +24.3 ps at FF | s30, s31; s28, s29 |
-| flat timing, both levels | met | setup +20.2 ps, hold +5.4 ps | setup +9.0 ps (the CH_CTRL read-back of BLANK), hold +5.4 ps | t14 with r9; t16 with b2 |
-| position-to-pin latency | at most 21 cycles | 18 cycles | 18 cycles | s30; s28 |
-| skew between the four channels | 0 cycles | 0 | 0 | s30; s28 |
-| throughput | 4,000 samples per 1,000 active cycles | 4,000 | 4,000 | s30; s28 |
-| SLVT share | at most 28% of cells at each level | partition 6.7% of 52,178, top 1.6% of 12,673 | partition 6.7% of 52,219, top unchanged | r14, t16; b2 |
-| idle standard-cell power, blanked frame and flyback | at most 15% of full load | 9.94% and 14.96% (1.717 of 11.474 mW) | 9.95% and 14.98% (1.721 of 11.486 mW), met | r14; b2 |
-| partition outline | aspect 1:1.5 to 1:2, 52% starting utilization | die 111.456 x 216.000 um | unchanged | r14; b2 |
+| target | specification | release 1.4 | run |
+|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty | partition +6.0 ps, top +29.9 ps | s37, s38 |
+| hold at every corner | 8 ps uncertainty | partition +5.4 ps at FF, top +14.6 ps at FF | s37, s38 |
+| flat timing, both levels | met | setup +9.0 ps at SS, hold +5.4 ps at FF | t18 with b4 |
+| position-to-pin latency | at most 21 cycles | 18 cycles | s37, s38 |
+| skew between the four channels | 0 cycles | 0 | s37, s38 |
+| throughput | 4,000 samples per 1,000 active cycles | 4,000 | s37, s38 |
+| SLVT share | at most 28% of cells at each level | partition 6.7% of 52,219, top 1.7% of 12,791 | b4, t18 |
+| idle standard-cell power, blanked frame and flyback | at most 15% of full load | **not met**: block 11.64% and 19.73% (9.982 of 50.584 mW); top's own cells 43.6% and 99.4% (3.001 of 3.019 mW); each partition 9.4 to 10.0% and 14.3 to 15.0% | t18 with b4 |
+| partition outline | aspect 1:1.5 to 1:2, 52% starting utilization | die 111.456 x 216.000 um, as released | b4 |
 
-Own checks of the targets that `signoff` does not measure, run in r14 on the
-ECO's databases, each also run once on its bad input, where it failed as
-expected:
+Own checks of the targets that `signoff` does not measure, on the
+databases of b4 and t18, each also run once on its bad input:
 
 | check | limit | measured | run |
 |---|---|---|---|
-| partition clock tree | skew 60 ps at SS, insertion 330 ps (the partition's share of the top's 700 ps) | skew 46.9 ps, insertion 283.1 ps (met) | b2 |
-| top clock tree on the ECO's views | skew 100 ps, insertion 700 ps, clock edges 100 ps at SS | insertion 677.7 ps `clk` and 667.1 ps `clk_axi`, skew 57.1 ps and 24.2 ps, worst edge 68.8 ps (met) | t16 |
-| flat timing, both levels | met at every corner and mode | pass, setup +9.0 ps at SS, hold +5.4 ps at FF | t16 with b2 |
-| bus plan | every spine bus routed and timed | pass, worst setup 40.1 ps, worst hold 24.3 ps (runs/bus_plan_1.3.rst) | t16 with b2 |
-| idle power | 15% of full load | see the targets above (met) | b2 |
-| scan shift, final netlists | every chain flushes | pass, 2 chains of 2,842 and 2,846 flops in the partition, 10 chains of 24,462 flops at the top | b2, t16 |
-| floorplan, SLVT share, channel widths | as specified | pass | r14, b2, t16 |
-| the ECO partition's LEF | outline, pins and pin order as released | pass, 111.456 x 216 um, 212 pins | b2 |
-| four-state reset simulation of the patched RTL | no control output unknown | pass | patched RTL of d7a62e4 |
-| blank run of the patched bench (review E1) | every sample against the bench's model, no line partly blanked | pass, and fails on a copy made at the output stage | patched RTL of d7a62e4 |
+| idle power, whole block | 15% of full load for the block and each level | **fail**, see the targets above (runs/release_1.4.rst) | t18 with b4 |
+| idle power, one partition | 15% of full load | pass, full 11.486 mW, blank 10.0%, flyback 15.0% (1.721 mW) | b4 |
+| partition clock tree | skew 60 ps at SS, insertion 330 ps | skew 46.9 ps, insertion 283.1 ps (met) | b4 |
+| top clock tree | skew 100 ps, insertion 700 ps, clock edges 100 ps at SS | insertion 684.7 ps `clk` and 699.5 ps `clk_axi`, skew 79.4 ps and 32.2 ps, worst edge 67.3 ps (met) | t18 |
+| flat timing, both levels | met at every corner and mode | pass, setup +9.0 ps at SS, hold +5.4 ps at FF | t18 with b4 |
+| bus plan | every spine bus routed and timed | pass, 5 buses, worst setup 32.2 ps, worst hold 24.1 ps (runs/bus_plan_1.4.rst) | t18 with b4 |
+| scan shift, final netlists | every chain flushes | pass, 2 chains of 5,688 flops in the partition, 10 chains of 24,478 flops at the top | b4, t18 |
+| floorplan, SLVT share, channel widths | as specified | pass | r16, b4, t18 |
+| the ECO partition's LEF | outline, pins and pin order as released | pass, 111.456 x 216 um, 212 pins | b4 |
+| four-state reset simulation of the patched RTL | no control output unknown, all 31 control bits | pass | patched RTL |
+| bad inputs | each check fails | each of the 16 failed as expected (runs/release_1.4.rst) | b4, t18 |
 
-Release 1.2.1 (commit 96ee9a1) is release 1.2 with a build that repeats,
-and stays buildable by `make signoff-1.2.1`. Its two clean builds B and C
-gave equal stage databases and SIGNOFF PASS at both levels (runs r9, t14,
-s19, s20 and r10, t15, s21, s22), and `--release` passed on build B (s23,
-s24). In r14 its configurations passed again on the rebuilt databases
-(s30, s31), held to its record. doc/release.rst has both releases.
+Release 1.3 (commit d7a62e4) and release 1.2.1 (commit 96ee9a1) were signed
+off at their own commits (doc/release.rst). This tree still rebuilds release
+1.2.1's partition as the start of the ECO, and `make signoff-1.2.1` still
+runs release 1.2.1 alone, but neither release's configurations were run
+again for release 1.4. Release 1.3's copied top (flow/eco/top_copy.mk with
+flow/eco/top_db.tcl) is no longer part of the build and runs at commit
+d7a62e4.
 
 ### Open
 
-signoff/pending holds no row. The open items are these.
+signoff/pending holds one row, `idle_power_block`. The open items are these.
 
+- Idle power of the whole block is over its limit in the flyback (19.73%
+  of 50.584 mW) and the top's own cells are over in both windows. In the
+  flyback the top's cells take 3.001 mW against 3.019 mW at full load,
+  because the feed keeps streaming through the edge and spine stations
+  there (1.65 mW of it) and the top's clock tree runs ungated (1.33 mW).
+  The stations and `bcc_top` are locked RTL, and without any tree power the
+  block would still be at 17.1%, so no layout change reaches the limit. The
+  partitions alone stay within it.
 - Release 1.2.1 rebuilds exactly only from a clean clone at a path of 20
   characters, with the shell's environment and no variable on make's
   command line. Elsewhere the tree stage writes another database of the
@@ -91,35 +100,33 @@ signoff/pending holds no row. The open items are these.
   the tool's heap, and containers ordered by address follow it
   (doc/plan.rst, Repeatable builds). Fixing the stages' environment would
   change release 1.2.1's flow, so it is left to a later release.
-- The flyback meets its limit by 0.002 mW (1.721 of 11.486 mW, 14.98%
-  against 15%) after the ECO, and the check's note holds that a zero-delay
-  run errs high. Any later change of the partition must measure it again.
+- A partition's flyback meets its limit by 0.002 mW (1.721 of 11.486 mW,
+  14.98% against 15%), and the check's note holds that a zero-delay run
+  errs high. In the block run the four copies give 14.3% to 15.0%.
 - The partitions' clock pins see the edge well after the plan's 360 ps from
   the top's `clk` pin at SS, because the partitions are padded to the top's
-  own latest register (677.7 ps in t14 and t16, runs/top_t11.rst).
-  Insertion stays under 700 ps for both clocks.
-- Mutants pass their bars at both levels, with the survivors of release 1.2
-  (doc/release.rst): two in the partition's draw and five in the top's, none
-  of them visible at the ports as the specification states them, and none
-  in the ECO's logic (s28, s29).
-- The top's global-route database differs in length between builds while
-  its DEF, guides and figures are equal, and the routed databases after it
-  are equal again. It is left out of the start check. The cause was not
-  traced.
-- Sign-off's drc ran on the windows that it drew (53 of the partition's
-  264 in s28 and s34, 264 of the top's 1,316 in s29 and s35), and s34's
-  windows held 4 of the ECO's 41 cells. `make eco-check-drc-area` on r15's
-  build then ran the platform's deck over all of the area that the ECO
-  changed (1,952 um2 in 488 tiles) against release 1.2.1's same tiles.
-  It found 18 new markers, all of rules that sign-off's drc of the same GDS
-  lists without judging (M1.S.2 and LIG.S.4-5 inside the four new scan
-  flops' cell layouts, and M4.S.4, M4.S.5, V1.S.4 and V5.M6.AUX.2 on
-  rerouted wires), and none of a judged rule (runs/eco_signoff_1.3.rst).
-  The flat GDS had no DRC or LVS run of its own.
-- The hand-off SDC read back in sta differs from sign-off's worst slack
-  only on port paths, because it counts port budgets from one reference
-  register for every corner (doc/integration.rst, Hand-off constraints
-  read back).
+  own latest register. In t18 insertion is 684.7 ps for `clk` and 699.5 ps
+  for `clk_axi`, 0.5 ps under the 700 ps limit.
+- Mutants: mutants pass their bars at both levels with release 1.2's
+  survivors and no others: at the top 28 of 30 and 17 of 20, at the
+  partition 30 of 30 and 18 of 20 (s38, s37). None lies in the sweep
+  generator.
+- Sign-off's drc ran on the windows that it drew (53 of the partition's 264
+  in s37, 264 of 1,316 at the top in s38). `make eco-check-drc-area` ran the
+  platform's deck over all of the area that the partition ECO changes
+  (1,952 um2 in 488 tiles) against release 1.2.1's same tiles and found the
+  18 new markers of release 1.3, all of rules that sign-off's drc lists
+  without judging, and none of a judged rule. The top, a new run, had no such
+  run beyond sign-off's windows. The flat GDS had no
+  DRC or LVS run of its own.
+- The hand-off views and their SDC read-back were {HANDOFF}
+- `make signoff` was not run in one piece for release 1.4. Its parts ran in
+  one clone as the commits landed (runs/release_1.4.rst): r16 and b4 before
+  the bench's patch existed, t18 before it, s37 and s38 after it. Every
+  stage is stamped by content, and the bench's patch touches no stage input.
+  `signoff run --release` ran at the partition only (s39, SIGNOFF PASS, 31
+  passed). At the top it was not run, for want of time after s38, and with
+  the idle power row open it could not pass.
 
 No item is held open for a fault of the `signoff` command.
 
@@ -139,15 +146,18 @@ fixed since:
 | `make ci` | the CI run, see Tests | 10 min 39 s through `.ci/run` under `env -i` for commit b2f19cd on the machine of run r15, with nothing else running; 12 min 35 s for 7193b9e beside that build; 31 min 20 s for f56ea7d beside other sign-off runs on the machine before (32 min 42 s for 97aacf0; 17 minutes for commit a8abd13 on an idle machine, before `ci-eco`) |
 | `make channel-views` | the partition from RTL to GDS, its post-route ECO and its timing views | about 2 hours |
 | `make top-final flat-gds power-sources` | the top on the partition's views to GDS, the flat GDS with four partitions, and sign-off's power sources | about 30 minutes |
-| `make -j4 signoff` | release 1.3 from a clean checkout: release 1.2.1 rebuilt and checked against runs/stage_checksums_1.2.1.txt, the ECO at both levels, both ECO sign-off runs with `--record`, release 1.2.1's runs held to its record, the own checks on the ECO's databases with their bad inputs. Give it no variable on the command line, and run it from a clone at a path of 20 characters (see Open) | 4 h 26 min for run r14 of d7a62e4 |
+| `make -j4 signoff` | release 1.4 from a clean checkout: release 1.2.1's partition rebuilt and checked against runs/stage_checksums_1.2.1.txt, the partition ECO, the new top run, both configurations with `--record`, and the own checks of both levels with their bad inputs. Give it no variable on the command line, and run it from a clone at a path of 20 characters (see Open) | not run in one piece for release 1.4: its parts ran in r16, t18, s37 and s38 (runs/release_1.4.rst), about 2 h 30 min in all |
 | `make eco-check-drc-area`, `make fault-eco-drc-area` | the platform's KLayout deck on every place where the ECO's partition GDS differs from release 1.2.1's, grown by 1 um and cut into 2 um tiles, against the release's same tiles; fails on any marker that the release does not have, and on a bad input (an M2 sliver) | 21 minutes for both, side by side, on r15 |
 | `make eco-idle-power-compare` | the idle power by unit and class of the rebuilt release 1.2.1 and of the ECO, side by side in runs/idle_power_1.3.rst | about 30 minutes |
 | `make handoff HANDOFF_CHANNEL_DIR=build/bcc_channel_eco HANDOFF_TOP_DIR=build/bcc_top_eco CHANNEL_RUN=b2 TOP_RUN=b2`, then `make eco-handoff-readback` | release 1.3's hand-off views, and their SDC read back against the ECO's sign-off runs | about 12 and 3 minutes |
 | `make -j3 signoff-1.2.1 SIGNOFF_JOBS=4` | release 1.2.1 alone: both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | 5 h 10 min for each of builds B and C of release 1.2.1, run side by side beside other work (the partition's flow 1 h 23 min of it) |
-| `make eco-top` | the top of release 1.3: release 1.2.1's top outputs copied, its DEF read on the ECO partition's abstract as the database, the GDS merged with the ECO's partition, and the patched top synthesized | 2 minutes |
+| `make eco-top` | the top of release 1.4: the top's own flow, synthesis to GDS, on the patched sources and the ECO partition's views, in build/bcc_top_eco, with the feed points of the drop runs | 32 minutes (run t18) |
 | `make eco-src` | release 1.3's sources under build/eco/src: the released files with the patches of eco/ applied, remade when one of them changes, and their design descriptions under build/eco | under a second |
-| `make ci-eco` | release 1.3's part of `make ci`: the model tests of the copy, `signoff run --only lock,design,bench` of signoff/bcc_top_eco.toml and signoff/bcc_channel_eco.toml, and `make fault-eco-blank` | 9 min 40 s under `make -j2 SIGNOFF_JOBS=2` on a loaded machine, each of its three legs 4 to 6 minutes |
+| `make ci-eco` | the patched copy's part of `make ci`: the model tests of the copy, `signoff run --only lock,design,bench` of signoff/bcc_top_eco.toml and signoff/bcc_channel_eco.toml, `make fault-eco-blank` and `make fault-eco-sweep-y` | about 12 minutes under `make -j2` |
 | `make fault-eco-blank` | the blank run on a copy whose blank registers copy the token register just ahead of the output register, which must fail | about 4 minutes |
+| `make fault-eco-sweep-y` | the bench's `y_start_down` and `y_saturate` runs on a copy without eco/sweep_y_rtl.patch (release 1.3's generator), which must fail | about 5 minutes |
+| `make idle-power-block`, `make fault-idle-power-block-bad` | idle power of the whole block from both levels' final netlists and parasitics, and the same with the full-load and flyback windows swapped, which must fail | about 25 minutes for the first, which builds the gate-level model |
+| `make fault-xstate-feed-ready` | the four-state simulation on a copy whose lane 3 edge station has no reset of its ready flop, which must fail | under a minute |
 | `make eco-channel-views` | release 1.3's layout ECO on the partition of release 1.2.1 (rebuilt first if needed) to its database, GDS and views under build/bcc_channel_eco | 25 minutes on 8 threads (run b1) |
 | `make stage-checksums` | the checksums of every stage database of both levels, for comparing two builds | under a minute |
 | `make handoff CHANNEL_RUN=r9 TOP_RUN=t14` | the hand-off views of both levels under build/handoff with a manifest | about 12 minutes |
