@@ -256,3 +256,28 @@ and the test or run that covers it.
        which writes no CH_CTRL.
      - idle-power check on b2 in run r14: flyback 1.721 mW against 1.717 mW
        for release 1.2.1, 14.98% and 14.96% of full load (runs/idle_power_1.3.rst)
+   * - Y1
+     - serious
+     - Y_START 0x07C0, LINES 3, ACTIVE 200, 48 source lines, the feed at full
+       rate: Y_START written to 0x0162 after a frame's last sample. The frame
+       end had released the writers to line 35, the next frame read rows 2
+       to 8 from its own Y_START, and all 2,400 samples were 0 with UNDERRUN.
+     - A frame starts at the y of the latest frame end token, and a frame
+       end token carries Y_START as it stands when sent (release 1.4).
+     - ``y_start_down`` run of the bench, passed in sign-off runs s37 and
+       s38; ``make fault-eco-sweep-y`` fails it on release 1.3's generator
+   * - Y2
+     - serious
+     - Y_START 0xFF40, LINES 10: y wrapped to 0 inside the frame while the
+       writers had moved on to lines 1024 to 1027, and lines 3 to 9 (1,792
+       samples) were 0 with UNDERRUN.
+     - y and the hint stop at 0xFFFF (release 1.4).
+     - ``y_saturate`` run of the bench, as Y1
+   * - Y3
+     - serious
+     - Idle power was judged on one partition. Over the whole block the
+       flyback takes 19.73% of full load, because the top's stations stream
+       the feed there and its clock tree has no gate.
+     - None in release 1.4: the stations and ``bcc_top`` are locked RTL, and
+       the item stays open in signoff/pending.
+     - ``make idle-power-block`` on t18 with b4 (fails), with its bad input

@@ -24,7 +24,8 @@ chip integration needs in doc/integration.rst.
 
 **Release 1.4 is not signed off: both levels pass `signoff`, but the idle
 power of the whole block misses its limit (signoff/pending).** It is built
-from commit {COMMIT}. Release 1.4 mends the sweep generator so that y never
+in runs r16 and t18 from the commits up to 9d99897, whose sources and
+flow stages this tree keeps. Release 1.4 mends the sweep generator so that y never
 moves back inside a source frame, measures idle power over the whole block
 for the first time, and makes the four-state check read every control bit.
 A frame now starts at the y of the frame end token before it, each frame end
@@ -119,7 +120,14 @@ signoff/pending holds one row, `idle_power_block`. The open items are these.
   without judging, and none of a judged rule. The top, a new run, had no such
   run beyond sign-off's windows. The flat GDS had no
   DRC or LVS run of its own.
-- The hand-off views and their SDC read-back were {HANDOFF}
+- The hand-off views were written from b4 and t18 (`make handoff
+  HANDOFF_CHANNEL_DIR=build/bcc_channel_eco HANDOFF_TOP_DIR=build/bcc_top_eco
+  CHANNEL_RUN=b4 TOP_RUN=t18`). Their SDC read back in sta (`make
+  eco-handoff-readback`) differs from sign-off's worst slack by at most
+  0.6 ps, on port paths, because it counts port budgets from one reference
+  register for every corner (doc/integration.rst, Hand-off constraints read
+  back). The read-back lists the first stages of the four synchronisers as
+  unconstrained, since their inputs are asynchronous.
 - `make signoff` was not run in one piece for release 1.4. Its parts ran in
   one clone as the commits landed (runs/release_1.4.rst): r16 and b4 before
   the bench's patch existed, t18 before it, s37 and s38 after it. Every
@@ -153,10 +161,10 @@ fixed since:
 | `make -j3 signoff-1.2.1 SIGNOFF_JOBS=4` | release 1.2.1 alone: both levels from a clean checkout, both whole sign-off runs with `--record`, every own check with its bad-input run, the scan shift simulations and the four-state simulation | 5 h 10 min for each of builds B and C of release 1.2.1, run side by side beside other work (the partition's flow 1 h 23 min of it) |
 | `make eco-top` | the top of release 1.4: the top's own flow, synthesis to GDS, on the patched sources and the ECO partition's views, in build/bcc_top_eco, with the feed points of the drop runs | 32 minutes (run t18) |
 | `make eco-src` | release 1.3's sources under build/eco/src: the released files with the patches of eco/ applied, remade when one of them changes, and their design descriptions under build/eco | under a second |
-| `make ci-eco` | the patched copy's part of `make ci`: the model tests of the copy, `signoff run --only lock,design,bench` of signoff/bcc_top_eco.toml and signoff/bcc_channel_eco.toml, `make fault-eco-blank` and `make fault-eco-sweep-y` | about 12 minutes under `make -j2` |
+| `make ci-eco` | the patched copy's part of `make ci`: the model tests of the copy, `signoff run --only lock,design,bench` of signoff/bcc_top_eco.toml and signoff/bcc_channel_eco.toml, `make fault-eco-blank` and `make fault-eco-sweep-y` | part of `make ci`, see its time |
 | `make fault-eco-blank` | the blank run on a copy whose blank registers copy the token register just ahead of the output register, which must fail | about 4 minutes |
-| `make fault-eco-sweep-y` | the bench's `y_start_down` and `y_saturate` runs on a copy without eco/sweep_y_rtl.patch (release 1.3's generator), which must fail | about 5 minutes |
-| `make idle-power-block`, `make fault-idle-power-block-bad` | idle power of the whole block from both levels' final netlists and parasitics, and the same with the full-load and flyback windows swapped, which must fail | about 25 minutes for the first, which builds the gate-level model |
+| `make fault-eco-sweep-y` | the bench's `y_start_down` and `y_saturate` runs on a copy without eco/sweep_y_rtl.patch (release 1.3's generator), which must fail | not timed alone |
+| `make idle-power-block`, `make fault-idle-power-block-bad` | idle power of the whole block from both levels' final netlists and parasitics, and the same with the full-load and flyback windows swapped, which must fail | 28 minutes for the first on t18 with b4, 26 of them building the gate-level model (4.4 GB); the second reuses the model |
 | `make fault-xstate-feed-ready` | the four-state simulation on a copy whose lane 3 edge station has no reset of its ready flop, which must fail | under a minute |
 | `make eco-channel-views` | release 1.3's layout ECO on the partition of release 1.2.1 (rebuilt first if needed) to its database, GDS and views under build/bcc_channel_eco | 25 minutes on 8 threads (run b1) |
 | `make stage-checksums` | the checksums of every stage database of both levels, for comparing two builds | under a minute |
@@ -215,10 +223,20 @@ blank registers copy the token register just ahead of the output register
 (tests/faults/blank_late_copy.patch) the blank run fails on the lines with
 ACTIVE = 1.
 
-On the copy the benches cover 99.5% of the lines and 98.6% of the branches
-at the top (99.6% and 98.6% at the partition). Mutants pass with the
+The sweep y patches (eco/sweep_y_model.patch, eco/sweep_y_tb.patch) put the
+generator's rule into the model and both benches' references, and add two
+runs. `y_start_down` writes Y_START 25.5 lines lower after a frame's last
+sample, where the next frame keeps the old y and the one after it moves, and
+raises it and then lowers it by 36 lines during a frame's last line, where
+the next frame moves, with the feed at full rate. `y_saturate` starts at 1021
+lines with 10 lines a frame, so y stops at 0xFFFF. Both check every sample
+and fail on release 1.3's generator (`make fault-eco-sweep-y`, in `make
+ci-eco`). The model vectors are unchanged, since they exercise neither case.
+
+On the copy the benches cover 99.5% of the lines and 98.5% of the branches
+at the top (99.6% and 98.6% at the partition, s38 and s37). Mutants pass with the
 survivors of release 1.2 and no others: at the top 28 of 30 and 17 of 20, at
 the partition 30 of 30 and 18 of 20. No mutant of either draw lies in the
-logic that the ECO adds. Four more draws of the partition (`--seed 1` to `4`)
+logic that the ECOs add. Four more draws of the partition (`--seed 1` to `4`)
 put one mutant there, the low blank register stuck at 0, which the blank run
 catches.
