@@ -25,16 +25,14 @@ chip integration needs in doc/integration.rst.
 **Release 1.4 is not signed off: both levels pass `signoff`, but the idle
 power of the whole block misses its limit (signoff/pending).** It is built
 in runs r16 and t18 from the commits up to 9d99897, whose sources and
-flow stages this tree keeps. Release 1.4 mends the sweep generator so that y never
-moves back inside a source frame, measures idle power over the whole block
-for the first time, and makes the four-state check read every control bit.
-A frame now starts at the y of the frame end token before it, each frame end
-token carries Y_START as it stands when it is sent, and y stops at 0xFFFF
-instead of wrapping (doc/interface.rst, Sweep position generator). In
-release 1.3 a Y_START lowered in the blank, or a y that wrapped inside a
-frame, read rows that the line writers had already passed, and those lines
-came out as 0 with UNDERRUN. The bench runs `y_start_down` and `y_saturate`
-check both cases and fail on release 1.3's generator.
+flow stages this tree keeps. In release 1.4 the sweep's y never moves back
+inside a source frame, idle power is measured over the whole block, and the
+four-state check reads every control bit. A frame starts at the y of the
+frame end token before it, each frame end token carries Y_START as it stands
+when it is sent, and y stops at 0xFFFF instead of wrapping (doc/interface.rst,
+Sweep position generator), so a frame never reads rows that the line writers
+have passed. The bench runs `y_start_down` and `y_saturate` check both
+cases.
 
 The partition is release 1.3's, rebuilt by make: release 1.2.1's partition
 with all 17 compared stage databases equal to their committed checksums
