@@ -149,7 +149,7 @@ fixed since:
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the CI run, see Tests | 10 min 39 s through `.ci/run` under `env -i` for commit b2f19cd on the machine of run r15, with nothing else running; 12 min 35 s for 7193b9e beside that build; 31 min 20 s for f56ea7d beside other sign-off runs on the machine before (32 min 42 s for 97aacf0; 17 minutes for commit a8abd13 on an idle machine, before `ci-eco`) |
+| `make ci` | the CI run, see Tests | 17 min 32 s through `.ci/run` under `env -i` with an empty HOME for commit 2d0d91f, beside the top's `--release` run (10 min 39 s for b2f19cd of release 1.3 on an idle machine) |
 | `make channel-views` | the partition from RTL to GDS, its post-route ECO and its timing views | about 2 hours |
 | `make top-final flat-gds power-sources` | the top on the partition's views to GDS, the flat GDS with four partitions, and sign-off's power sources | about 30 minutes |
 | `make -j4 signoff` | release 1.4 from a clean checkout: release 1.2.1's partition rebuilt and checked against runs/stage_checksums_1.2.1.txt, the partition ECO, the new top run, both configurations with `--record`, and the own checks of both levels with their bad inputs. Give it no variable on the command line, and run it from a clone at a path of 20 characters (see Open) | not run in one piece for release 1.4: its parts ran in r16, t18, s37 and s38 (runs/release_1.4.rst), about 2 h 30 min in all |
