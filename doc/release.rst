@@ -38,6 +38,9 @@ runs/release_1.4.rst.
    * - s39
      - ``signoff run signoff/bcc_channel_eco.toml --release``
      - SIGNOFF PASS, 31 passed
+   * - s40
+     - ``signoff run signoff/bcc_top_eco.toml --release``
+     - SIGNOFF PASS, 30 passed, ``record`` 25 of 25
 
 Release 1.4 is not signed off, because the whole block's idle power misses
 its limit in the flyback:

@@ -31,6 +31,9 @@ the content of its inputs, so only what a commit changed was redone.
    * - s39
      - ``signoff run signoff/bcc_channel_eco.toml --release`` into its own folder
      - SIGNOFF PASS, 31 passed
+   * - s40
+     - ``signoff run signoff/bcc_top_eco.toml --release`` into its own folder, at 2d0d91f
+     - SIGNOFF PASS, 30 passed, ``record`` 25 of 25 against s38
 
 The top run, stage by stage (the flow's own figures, slow and fast corners):
 

@@ -130,9 +130,9 @@ signoff/pending holds one row, `idle_power_block`. The open items are these.
   one clone as the commits landed (runs/release_1.4.rst): r16 and b4 before
   the bench's patch existed, t18 before it, s37 and s38 after it. Every
   stage is stamped by content, and the bench's patch touches no stage input.
-  `signoff run --release` ran at the partition only (s39, SIGNOFF PASS, 31
-  passed). At the top it was not run, for want of time after s38, and with
-  the idle power row open it could not pass.
+  `signoff run --release` passed at both levels on that build (s39 at the
+  partition, 31 passed; s40 at the top, 30 passed, record 25 of 25). It
+  does not judge the own checks, so the idle power row stays open.
 
 No item is held open for a fault of the `signoff` command.
 
