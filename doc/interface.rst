@@ -61,7 +61,7 @@ registers. It keeps the global registers, the map and the coefficients. While
 it is asserted ``feed_ready`` and ``drv_valid`` are low. Here "asserted" means
 while the internal reset is active. An AXI access to a global register is
 served as usual. The outcome of an AXI access to a partition address is set
-when it reaches the partition bridge, 2 ``clk`` cycles after its AR handshake
+when it reaches the partition bridge, 3 ``clk`` cycles after its AR handshake
 or the later of its AW and W handshakes, or later if it waits behind another
 partition access. If the internal core reset is active then, the access
 completes with SLVERR and has no effect. An access that the partition
