@@ -10,10 +10,11 @@ partition.
 
 The pictures here are generated: ``bcc_channel_place.png`` by
 ``scripts/flow/layout_image.py`` and ``bcc_top_place.png`` by
-``flow/top/detail_place.tcl``, rewritten by each placement run and last by
-the clean build of 2c08e22 (runs r8 and t13, where the partition's picture
-came out the same as r7's); ``bcc_channel_layout.png`` (run r8) and
-``bcc_top_layout.png`` (run t13) by ``flow/backend/picture.py`` with
+``flow/top/detail_place.tcl``, rewritten by each placement run. The
+partition's was last rewritten by the clean build of 2c08e22 (run r8, where
+it came out the same as r7's) and the top's by run t18.
+``bcc_channel_layout.png`` (run r8) and ``bcc_top_layout.png`` (run t18) are
+drawn by ``flow/backend/picture.py`` with
 ``scripts/flow/unit_map.py``, which colours the cells by unit; and
 ``bcc_channel_clock_tree.png`` (run r8's tree stage) by
 ``scripts/flow/clock_picture.py``.

@@ -8,9 +8,9 @@ converged and keystone-free on the windshield. It is built on ASAP7 at 1.0 GHz
 as a top level, `bcc_top`, around four mirrored copies of the hardened
 partition `bcc_channel`, with 68 SRAM macros in all.
 
-<img src="runs/bcc_top_layout.png" alt="bcc_top, run t13" width="520">
+<img src="runs/bcc_top_layout.png" alt="bcc_top, run t18" width="520">
 
-The routed top of run t13: the four partitions around the spine with their
+The routed top of run t18: the four partitions around the spine with their
 SRAM macros outlined, the feed and AXI entering at the south edge, the
 spine's feed stations marked, and the driver lanes leaving at the north
 edge. runs/bcc_channel_layout.png shows the partition of run r8 by unit,
