@@ -48,9 +48,13 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # An own check whose miss stands in signoff/pending reports it as open and
 # lets the run go on, as signoff does with its own pending rows.
+# A check listed in signoff/pending may fail only with its measured verdict,
+# given as $(3), so that a check that could not run still stops make.
 define own_check
 	@echo "== $(1)"
-	@$(2) || { if grep -q '^$(1)[[:space:]]' signoff/pending 2>/dev/null; then \
+	@mkdir -p build/checks/logs
+	@{ $(2) ; } 2>&1 | tee build/checks/logs/$(1).log || { if grep -q '^$(1)[[:space:]]' signoff/pending 2>/dev/null \
+	  && [ -n '$(3)' ] && grep -q '$(3)' build/checks/logs/$(1).log; then \
 	  echo "open: $(1) is listed in signoff/pending"; else exit 1; fi; }
 endef
 
@@ -74,7 +78,7 @@ endef
 # The function runs and the partition's flow are the long legs, so they come
 # first for make -j
 ci: signoff-function signoff-early ci-eco check-floorplan check-slvt faults-ci xstate-sim fault-xstate-sim \
-    fault-xstate-feed-ready fault-warp-row test
+    fault-xstate-feed-ready fault-warp-row fault-idle-power-block-crash test
 
 # Reference model
 test:

@@ -138,7 +138,8 @@ fault-eco-drc-area: $(ECO_CHANNEL_BUILD)/final.gds
 # has no copy to find in release 1.4's top, which its own final stage wrote.
 eco-faults: faults-ci fault-eco-lef fault-eco-channel-scan fault-eco-blank fault-eco-sweep-y \
             eco-fault-idle-power eco-fault-channels eco-fault-clock-tree eco-fault-bus-plan eco-fault-flat-timing \
-            fault-xstate-sim fault-xstate-feed-ready fault-warp-row fault-idle-power-block-bad
+            fault-xstate-sim fault-xstate-feed-ready fault-warp-row fault-idle-power-block-bad \
+            fault-idle-power-block-crash
 
 # Full load and the flyback swapped; the bad input reuses the check's model
 eco-fault-idle-power: $(ECO_CHANNEL_BUILD)/final.gds | eco-check-idle-power

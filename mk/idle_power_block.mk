@@ -16,10 +16,20 @@ IDLE_BLOCK = $(PYTHON) scripts/checks/check_idle_power_block.py --top $(IDLE_TOP
   --channel $(IDLE_CHANNEL_DIR) --views $(IDLE_VIEWS_DIR) --design $(IDLE_DESIGN) --sources $(IDLE_SOURCES) \
   --jobs $(IDLE_BLOCK_JOBS)
 
-.PHONY: idle-power-block fault-idle-power-block-bad idle-power-block-breakdown
+.PHONY: idle-power-block fault-idle-power-block-bad fault-idle-power-block-crash idle-power-block-breakdown
 
 idle-power-block: $(IDLE_BLOCK_TARGETS)
-	$(call own_check,idle_power_block,$(IDLE_BLOCK) --out $(IDLE_BLOCK_OUT))
+	$(call own_check,idle_power_block,$(IDLE_BLOCK) --out $(IDLE_BLOCK_OUT),^FAIL idle_power bcc_top block: )
+
+# The check listed in signoff/pending, unable to run (no top netlist): make must stop
+fault-idle-power-block-crash:
+	@mkdir -p $(FAULTS_OUT)
+	@if $(MAKE) --no-print-directory idle-power-block IDLE_BLOCK_TARGETS= IDLE_TOP_DIR=$(FAULTS_OUT)/no_top \
+	  > $(FAULTS_OUT)/idle_power_block_crash.log 2>&1; then \
+	  cat $(FAULTS_OUT)/idle_power_block_crash.log; echo "idle-power-block: make went on past a check that could not run"; exit 1; fi
+	@grep -q '^FAIL idle_power: no netlist' $(FAULTS_OUT)/idle_power_block_crash.log \
+	  || { cat $(FAULTS_OUT)/idle_power_block_crash.log; echo "idle-power-block: failed for another reason"; exit 1; }
+	@echo "idle-power-block: stopped make as expected when the check could not run"
 
 # Full load and the flyback swapped, so the idle window is the busy one and
 # must come out at 100% of full load or more. The Verilator model is reused.

@@ -2,12 +2,14 @@
 
 import argparse
 import concurrent.futures
+import fcntl
 import glob
 import hashlib
 import json
 import os
 import re
 import resource
+import shutil
 import subprocess
 import sys
 import time
@@ -136,6 +138,8 @@ def build(folder, sources, trace, main, jobs, timeout):
                 return binary, "reused"
     if os.path.exists(stamp):
         os.remove(stamp)
+    # A failed compile can leave a precompiled header that gcc rejects
+    shutil.rmtree(objects, ignore_errors=True)
     partition_check.run(command, os.path.join(folder, "verilate.log"), timeout)
     partition_check.run(["make", "-s", "-C", objects, "-f", "Vbcc_tb.mk", "-j", str(jobs), "OPT_FAST=-O1",
                          "OPT_GLOBAL=-O1", "OPT_SLOW=-O0"], os.path.join(folder, "compile.log"), timeout)
@@ -287,9 +291,13 @@ def main():
     # Bench with both final netlists
     started = time.monotonic()
     os.makedirs(args.model, exist_ok=True)
-    sources, trace, main_file, cells = prepare_sources(top_files, channel_files, args.design, args.sources,
-                                                       args.model)
-    binary, how = build(args.model, sources, trace, main_file, args.jobs, args.timeout)
+    # Runs that share the model folder under make -j take it in turn, so the
+    # second finds the first's model instead of compiling over it
+    with open(os.path.join(args.model, "lock"), "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        sources, trace, main_file, cells = prepare_sources(top_files, channel_files, args.design, args.sources,
+                                                           args.model)
+        binary, how = build(args.model, sources, trace, main_file, args.jobs, args.timeout)
     built = time.monotonic()
     windows, vcd_folder, figures, sizes = dump_windows(binary, args.out, list(choice.values()), args.timeout)
     simulated = time.monotonic()
